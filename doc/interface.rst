@@ -235,9 +235,11 @@ its two low bits tied to zero, so every base is a multiple of four. This keeps
 the words of features with disjoint ranges apart, because the bank of an
 address depends on the local feature as well as the address.
 
-When the ranges of two features overlap, the entry written later in ingress
-order overwrites the earlier one, and no error is flagged. Software must keep
-ranges disjoint.
+Software must keep the ranges of the features of one lane disjoint. When two
+ranges overlap, the two features can meet in one word of one bank (rotated by
+their different local features), the entry written later in ingress order
+overwrites the earlier one, the drained data of both features is undefined,
+and no error is flagged.
 
 Framing errors
 --------------
@@ -253,7 +255,14 @@ Framing errors
   following beats are discarded up to and including the beat with
   ``ingress_last``.
 * When ``ingress_last`` comes on header 0, the lengths of features 32 to 63 in
-  that record are taken as zero.
+  that record are taken as zero. This is a framing error even when every length
+  of header 0 is zero.
+* An empty record (``N = 0``) whose header 1 comes without ``ingress_last`` has
+  run out of entries, so the beats up to ``ingress_last`` are discarded.
+
+Entries that never arrive do not set the overflow bit. The feature's count
+still includes them, so the number of entries drained is the same as if they
+had arrived.
 
 Each case sets the framing error bit in ``IRQ_STATUS`` and marks the sub-batch,
 so every egress beat of that sub-batch has ``egress_error`` high. The next
@@ -334,8 +343,10 @@ The reset value of ``FEATURE[f]`` gives each local feature ``g = f div 4``
 
 A write to ``FEATURE[f]`` is visible on read at once and is forwarded to lane
 ``f mod 4``. A lane copies the whole table into a buffer when that buffer
-starts filling, so a write takes effect from the next sub-batch that the lane
-starts filling. A sub-batch that is filling or draining keeps its base, limit
+starts filling, which is when the lane takes header 0 of sample 0 of a
+sub-batch. A write therefore takes effect from the next sub-batch that the lane
+starts filling. Settings written after a core reset and before the first record
+reach the lanes in a few cycles and apply to the first sub-batch. A sub-batch that is filling or draining keeps its base, limit
 and weighted settings. A write that arrives in the same cycle as a buffer
 starts filling is applied to the next sub-batch, not the one starting.
 
@@ -376,9 +387,10 @@ Core reset alone:
   asserted reset, so no ingress or egress transfer completes in or after the
   cycle in which ``core_rst_n`` falls, until the block leaves reset.
 * Beats in flight are lost. After release the sender starts again with header
-  0 of sample 0 of a new sub-batch. ``ingress_ready`` rises no earlier than the
-  third ``core_clk`` edge after ``core_rst_n`` rises, and a beat offered in the
-  first cycle after release simply waits for it.
+  0 of sample 0 of a new sub-batch. ``ingress_ready`` rises after the second
+  ``core_clk`` edge that follows the release of ``core_rst_n``, so the first
+  ingress transfer can complete on the third edge. A beat offered in the first
+  cycle after release simply waits for it.
 * An AHB access to a core-side register while the core is in reset, as seen
   from the fabric domain, ends with an ERROR response and changes nothing. An
   access in progress when the core reset arrives also ends with ERROR; the
