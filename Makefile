@@ -1,0 +1,139 @@
+# Camden-BA build: synthesis, equivalence and constraint checks per level.
+# The layout stages come from flow/layout.mk.
+
+include tools/tools.mk
+
+BUILD  := build
+LEVELS := camden_ba ba_parser ba_lane
+LEVEL  ?= ba_lane
+
+# Cell libraries at the slow corner. The first flavour gives the flops; the
+# others add faster logic where timing needs it.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS  ?= RVT LVT
+vt_tag        = $(patsubst RVT,R,$(patsubst LVT,L,$(patsubst SLVT,SL,$(1))))
+SYNTH_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SYNTH_MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+# Barred cells: the platform's weak cells, scan flops (the layout swaps them
+# in), latches, flops without a scan twin (DFFHQx4 and DFFLQx4), and flops of
+# the other flavours. The reset synchronisers keep DFFASRHQNx1, the only flop
+# with an asynchronous reset.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DHL* DLL* DFFHQx4* DFFLQx4* \
+    $(foreach vt,$(wordlist 2,9,$(VT_FLAVOURS)),DFF*_ASAP7_75t_$(call vt_tag,$(vt)))
+SYNTH_EFFORT   ?= high
+SYNTH_SDC_DIR  := /opt/signoff
+SLVT_MAX_PCT   := 35
+
+# Sources. Every level reads all of rtl/ and elaborates from its own top; the
+# top keeps the partitions as instances of their timing models.
+RTL := $(sort $(wildcard rtl/*.sv))
+RTL_ba_parser := $(RTL)
+RTL_ba_lane   := $(RTL)
+RTL_camden_ba := $(RTL)
+BOXES_camden_ba := ba_parser ba_lane
+
+# The top sees each partition through a timing model of its synthesised
+# netlist under the partition's budgets, until the placed views exist.
+MODEL_PARTITIONS := ba_parser ba_lane
+PARTITION_MODELS := $(foreach part,$(MODEL_PARTITIONS),$(BUILD)/$(part)/model/$(part).lib)
+MACRO_LIBS_ba_parser := $(SYNTH_MACRO_LIBS)
+MACRO_LIBS_ba_lane   := $(SYNTH_MACRO_LIBS)
+MACRO_LIBS_camden_ba := $(SYNTH_MACRO_LIBS) $(PARTITION_MODELS)
+MODELS_camden_ba     := $(PARTITION_MODELS)
+
+.PHONY: all ci synth synth-summary $(addprefix synth-,$(LEVELS)) counts equiv sdc-check \
+    $(addprefix sdc-check-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) clean-synth
+all: synth
+
+# Synthesis
+synth: $(addprefix synth-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+
+.SECONDEXPANSION:
+$(BUILD)/%/synth.v: $$(RTL_$$*) $$(MODELS_$$*) sdc/%.func.sdc tools/synth.tcl tools/tools.mk
+	@echo "synthesis of $*"
+	@rm -rf $(@D)/stages
+	@mkdir -p $(@D)
+	@SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_SDC=sdc/$*.func.sdc SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	SYNTH_RTL="$(RTL_$*)" SYNTH_BLACKBOXES="$(BOXES_$*)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS_$*)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@sed -n '1,/^$$/p' $(@D)/synth_report.txt
+
+# One table of the levels' synthesis figures
+SUMMARY_KEYS := cells cells_no_buffers area_um2 flops clock_gates rvt lvt slvt
+synth-summary: synth
+	@{ printf '%-18s' figure; for level in $(LEVELS); do printf '%-18s' $$level; done; echo; \
+	  for key in $(SUMMARY_KEYS); do printf '%-18s' $$key; for level in $(LEVELS); do \
+	    printf '%-18s' "$$(awk -v k=$$key '$$1 == k { $$1 = ""; sub(/^ +/, ""); sub(/ \(standard cells\)/, ""); print; exit }' $(BUILD)/$$level/synth_report.txt)"; \
+	  done; echo; done; echo; \
+	  for level in $(LEVELS); do echo "$$level:"; grep '^worst_setup_ps' $(BUILD)/$$level/synth_report.txt; done; \
+	} | tee $(BUILD)/synth_summary.txt
+
+# Partition timing models
+$(foreach part,$(MODEL_PARTITIONS),$(eval $(BUILD)/$(part)/model/$(part).lib: $(BUILD)/$(part)/synth.v sdc/$(part).func.sdc sdc/partition_model.tcl ; \
+    @echo "timing model of $(part)"; mkdir -p $$(@D) && MODEL_TOP=$(part) MODEL_NETLIST=$$< MODEL_SDC=sdc/$(part).func.sdc MODEL_OUT=$$@ \
+    MODEL_LIBS="$$(SYNTH_LIBS) $$(SYNTH_MACRO_LIBS)" $$(STA_CMD) sdc/partition_model.tcl > $$(@D)/model.log 2>&1 \
+    || { tail -20 $$(@D)/model.log; exit 1; }))
+
+# Cell counts of any netlist of a level, e.g. a placed one
+NETLIST ?= $(BUILD)/$(LEVEL)/synth.v
+counts: $(MODELS_$(LEVEL))
+	$(call count_cells,$(LEVEL),$(SYNTH_LIBS),$(MACRO_LIBS_$(LEVEL)),$(BUILD)/$(LEVEL)/counts.txt,$(NETLIST))
+	cat $(BUILD)/$(LEVEL)/counts.txt
+
+# Equivalence of a level's netlist with its RTL, in functional mode and
+# without the scan outputs: make equiv LEVEL=ba_lane NETLIST=build/ba_lane/placed.v
+CLOCKS_ba_parser := core_clk
+CLOCKS_ba_lane   := core_clk
+CLOCKS_camden_ba := core_clk fabric_clk
+# With two clocks the guard against new pulses on clocks and resets is off,
+# and the crossing checks cover the top.
+GUARD_ba_parser := on
+GUARD_ba_lane   := on
+GUARD_camden_ba := off
+equiv: $(BUILD)/$(LEVEL)/synth.v
+	$(call equivalence,$(LEVEL),$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),$(BOXES_$(LEVEL)),$(CLOCKS_$(LEVEL)),$(GUARD_$(LEVEL)),$(NETLIST),$(BUILD)/$(LEVEL)/stages,$(RTL_$(LEVEL)),$(realpath $(BUILD))/$(LEVEL)/equiv)
+
+# Constraint check on a netlist: every endpoint constrained, every object named exists
+SDC_MODES  := func shift
+UNSTITCHED ?= $(if $(filter %/synth.v,$(NETLIST)),1,0)
+sdc-check: $(addprefix sdc-check-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval sdc-check-$(level): $(BUILD)/$(level)/synth.v $(MODELS_$(level)) ; \
+    $$(MAKE) --no-print-directory check-sdc-run LEVEL=$(level)))
+check-sdc-run:
+	mkdir -p $(BUILD)/$(LEVEL)/sdc_check
+	@set -e; for mode in $(SDC_MODES); do \
+	    sdc=$${CHECK_SDC:-sdc/$(LEVEL).$$mode.sdc}; log=$(BUILD)/$(LEVEL)/sdc_check/$$mode.log; \
+	    CHECK_NETLIST=$(NETLIST) CHECK_TOP=$(LEVEL) CHECK_SDC=$$sdc CHECK_UNSTITCHED=$(UNSTITCHED) \
+	    CHECK_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS_$(LEVEL))" CHECK_REPORT=$(BUILD)/$(LEVEL)/sdc_check/$$mode.txt \
+	    $(STA_CMD) sdc/check_sdc.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	    if sed -n '/^CHECK reading/,/^CHECK read done/p' $$log | grep -i 'warning\|error'; then \
+	        echo "$(LEVEL) $$mode: $$sdc names objects that do not exist or a command failed"; exit 1; fi; \
+	    grep '^CHECK not judged' $$log || true; \
+	    echo "$(LEVEL) $$mode: constraints clean"; \
+	done
+
+# Sign-off's early check of constraints on the synthesised netlist
+early: $(addprefix early-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval early-$(level): $(BUILD)/$(level)/synth.v ; \
+    signoff run signoff/$(level).toml --early $(BUILD)/$(level)/synth.v --out $(BUILD)/early_$(level)))
+
+# Continuous integration: synthesis, constraint checks and the lane's
+# equivalence. Other makefiles add their own steps with 'ci::'.
+ci:: synth sdc-check early
+	$(MAKE) --no-print-directory equiv LEVEL=ba_lane
+
+clean-synth:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/stages $(BUILD)/$(level)/equiv)
+
+# Layout stages
+-include flow/layout.mk
