@@ -1,0 +1,37 @@
+# Lane floorplan, drawn as lane 0 with its pins on the east edge
+
+set site_width 0.054
+set row_height 0.27
+
+# Sizes in microns
+set sram_width 16.72
+set sram_height 42.0
+set west_channel 15.0
+set middle_channel 12.0
+set pin_channel 10.12
+set band 26.0
+
+source $::env(FLOW_DIR)/common/macro_utils.tcl
+
+# A bank's origin must sit on both the row grid (0.27) and the M4 track grid
+# (0.048) for its pins to land on tracks, so the north row steps in 2.16 um.
+# That takes the band to 27.12 um and the lane to 412 rows.
+set macro_y_grid 2.16
+set north_y [snap_up [expr {$sram_height + $band}] $macro_y_grid]
+set core_width [snap_up [expr {$west_channel + 4 * $sram_width + $middle_channel + $pin_channel}] $site_width]
+set core_rows [expr {int(ceil(($north_y + $sram_height) / $row_height - 1e-9))}]
+set core_height [expr {$core_rows * $row_height}]
+
+# The rails stop 4 sites short of the side edges, so that the supply pins are
+# only the M5 straps
+set margin_x [expr {4 * $site_width}]
+initialize_floorplan \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] $core_height] \
+    -core_area [list $margin_x 0 [expr {$core_width + $margin_x}] $core_height] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+source $::env(FLOW_DIR)/ba_lane/macros.tcl
+source $::env(FLOW_DIR)/ba_lane/pins.tcl

@@ -1,0 +1,39 @@
+# Parser floorplan: the north part of the centre column, 80 um wide, its
+# height set by the netlist's cell area at 52% utilisation
+
+set site_width 0.054
+set row_height 0.27
+set core_width 80.028
+
+# Area for cells: the synthesised area with 20% growth to routing, and room
+# for the delay cells that the ingress inputs need for hold
+set growth 1.2
+set ingress_hold_cells 184.0
+set utilisation 0.52
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set core_area [expr {($cell_area * $growth + $ingress_hold_cells) / $utilisation}]
+set core_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "parser: %.0f um2 of cells, core %.3f x %.2f um (%d rows)" $cell_area $core_width $core_height $core_rows]
+
+# The rails stop 4 sites short of the side edges, so that the supply pins are
+# only the M5 straps
+set margin_x [expr {4 * $site_width}]
+initialize_floorplan \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] $core_height] \
+    -core_area [list $margin_x 0 [expr {$core_width + $margin_x}] $core_height] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+source $::env(FLOW_DIR)/ba_parser/pins.tcl

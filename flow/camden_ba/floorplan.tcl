@@ -1,0 +1,72 @@
+# Top floorplan: the strip from west to east holds the AHB region, lane 0,
+# lane 1, the centre column (parser north, hub south), lane 2 and lane 3, with
+# the partitions placed as blocks from their abstracts
+
+source $::env(FLOW_DIR)/common/macro_utils.tcl
+
+set site_width 0.054
+set row_height 0.27
+
+# Widths in microns, west to east
+set ahb_region 10.0
+set ahb_channel 2.0
+set outer_channel 10.0
+set inner_channel 12.0
+set east_margin 2.0
+set parser_top_gap 1.0
+
+set lanes [find_macros ba_lane]
+set parser [lindex [find_macros ba_parser] 0]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set lane_width [expr {double([[[lindex $lanes 0] getMaster] getWidth]) / $dbu}]
+set lane_height [expr {double([[[lindex $lanes 0] getMaster] getHeight]) / $dbu}]
+set parser_width [expr {double([[$parser getMaster] getWidth]) / $dbu}]
+set parser_height [expr {double([[$parser getMaster] getHeight]) / $dbu}]
+
+set core_width [expr {$ahb_region + $ahb_channel + 4 * $lane_width + 2 * $outer_channel
+    + 2 * $inner_channel + $parser_width + $east_margin}]
+set core_width [snap_up $core_width $site_width]
+set core_rows [expr {int(ceil($lane_height / $row_height - 1e-9))}]
+set core_height [expr {$core_rows * $row_height}]
+
+# The rails stop 4 sites short of the side edges; the top's supply pins are
+# its M9 straps
+set margin_x [expr {4 * $site_width}]
+initialize_floorplan \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] $core_height] \
+    -core_area [list $margin_x 0 [expr {$core_width + $margin_x}] $core_height] \
+    -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Partitions: lanes 0 and 1 as drawn, lanes 2 and 3 mirrored, so that every
+# lane's pin edge faces the centre column. Positions round down to the site
+# grid, so that no channel grows past its width.
+set x [expr {$ahb_region + $ahb_channel}]
+set lane_x {}
+foreach gap [list 0 $outer_channel] {
+    set x [snap_down [expr {$x + $gap}] $site_width]
+    lappend lane_x $x
+    set x [expr {$x + $lane_width}]
+}
+set parser_x [snap_down [expr {$x + $inner_channel}] $site_width]
+set x [expr {$parser_x + $parser_width}]
+foreach gap [list $inner_channel $outer_channel] {
+    set x [snap_down [expr {$x + $gap}] $site_width]
+    lappend lane_x $x
+    set x [expr {$x + $lane_width}]
+}
+set parser_y [expr {floor(($core_height - $parser_top_gap - $parser_height) / $row_height) * $row_height}]
+
+foreach inst $lanes {
+    if {![regexp {u_lane(\d)} [$inst getName] -> lane]} {
+        error "lane instance [$inst getName] has no number"
+    }
+    place_macro_at $inst [lindex $lane_x $lane] 0.0 [expr {$lane < 2 ? "R0" : "MY"}]
+}
+place_macro_at $parser $parser_x $parser_y R0
+
+add_macro_halos 0.5 0.5
+
+source $::env(FLOW_DIR)/camden_ba/pins.tcl

@@ -1,0 +1,123 @@
+# Layout stages of each level, from the netlist to global placement with scan.
+# The top Makefile includes this file after tools/tools.mk, which gives
+# PNR_CMD. Each stage reads the previous stage's database and is run again
+# only when the content of one of its inputs changes.
+
+ifndef PNR_CMD
+$(error PNR_CMD is not set: the place-and-route command comes from tools/tools.mk)
+endif
+
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD     ?= openroad
+LAYOUT_LEVELS := ba_lane ba_parser camden_ba
+PARTITIONS    := ba_lane ba_parser
+
+# Settings by level
+NETLIST_ba_lane   ?= $(BUILD)/ba_lane/synth.v
+NETLIST_ba_parser ?= $(BUILD)/ba_parser/synth.v
+NETLIST_camden_ba ?= $(BUILD)/camden_ba/synth.v
+SDC_ba_lane   ?= sdc/ba_lane.func.sdc
+SDC_ba_parser ?= sdc/ba_parser.func.sdc
+SDC_camden_ba ?= sdc/camden_ba.func.sdc
+KIND_ba_lane   := partition
+KIND_ba_parser := partition
+KIND_camden_ba := top
+DENSITY_ba_lane   ?= 0.72
+DENSITY_ba_parser ?= 0.60
+DENSITY_camden_ba ?= 0.55
+
+# The top places the partitions from their abstracts
+BLOCK_LEFS_camden_ba = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).lef)
+BLOCK_LIBS_camden_ba = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block)_SS.lib)
+
+FLOW_COMMON := flow/common/libraries.tcl flow/common/macro_utils.tcl
+
+layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) RESULTS=$(BUILD)/$(1) \
+    NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) LEVEL_KIND=$(KIND_$(1)) PLACE_DENSITY=$(DENSITY_$(1)) \
+    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))"
+
+# A stage's record of its inputs: the hash of every input file and the
+# settings. It is rewritten only when that content changes, so the stage
+# behind it runs again only then.
+# $(1) record, $(2) input files, $(3) settings
+define input_record
+$(1): $(2) layout-always
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(1) level, $(2) stage script, $(3) log name
+define run_stage
+	$(call layout_env,$(1)) $(PNR_CMD) flow/common/$(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+define layout_level
+# Floorplan: die, macros, pins, scan flops
+$(eval $(call input_record,$(BUILD)/$(1)/2_floorplan.inputs, \
+    $(NETLIST_$(1)) $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
+    $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl) $(BLOCK_LEFS_$(1)), \
+    $(PNR_CMD) $(PLATFORM_DIR)))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
+	$(call run_stage,$(1),floorplan.tcl,2_floorplan)
+
+# Taps and power grid
+$(eval $(call input_record,$(BUILD)/$(1)/2_power.inputs, \
+    $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/common/power.tcl \
+    $(wildcard flow/$(1)/power.tcl), \
+    $(PNR_CMD) $(KIND_$(1))))
+$(BUILD)/$(1)/2_power.odb: $(BUILD)/$(1)/2_power.inputs
+	$(call run_stage,$(1),power.tcl,2_power)
+
+# Global placement, scan chains, placement again
+$(eval $(call input_record,$(BUILD)/$(1)/3_place.inputs, \
+    $(BUILD)/$(1)/2_power.odb $(SDC_$(1)) $(FLOW_COMMON) flow/common/place.tcl flow/common/timing.tcl $(wildcard flow/$(1)/timing.tcl) \
+    flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl flow/$(1)/scan.tcl $(BLOCK_LIBS_$(1)), \
+    $(PNR_CMD) $(DENSITY_$(1))))
+$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v &: $(BUILD)/$(1)/3_place.inputs
+	$(call run_stage,$(1),place.tcl,3_place)
+	grep -E '^(worst slack|tns)' $(BUILD)/$(1)/3_place.log
+
+# Picture of the placed level
+$(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.def flow/common/picture.tcl $(BLOCK_LEFS_$(1))
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=$(if $(filter top,$(KIND_$(1))),2400,1000) \
+	$(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/3_place_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/3_place_picture.log; exit 1; }
+
+.PHONY: floorplan-$(1) power-$(1) place-$(1) picture-$(1) layout-$(1)
+floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
+power-$(1): $(BUILD)/$(1)/2_power.odb
+place-$(1): $(BUILD)/$(1)/3_place.odb
+picture-$(1): $(BUILD)/$(1)/3_place.png
+layout-$(1): $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.png
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# Partition abstracts for the top, from the placed partitions
+VIEW_CORNERS := SS TT FF
+define partition_abstract
+$(eval $(call input_record,$(BUILD)/$(1)/abstract.inputs, \
+    $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) flow/common/abstract.tcl, $(PNR_CMD)))
+$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
+    $(BUILD)/$(1)/abstract.inputs
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$$$corner $(call layout_env,$(1)) $(PNR_CMD) flow/common/abstract.tcl \
+	        > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 || { tail -30 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_abstract,$(level))))
+
+# Floorplan and scan check of a placed level (CI holds the lane to it)
+CHECK_LEVEL ?= ba_lane
+.PHONY: layout check-floorplan layout-always
+layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
+check-floorplan: $(BUILD)/$(CHECK_LEVEL)/3_place.odb flow/check_floorplan.tcl
+	$(call layout_env,$(CHECK_LEVEL)) $(PNR_CMD) flow/check_floorplan.tcl
+layout-always:
