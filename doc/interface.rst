@@ -6,7 +6,7 @@ cycle, and delivers them to the embedding-lookup cluster as feature-major,
 key-jagged sub-batches. This page defines everything that can be seen at the
 ports and registers of ``camden_ba`` and at the ports of its two partitions,
 ``ba_parser`` and ``ba_lane``. The architecture, pipelines and floorplan are
-in the plan (doc/plan.rst).
+described in the plan.
 
 Clocks and handshakes
 ---------------------
@@ -393,9 +393,9 @@ Core reset alone:
   cycle after release simply waits for it.
 * An AHB access to a core-side register while the core is in reset, as seen
   from the fabric domain, ends with an ERROR response and changes nothing. An
-  access in progress when the core reset arrives also ends with ERROR; the
-  registers are at their reset values afterwards whether or not the core had
-  performed it. Fabric-side registers keep answering.
+  access in progress when the core reset arrives ends with ERROR, or with OKAY
+  if its acknowledge had already reached the fabric side. Either way the
+  registers are at their reset values after the core reset. Fabric-side registers keep answering.
 
 Fabric reset alone:
 

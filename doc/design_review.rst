@@ -1,0 +1,160 @@
+Camden-BA design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through
+it, and fixed as listed below. Bench runs are named by the top-level
+testbench's ``+test=NAME``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - After an AHB write both bridge toggles read 1. A core reset alone
+       clears the core's toggle, so after release the core performs the held
+       write again on the freshly reset registers. A fabric reset alone is
+       the mirror case.
+     - serious
+     - Four-phase handshake on levels. Each side stays idle while it sees the
+       other's reset, and the core counts a request still high after its own
+       reset as taken. The minimum reset lengths cover the other side's
+       synchroniser.
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=reset_min``
+   * - R2
+     - With the reset bases, a record with features 0, 4, 8 and 12 at length
+       1 sends four lane-0 entries to bank 0 in one beat. At queue depth 2 or
+       3 a lane that takes a beat whole can never accept it.
+     - serious
+     - The address unit issues a beat slot by slot as the queues have room,
+       and the bank is (address + local feature) mod 4.
+     - ``+test=directed`` (case ``r2_bank``) at the chosen depth, the
+       project's lane test at depths 2 and 8
+   * - R3
+     - The filling and the draining buffer shared base and limit. Moving
+       feature 60's base from 960 to 512 during a drain sends feature 32's
+       entries as feature 60 with no error.
+     - serious
+     - Each buffer keeps its own copy of the settings, loaded when it starts
+       filling.
+     - ``+test=config``
+   * - R4
+     - A header of 100 entries with ``ingress_last`` on entry beat 10 made
+       the parser read the next header as entries and lose framing until
+       reset. A core reset in mid-cycle let the registered ready and valid
+       complete one more transfer.
+     - serious
+     - ``ingress_last`` decides where a record ends and a mismatch marks the
+       sub-batch. ``ingress_ready`` and ``egress_valid`` are gated by the
+       asynchronously asserted reset.
+     - ``+test=framing``, ``+test=core_reset``
+   * - R5
+     - With a long record 30 and records 31 and 32 of 8 entries, 12 lengths
+       writes were still queued when the swap fired, so stale or misplaced
+       lengths were sent.
+     - serious
+     - The swap also waits for the lengths FIFO to empty, and each FIFO
+       entry carries its buffer.
+     - ``+test=directed`` (case ``r5_short_tail``)
+   * - R6
+     - Macro columns flush with both side edges left 541 M4 tracks on the
+       pin edge for at least 640 pins, and the 28 um 64x64 macro did not fit
+       the 26 um band without turning its M4 stripes parallel to the M5
+       straps.
+     - serious
+     - Logic channels along the west edge, in the middle and along the pin
+       edge, and both 64x64 macros upright in the west channel.
+     - floorplan check in CI, global routing overflow in the flow
+   * - R7
+     - Hub and lanes 1 and 2 hang on different taps and their hops cross
+       one channel. At FF about 1,000 bits miss hold by up to about 20 ps
+       with the full tap spread.
+     - serious
+     - Delay cells on these paths in the top's channels, one per bit,
+       about 106 um2 in all.
+     - tap report, flat timing, hold-buffer area (later runs)
+   * - R8
+     - With features 0 to 3 weighted, the egress merge interleaves their
+       beats, so no feature arrives as one block.
+     - minor
+     - Kept, because one lane fills half an ID beat a cycle and unbroken
+       blocks would take about 2,300 cycles against 1,088. The interface
+       specification defines feature-tagged delivery.
+     - scoreboard of every bench run, ``+test=workload``, ``+test=random``
+   * - R9
+     - The cell ceilings in the limits files are twice the estimates, so a
+       lane of 60,000 cells would pass the size check.
+     - reported serious, not changed
+     - The ceilings stay, because synthesis settings alone move the count by
+       about half. Each level is held to its estimate by the project's own
+       cell-count report and the utilisation targets.
+     - first synthesis, floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Local feature 1 holds addresses 0 to 2 and local feature 0 starts at
+       base 3. Address 2 of feature 1 and address 3 of feature 0 are both
+       word 0 of bank 3, so disjoint ranges overwrite each other with no
+       error.
+     - serious
+     - Base bits 1:0 are tied to zero and read back as zero.
+     - ``+test=config``
+   * - S2
+     - A record cut short by ``ingress_last`` left its missing positions
+       holding an older sub-batch's IDs, delivered without ``egress_error``.
+       A lane with no entry in that record never saw it end, so its sample
+       count fell behind and it never swapped.
+     - serious
+     - The record end flag, with the framing error, goes to every lane. The
+       error is kept per buffer and flags every beat of the sub-batch.
+     - ``+test=framing``
+   * - S3
+     - With the full 595 ps insertion at the egress registers, data leaves
+       about 715 ps after the clock pin edge, against 570 ps. At the ingress
+       registers, a 0 ps minimum input delay against capture at up to 595 ps
+       needs hold delay on every ingress input.
+     - serious
+     - The plan limits the port registers' clock to 400 ps at SS and budgets
+       the ingress hold cells in the parser's area.
+     - tap report and sign-off timing (later runs, not built yet)
+   * - S4
+     - A fabric reset during a register write cleared the bridge's address
+       register while the core could still see the request high, so the
+       core wrote the data to address 0.
+     - serious
+     - The bridge's address, data and direction registers have no reset and
+       load only when a new request starts with the handshake idle.
+     - ``+test=fabric_reset``, the bridge's assertions
+   * - S5
+     - Clearing feature 9's weighted bit while its sub-batch drained made
+       the drain skip that feature's weight beats, although the sub-batch
+       had been filled with the feature weighted.
+     - serious
+     - The weighted bit is copied per buffer with base and limit.
+     - ``+test=config``
+   * - S6
+     - Each partition tree met 80 ps on its own, with one partition's
+       registers at 90 to 170 ps after its tap and a neighbour's at 150 to
+       230 ps, so 140 ps across partitions.
+     - serious
+     - One common tap-to-register window for all trees at both corners, a
+       tighter one for port registers, and hold cells sized from them.
+     - tap report (later runs, not built yet)

@@ -1,0 +1,1138 @@
+Camden-BA plan
+==============
+
+Camden-BA turns raw training records from host DMA into feature-major,
+key-jagged sub-batches for the embedding-lookup tiles. It runs on a 1.0 GHz
+core clock in ASAP7 and is built as a top level (``camden_ba``) around one
+parser partition (``ba_parser``, instance ``u_parser``) and four identical
+lane partitions (``ba_lane``, ``u_lane0`` to ``u_lane3``). The ports,
+registers, record and egress formats, error rules and reset behaviour are
+defined in the interface specification. This plan describes how the block
+is built: the pipelines cycle by cycle, the storage layouts, the derived
+sizes, the floorplan and the clocking.
+
+How a record flows through the block
+------------------------------------
+
+A record is two header beats with the 64 eight-bit lengths, followed by its
+entries packed four to a beat in feature order. The parser takes one beat a
+cycle, computes the 64 inclusive prefix sums ``E[f]`` of the lengths, and tags
+every entry with its feature and with its index ``k`` within that feature's
+run. The hub sends each tagged beat to all four lanes at once, with the slot
+valid bits set only for the features that the lane owns (feature ``f`` lives
+in lane ``f mod 4`` as local feature ``g = f div 4``). A lane turns each entry
+into a buffer address, queues it for the bank that holds that address, and
+writes it into the SRAM macro. After 32 records the lane swaps its two buffers
+and drains the full one as lengths, ID and weight beats, which the hub merges
+onto the egress port.
+
+As an example, take a record whose only non-zero lengths are
+``L[0] = 3``, ``L[2] = 2`` and ``L[5] = 1``. The prefix sums are
+``E[0] = E[1] = 3``, ``E[2] = E[3] = E[4] = 5`` and ``E[5..63] = 6``, so the
+record has ``N = 6`` entries in two entry beats. Entry 3 (beat 0, slot 3) has
+two sums at or below 3, so it belongs to feature 2 with ``k = 3 - E[1] = 0``.
+Entry 5 has five sums at or below 5, so it is feature 5 with
+``k = 5 - E[4] = 0``. Empty features never match, because their sum equals
+the one before. Beat 0 therefore carries three entries for lane 0 (local
+feature 0, ``k`` = 0, 1, 2) and one for lane 2, and beat 1 carries one entry
+for lane 2 and one for lane 1 (local feature 1). In lane 0, with a count of
+``c`` entries from earlier samples, the three entries go to addresses
+``base + c``, ``base + c + 1`` and ``base + c + 2``, which fall in three
+different banks.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Modules
+   * - parser
+     - input register, framing, offset unit, tagger, output register
+     - ``ba_parser``, ``ba_parser_framing``, ``ba_parser_offsets``,
+       ``ba_parser_tagger``
+   * - top (hub)
+     - scatter, egress merge
+     - ``ba_hub_scatter``, ``ba_hub_merge``
+   * - top (west)
+     - AHB-Lite slave, register bridge, core registers and configuration bus
+     - ``ba_ahb_slave``, ``ba_bridge_fabric``, ``ba_bridge_core``,
+       ``ba_core_regs``
+   * - lane
+     - input stage and swap control, feature table, address unit, bank write
+       queues, entry buffers, lengths FIFO and lengths buffers, drain unit
+     - ``ba_lane``, ``ba_lane_input``, ``ba_lane_feature_table``,
+       ``ba_lane_address``, ``ba_lane_bank_queue``,
+       ``ba_lane_lengths_fifo``, ``ba_lane_drain``
+   * - all
+     - wrappers for register slices, clock gates, synchronisers and macros
+     - ``ba_skid``, ``ba_clock_gate``, ``ba_sync``, ``ba_reset_sync``,
+       ``ba_sram_256x64``, ``ba_regfile_64x64``
+
+Every stream stage is a ``ba_skid``: a two-entry slice whose ready comes from
+a flop, so a stall never reaches further back than one stage in one cycle.
+Every partition port is registered next to its pin, and every ready or valid
+output of a partition is gated by that partition's asynchronously asserted
+reset.
+
+Parser
+------
+
+The parser is one pipeline of five register stages that all move together
+while the output register has room. We number clock edges from the edge at
+which the beat is taken into the input register. The first entry beat of a
+record waits one cycle in the input register when header 1 is directly ahead
+of it, and its later stages are then one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work done in the cycle before the edge
+   * - 0
+     - input register (``u_ingress``)
+     - ``ingress_valid`` and ``ingress_ready`` handshake at the north pins
+   * - 1
+     - framing stage
+     - classify the beat as header 0, header 1, entry beat or discarded beat
+       from the framing state and ``ingress_last``; count entry beats; for a
+       header, prefix levels 1 and 2 of its 32 lengths
+   * - 2
+     - compare stage
+     - compare the four slot indices ``i = 4b + s`` with all 64 prefix sums,
+       giving one thermometer per slot; mark slots with ``i >= N`` invalid;
+       flag a record cut short; for a header, prefix levels 3 and 4
+   * - 3
+     - select stage
+     - turn each thermometer into the feature number and select ``E[f-1]``;
+       for a header, prefix level 5 and ``E[31]`` into the sum registers
+   * - 4
+     - output register (``u_tag``)
+     - ``k = i - E[f-1]`` (eight bits); ``tag_*`` leave from this register
+
+The framing state machine has the states ``HEADER0``, ``HEADER1``,
+``ENTRIES``, ``DISCARD`` and ``PAD``. It follows the rules of the interface
+specification, section Framing errors. ``PAD`` sends the zero-length header 1
+beat that follows a header 0 carrying ``ingress_last``, so the input register
+holds that header for one extra cycle. An empty record is recognised from its
+all-zero header beats and goes straight on to the next record.
+
+Offset unit
+~~~~~~~~~~~
+
+The 64 prefix sums are 14 bits wide (at most 64 x 255 = 16,320). A header's
+32 lengths pass a five-level prefix network that travels with the header:
+levels 1 and 2 while it is in the input register, levels 3 and 4 in the
+framing stage, and level 5 in the compare stage, where ``E[31]`` is added for
+header 1. The sums are registered as the header leaves the compare stage. The
+two headers share the network because they pass one cycle apart. For a
+record whose header 0 is taken at edge 0, ``E[0..31]`` is registered at edge
+3 and ``E[32..63]`` at edge 4. The first entry beat, taken at edge 2, would
+compare against the sums in the cycle before edge 4, so it waits one cycle in
+the input register and compares in the cycle after edge 4. No other beat
+waits.
+
+There is one set of sum registers, and it changes only when a header leaves
+the compare stage. At that edge the last entry beat of the previous record
+has passed the compare stage and takes its ``E[f-1]`` into the select stage,
+so back-to-back records never see each other's sums. The framing stage needs
+``N = E[63]`` to detect a count that runs out before ``ingress_last``. The
+first entry beat of a record is always an entry, and ``N`` is ready when the
+second one arrives.
+
+Tagger
+~~~~~~
+
+For slot ``s`` of entry beat ``b`` the entry index is ``i = 4b + s``. Its
+feature is the number of prefix sums at or below ``i``, which skips empty
+features, and ``k = i - E[f-1]`` with ``E[-1] = 0``. The compare stage works
+on the upper 12 bits of each sum against ``b`` and on the lower two bits
+against ``s``, so one 12-bit comparison per sum serves all four slots. The
+select stage finds the single position where the thermometer steps, encodes
+it as the feature and selects the low eight bits of the sum below it. Since
+``k`` is below 256, the subtraction is done modulo 256.
+
+Hub scatter
+-----------
+
+Each tag beat is offered to four per-lane ``ba_skid`` stages and is taken only
+when all four have room, so every lane sees every header beat and every
+record end. ``tag_ready`` is the AND of the four registered ready bits. For
+lane ``L`` the hub sets slot ``s`` valid when ``tag_slot_valid[s]`` is high
+and ``tag_slot_feature[6s+1:6s] == L``, passes ``tag_slot_feature[6s+5:6s+2]``
+as the local feature and ``k`` unchanged, and keeps bits 47:0 of each slot.
+In header beat ``h`` the lane's eight lengths replace the low 64 bits of
+``scatter_data``: byte ``j`` is ``tag_data`` byte ``4j + L``, the length of
+local feature ``8h + j``. The header, end and error flags go to every lane.
+The scatter stage adds one cycle (edge 5).
+
+Lane
+----
+
+Input stage and swap control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scatter port enters a ``ba_skid`` next to the pins (edge 6). From there a
+header beat is taken into the lengths FIFO and the feature table, and an entry
+beat into the address register. A sample counter counts end beats. After the
+32nd end beat of a sub-batch the lane takes nothing more until the swap.
+
+Feature table
+~~~~~~~~~~~~~
+
+The feature table holds three sets of settings for the 16 local features.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Contents
+     - Loaded
+   * - written table
+     - base (bits 10:2), limit (11 bits), weighted
+     - from each ``cfg_*`` write, through a register at the pins; 64 entries a
+       feature after reset
+   * - fill copy
+     - base, limit, weighted, running count (saturating at 1,024), overflow
+       bits, framing bit
+     - settings from the written table when the lane takes header 0 of
+       sample 0; counts and flags cleared at the swap and in reset
+   * - drain copy
+     - the fill copy of the buffer being drained
+     - at each swap
+
+The running count of a local feature advances once per record, one cycle
+after the record's end beat, by the length latched from that record's header
+beats. At the next record's header 1 beat, the table registers for every
+local feature its origin ``base + count`` and its room
+``min(limit, 1024) - origin``, clamped to 0 and 256. Every entry of that
+record uses this origin and room, so same-feature entries in one beat or in
+back-to-back beats differ only in ``k``. This is how the lane counts up to
+four same-feature entries a cycle without any carry from one beat to the
+next. A short record still advances the counts by its header's lengths, as
+the interface specification requires.
+
+Address unit
+~~~~~~~~~~~~
+
+For slot ``s`` with local feature ``g`` the address is
+``origin[g] + k``. The entry is dropped, and the feature's overflow bit and
+``status_overflow`` pulse are set, when ``k >= room[g]``. Otherwise the bank
+is ``(address + g) mod 4`` and the word is ``address div 4``. The address,
+bank, word and data of all four slots are held in the address register
+(edge 7).
+
+The held entries go to the bank queues by rank: an entry's rank is the number
+of held entries in earlier slots that go to the same bank, and it is issued
+when its rank is below that bank's free places. A beat whose entries all fit
+leaves in one cycle. One that does not fit is issued over several cycles,
+slot by slot as places free up, while the input stage holds the next beat.
+Each bank therefore receives its entries in ingress order. Four entries for
+one bank pass even at depth 2, in two cycles or more.
+
+The bank rotation by ``g`` matters when features start at aligned bases.
+With the reset bases (64 entries a feature), a record where features 0, 4, 8
+and 12 each have one entry sends lane 0 addresses 0, 64, 128 and 192. Without
+the rotation all four would go to bank 0, and with it they go to banks 0, 1,
+2 and 3. Base bits 1:0 are tied to zero, so two features with disjoint address
+ranges can never share a word. For example, if feature 1 held addresses 0 to
+2 and feature 0 were allowed base 3, address 2 of feature 1 and address 3 of
+feature 0 would both be word 0 of bank 3.
+
+Bank write queues and entry buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has one queue of ``WRITE_QUEUE_DEPTH`` entries (parameter of
+``ba_lane``, planned 4, allowed 2 to 8). A queue entry is the eight-bit word
+and the 48-bit entry. A queue takes up to four entries a cycle and writes its
+head into its bank's macro of the fill buffer every cycle it is not empty.
+An entry issued before edge 8 is in the queue after edge 8 and is captured by
+the macro at edge 9 when the queue was empty.
+
+The entry buffers are eight ``ba_sram_256x64`` macros, ``u_bank_b<b>_<n>``
+for buffer ``b`` and bank ``n``. Each word holds one entry, with bits 63:48
+written as zero. The fill buffer's macros are only written and the drain
+buffer's only read, so the single port of each macro is never shared.
+
+Lengths FIFO and lengths buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each header beat puts one entry into the lengths FIFO: the fill buffer
+index, the sample number, the half (header 0 or 1) and the lane's eight
+lengths. The FIFO is four entries deep and holds the input stage when full.
+Each entry becomes eight masked byte writes into the ``ba_regfile_64x64`` of
+its own buffer (``u_lengths_b0``, ``u_lengths_b1``), one per cycle, so one
+record costs 16 writes per lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - word
+     - ``4g + j`` holds samples ``8j`` to ``8j + 7`` of local feature ``g``
+   * - byte
+     - sample ``s`` is byte ``s mod 8`` of word ``4g + s div 8``
+   * - write for length ``j`` of half ``h`` of sample ``s``
+     - word ``4(8h + j) + s div 8``, mask ``0xFF << 8 (s mod 8)``
+   * - drain read of feature ``g``
+     - words ``4g`` to ``4g + 3``, word ``j`` giving bytes ``8j`` to
+       ``8j + 7`` of the lengths beat
+
+Because each FIFO entry carries its buffer, lengths still queued at a swap
+always land in the buffer they belong to.
+
+Buffer swap
+~~~~~~~~~~~
+
+A lane swaps its buffers when all of the following hold:
+
+* the 32nd end beat of the sub-batch has been taken;
+* the address register and all four bank queues are empty;
+* the lengths FIFO is empty;
+* the count step of the last record has been applied;
+* the drain unit has finished the other buffer.
+
+At the swap the fill buffer becomes the drain buffer, the drain copy takes the
+fill copy, the fill copy clears its counts and flags, and the drain unit
+starts. Until then the input stage holds ``scatter_ready`` low, which stalls
+the hub and ingress. A buffer starts filling when the lane takes header 0 of
+sample 0, and only then does the fill copy load its settings from the written
+table. Settings written while traffic runs therefore take effect from the next
+sub-batch that the lane starts filling, a write that reaches the written table
+in the cycle of that header goes to the sub-batch after it, and settings
+written after a core reset and before the first record apply to the first
+sub-batch.
+
+Drain unit
+~~~~~~~~~~
+
+For each local feature in order the drain unit sends one lengths beat (four
+reads of the lengths macro), then ``ceil(n/8)`` ID beats of two reads each,
+then, if the drain copy marks the feature weighted, ``ceil(n/16)`` weight
+beats of four reads each. ``n = min(count, max(0, min(limit, 1024) - base))``.
+A read takes word ``base/4 + r`` of all four banks, and entry ``j`` of that
+word is in bank ``(j + g) mod 4``. Entries beyond ``n`` are zeroed in the
+beat. Read data is registered, assembled into a 256-bit beat and passed to
+the output ``ba_skid`` at the pins. A beat is started only while fewer than
+three are outstanding, so an assembled beat always finds room.
+``drain_error`` is the feature's overflow bit or the buffer's framing bit.
+``drain_last`` marks the feature's last beat and ``drain_batch_last`` the last
+beat of local feature 15.
+
+Egress merge
+------------
+
+Each lane's drain stream enters a ``ba_skid`` in the hub. A round robin takes
+one beat a cycle from the lanes that still have beats of the current
+sub-batch into the output ``ba_skid`` at the south pins. A lane whose
+``drain_batch_last`` beat has passed is not served again until all four have
+passed theirs, and ``egress_batch_last`` is set on the fourth one.
+``egress_feature`` is ``{drain_feature, L}``. The merge adds two stages, and
+``egress_valid`` is gated by the top's core reset.
+
+Registers
+---------
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+The slave on ``fabric_clk`` decides every response in the address phase and
+drives ``hreadyout``, ``hresp`` and ``hrdata`` from registers. Fabric-side and
+unmapped addresses answer with no wait state, a bad size or alignment gets
+the two-cycle ERROR response, and a core-side address holds ``hreadyout`` low
+while the bridge carries the access.
+
+Register bridge
+~~~~~~~~~~~~~~~
+
+The bridge is a four-phase handshake on a request level and an acknowledge
+level, each through a ``ba_sync`` two-flop synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Fabric half (``fabric_clk``)
+     - Core half (``core_clk``)
+   * - 1
+     - with request low and synchronised acknowledge low, load address, data
+       and direction, raise request
+     -
+   * - 2
+     -
+     - synchronised request high: capture address, data and direction, perform
+       the access one cycle later, register the read data, raise acknowledge
+   * - 3
+     - synchronised acknowledge high: end the AHB transfer, lower request
+     -
+   * - 4
+     -
+     - synchronised request low: lower acknowledge
+
+Steps 1 to 3 take about 5 core cycles and 4 to 5 fabric cycles, so the host
+sees five or six wait states on a core-side access. The address, data and
+direction registers of the fabric half have no reset and load only at step
+1, so a fabric reset can never present a half-cleared address to the core.
+Each half synchronises the other side's raw reset pin. The fabric half fails
+an access (ERROR) while it sees the core in reset and drops a request in
+flight. The core half counts a request that is still high after its own reset,
+or while it sees the fabric in reset, as already taken, so no request is
+performed twice.
+
+Core registers and configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core register block holds the master copy of ``FEATURE[0..63]`` for
+readback, the status, enable, batch count and overflow registers. It
+registers the status events from the hub and the lanes before setting the
+sticky bits. A ``FEATURE`` write also goes to lane ``f mod 4`` as one write of
+local feature ``f div 4`` through two register stages, with the second stage
+at the lane ports. The ``cfg_feature``, ``cfg_base``, ``cfg_limit`` and
+``cfg_weighted`` bus (27 bits, two of them the constant zero bits of the base)
+is shared by the four lanes, and each lane has its own ``cfg_valid``.
+
+Reset synchronisers
+~~~~~~~~~~~~~~~~~~~
+
+The parser, each lane and the top's core logic each have their own
+``ba_reset_sync`` on ``core_clk``, fed by the raw ``core_rst_n`` pin. The AHB
+side has one on ``fabric_clk``. ``test_mode`` bypasses them.
+
+Latency
+-------
+
+The requirement allows 11 cycles from an ingress beat accepted (edge 0) to
+its entries captured by their bank macros, without contention. The edges in
+the table are those of the first entry beat of a record, which waits for its
+sums. Every other beat is one edge earlier from the framing stage on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Allocated cycles
+     - Stages built (edge at the end of each)
+   * - parser
+     - 5, including at most one wait for the prefix sums
+     - wait in the input register (1), framing (2), compare (3), select (4),
+       output register (5)
+   * - hub
+     - 1
+     - scatter skid (6)
+   * - lane
+     - 4
+     - input skid (7), address register (8), queue (9), macro write (10)
+   * - spare
+     - 1
+     - edge 11 unused
+
+The first entry beat's entries are therefore captured 10 cycles after the
+beat was accepted, and those of every other beat 9 cycles after. A beat that
+has to be issued slot by slot, or a full lengths FIFO, adds cycles only under
+contention. The project's own latency test measures the figure from the SRAM
+wrapper's writes.
+
+Throughput
+----------
+
+Ingress takes one beat a cycle, less the one cycle per record in which the
+first entry beat waits for its sums. A nominal sub-batch of 4,096 entries is
+32 x 2 = 64 header beats plus 4,096 / 4 = 1,024 entry beats, so 1,088
+ingress beats, which take 1,088 + 32 = 1,120 cycles at the parser's pace
+(97.1%). The other units keep up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Work per nominal sub-batch
+     - Cycles
+   * - ingress
+     - 64 + 1,024 beats, one wait per record
+     - 1,088 + 32 = 1,120
+   * - lane writes
+     - about 1,024 entries, four banks at one write a cycle each
+     - 256 bank cycles, absorbed by the queues except on bank conflicts
+   * - lengths writes
+     - 32 records x 16 writes per lane
+     - 512
+   * - lane drain (all weighted)
+     - 16 x 4 lengths reads + 1,024 / 4 ID reads + 1,024 / 4 weight reads
+     - 64 + 256 + 256 = 576
+   * - egress
+     - at most 64 lengths beats, 512 + 64 = 576 ID beats (one partial beat
+       per feature), 256 + 64 = 320 weight beats
+     - at most 960
+
+A lane's drain needs 576 cycles of reads, but its beats share the egress
+port with the other three lanes, so draining a sub-batch takes up to 960
+cycles, against 1,120 for filling the next. The drain therefore ends before
+the next fill does, and the swap normally waits only for the last records'
+writes. One lane can fill only half an ID beat a cycle, which is why beats of
+different features are interleaved on the egress port.
+
+Short records are limited by the lengths FIFO. A record with ``E > 0``
+entry beats occupies ``3 + E`` cycles (two headers, the wait and its entry
+beats) and needs 16 write cycles in each lane, so it keeps up only when
+``3 + E >= 16``, that is ``E >= 13`` (49 entries or more). Shorter records
+build up a backlog of ``13 - E`` cycles each. The FIFO holds four entries of
+eight writes, and header 1 of a record needs a free entry one cycle after
+header 0, so ingress does not stall as long as the backlog in front of a record's header 0 stays at or below 17 write
+cycles. For example, a run of records of 8 entry beats adds 5 cycles each and
+stalls ingress for a cycle from the fifth record on. A run of empty records
+(two beats, no wait) settles at one record every 16 cycles (12.5% of the beat
+rate).
+
+Bank conflicts arise only when one beat carries entries of two or more local
+features of the same lane whose addresses map to the same bank. Entries of
+one feature in a beat always go to different banks. With depth ``D``, a bank
+can absorb ``D`` entries before the address unit has to issue slot by slot,
+and every queue place beyond the worst single-beat burst absorbs one
+conflicting entry of the following beats. Depth 4 lets any single beat enter
+empty queues in one cycle. The reference model predicts the bench workload's
+sustained rate for each depth from 2 to 8. Those predictions and the
+measured rate are added to this section once both runs are complete.
+
+The depth chosen at the first synthesis is recorded here together with the
+resulting cell counts.
+
+Derived sizes
+-------------
+
+Cell areas and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We take 0.12 um2 a cell and 20% growth from synthesis to routing, so
+0.144 um2 a placed cell. Utilisation is standard-cell area over the core area
+less the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Parser
+   * - cells (estimate)
+     - 20,000
+     - 18,000
+   * - cell area with growth
+     - 20,000 x 0.144 = 2,880 um2
+     - 18,000 x 0.144 = 2,592 um2
+   * - ingress hold cells (see Clock budgets)
+     - none
+     - 1,806 x 0.102 = 184 um2
+   * - target utilisation
+     - 54%
+     - 52%
+   * - area for cells
+     - 2,880 / 0.54 = 5,333 um2
+     - (2,592 + 184) / 0.52 = 5,338 um2
+   * - macros
+     - 8 x 16.72 x 42 + 2 x 8.36 x 28 = 6,086 um2
+     - none
+   * - core area needed
+     - 11,419 um2
+     - 5,338 um2
+   * - core outline
+     - 104.0 x 111.24 um (11,569 um2)
+     - 80.03 x 66.96 um (5,359 um2)
+   * - utilisation at the estimate
+     - 2,880 / 5,483 = 52.5%
+     - 2,776 / 5,359 = 51.8%
+
+The lane's height is set by its two macro rows (2 x 42 um) and the 26 um band
+between them, 110 um. Its width follows from the area: 11,419 / 110 =
+103.8 um, rounded to 104 um. That width holds the four macro columns
+(4 x 16.72 = 66.88 um) and three logic channels of 15, 12 and 10.12 um, the
+first of which also holds the two 64x64 macros. A bank's pins land on tracks
+only if its origin sits on both the 0.27 um rows and the 48 nm M4 tracks, a
+2.16 um grid, so the north row starts at 69.12 um. That widens the band to
+27.12 um and makes the lane 412 rows (111.24 um) tall, which brings the
+estimate's utilisation down to 52.5%. The parser is 80 um wide to fill the
+centre column, and 5,338 / 80.03 = 66.7 um gives 248 rows (66.96 um). Each
+partition adds four sites (0.216 um) of margin on its east and west edges,
+outside the rows, so its supply pins are only its M5 straps.
+
+The first synthesis gives the measured cell counts, which are entered in
+this section. The outlines are then fixed again from them with the same rule:
+the parser's height follows its synthesised area, and the lane's width
+follows its channels.
+
+Strip
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Width (um)
+   * - AHB region
+     - 0.2 to 10.2
+     - 10
+   * - channel
+     - 10.2 to 12.3
+     - 2
+   * - ``u_lane0``
+     - 12.3 to 116.7
+     - 104.4
+   * - channel A
+     - 116.7 to 126.7
+     - 10
+   * - ``u_lane1``
+     - 126.7 to 231.2
+     - 104.4
+   * - channel B
+     - 231.2 to 243.2
+     - 12
+   * - centre column (parser north, hub south)
+     - 243.2 to 323.7
+     - 80.5
+   * - channel C
+     - 323.7 to 335.7
+     - 12
+   * - ``u_lane2`` (mirrored)
+     - 335.7 to 440.2
+     - 104.4
+   * - channel D
+     - 440.2 to 450.2
+     - 10
+   * - ``u_lane3`` (mirrored)
+     - 450.2 to 554.6
+     - 104.4
+   * - east margin
+     - 554.6 to 556.7
+     - 2
+
+Coordinates are rounded to 0.1 um, and the floorplan snaps every edge to the
+0.054 um site grid. The strip is 556.7 x 111.24 um, an aspect ratio of 5.0.
+In the centre column the parser occupies y = 43.2 to 110.2 um and the hub
+y = 0 to 42.2 um, with 1 um between them and 1 um above the parser for the
+top's pins. The top's own logic (16,000 cells, 2,304 um2 with growth) has
+the AHB region (1,110 um2), the hub (3,400 um2), the channels
+(48 x 111.24 = 5,340 um2) and the strip above the parser, about 9,900 um2 in
+all. Every channel is at most 12 um wide.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Per lane
+     - Power for IR drop
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.2
+     - 8
+     - 2.5 mW
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 234.1
+     - 2
+     - 1.5 mW
+
+Both macros have their pins on one long edge in M4 and supply stripes in M4.
+A lane's macros draw 8 x 2.5 + 2 x 1.5 = 23 mW, and the four lanes 92 mW.
+
+Pin counts
+~~~~~~~~~~
+
+The counts come from the port widths of the interface specification,
+sections Top-level ports and Partition ports. A pin takes every second track
+of its layer, because the via and its neighbour need the track beside it.
+M4 and M5 have a pitch of 48 nm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition and edge
+     - Ports
+     - Pins
+     - Layer
+     - Tracks (sites)
+     - Use
+   * - lane, centre-facing edge (111.24 um)
+     - scatter 249 in + ready, drain 266 out + ready, cfg 28, status 16,
+       ``core_rst_n``, ``scan_en``, ``test_mode``, scan 16
+     - 580
+     - M4
+     - 2,317 (1,158)
+     - 50%
+   * - lane, north edge, centre
+     - ``core_clk``
+     - 1
+     - M5
+     -
+     -
+   * - parser, north edge (80.46 um)
+     - ``ingress_*`` 258 in + ready, ``core_clk``
+     - 260
+     - M5
+     - 1,676 (838)
+     - 31%
+   * - parser, south edge (80.46 um)
+     - ``tag_*`` 321 out + ready, ``core_rst_n``, ``scan_en``,
+       ``test_mode``, scan 16
+     - 341
+     - M5
+     - 1,676 (838)
+     - 41%
+   * - top, north edge over the centre column
+     - ``ingress_*`` 259, ``core_clk``
+     - 260
+     - M5
+     - 1,676 (838)
+     - 31%
+   * - top, south edge under the centre column
+     - ``egress_*`` 268 out + ready
+     - 269
+     - M5
+     - 1,676 (838)
+     - 32%
+   * - top, west edge (111.24 um)
+     - AHB 93, ``irq``, ``fabric_clk``, two resets, ``scan_en``,
+       ``test_mode``, scan 18
+     - 117
+     - M4
+     - 2,317 (1,158)
+     - 10%
+
+A lane has 581 pins and the parser 601. The lane's centre-facing channel
+keeps M1 to M4 free over the lane's whole height, so all 2,317 M4 tracks of
+that edge are reachable.
+
+Routing over the lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes the far lanes' streams over the near lanes on M6 (horizontal,
+64 nm pitch), with repeaters and registers only in the channels and the hub.
+Over a lane there are 111.24 / 0.064 = 1,738 M6 tracks. The clock trunk
+and its legs run along one row of M6 with double width and spacing. That row
+takes three tracks, and we keep one free track on each side of it, so five
+tracks are reserved. We also set aside 20% of the tracks for the power via
+stacks from M8 down to the lanes' M5 straps, which leaves
+1,738 x 0.8 - 5 = 1,385 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Over ``u_lane1``
+     - Over ``u_lane2``
+   * - far lane's scatter (249) and ready
+     - 250
+     - 250
+   * - far lane's drain stream (266) and ready
+     - 267
+     - 267
+   * - shared configuration bus (25 driven bits)
+     - 25
+     - 25
+   * - ``cfg_valid`` and ``status_overflow`` of the lanes beyond
+     - 3 x 17 = 51 (lanes 1 to 3)
+     - 17 (lane 3)
+   * - scan segments crossing the lane (8 bits each)
+     - 4 x 8 = 32
+     - 2 x 8 = 16
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 3
+     - 3
+   * - total
+     - 628 (45% of 1,385)
+     - 578 (42% of 1,385)
+
+Lane 1 carries more because the configuration bus and the status of lanes 1
+to 3 come from the AHB region at the west end. Lane 0 carries only that
+traffic (about 110 tracks), and lane 3 none. The trunk's tracks and their
+neighbours are kept free by a routing blockage along the trunk row.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+The requirement allows 595 ps of insertion, 15 ps between taps, 80 ps of
+skew inside a partition and 100 ps across partitions. The ports do not allow
+the full insertion budget to be used. With 400 ps outside the block and 30 ps
+of uncertainty, egress data must leave within
+1,000 - 400 - 30 = 570 ps of the ``core_clk`` pin edge. After about 85 ps of
+clock-to-output and 35 ps to the pin at SS, the egress registers need their
+clock by about 450 ps. ``ingress_ready`` has 450 ps outside, so it must leave
+within 520 ps and its register needs the clock by 400 ps. On the input side,
+``ingress_*`` has a minimum input delay of 0 ps, so every later clock arrival
+at the ingress registers is hold margin that must be made up with delay
+cells.
+
+A second rule follows from the skew limits. If each tree only met 80 ps on
+its own, one partition could clock its registers from 90 to 170 ps after its
+tap and a neighbour from 150 to 230 ps, and the hop between them would see
+230 - 90 = 140 ps. We therefore give all trees one common window, measured
+from their tap, and a tighter window for the port registers, at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - SS (ps)
+     - FF (ps)
+   * - ``core_clk`` pin to each of the five taps
+     - 200 to 215
+     - 105 to 120
+   * - tap to any register (lane, parser, hub, AHB core registers)
+     - 155 to 225
+     - 80 to 115
+   * - tap to a port register (partition ports, ingress and egress registers)
+     - 155 to 185
+     - 80 to 95
+   * - ``fabric_clk`` pin to any fabric register
+     - at most 120
+     - at most 60
+
+The checks at SS are:
+
+* insertion: 215 + 225 = 440 ps, within 595 ps;
+* skew inside a partition: 225 - 155 = 70 ps, within 80 ps;
+* skew across partitions: (215 + 225) - (200 + 155) = 85 ps, within 100 ps;
+* egress and ``ingress_ready`` registers: 215 + 185 = 400 ps, within the
+  450 ps limit of egress and at the 400 ps limit of ``ingress_ready``;
+* port register to port register across taps: 400 - 355 = 45 ps.
+
+At FF the skew inside a partition is 35 ps and across partitions
+(120 + 115) - (105 + 80) = 50 ps.
+
+Hold cells are sized from these windows with 5% OCV on the unshared clock
+path, 8 ps hold uncertainty, and at FF a clock-to-output of 33 ps (minimum),
+a hold time of 12 ps and about 36 ps for an ``HB4xp67_ASAP7_75t_R`` delay cell
+(0.102 um2). For a launch at ``a`` and a capture at ``c`` after the shared
+part of the tree, the data path needs at least
+``1.05 c - 0.95 a + 12 + 8`` ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class at FF
+     - Launch, capture (ps)
+     - Needed, present (ps)
+     - Cells per bit
+     - Bits
+     - Area (um2)
+   * - ingress pins to parser input register
+     - 0 (pin), 120 + 95
+     - 246, about 10
+     - 7 x HB4
+     - 258
+     - 184, in the parser
+   * - ``egress_ready`` to hub output register
+     - 0 (pin), 120 + 95
+     - 246, about 10
+     - 7 x HB4
+     - 1
+     - 0.7
+   * - hub and lanes 1 and 2, either way (one channel)
+     - 105 + 80, 120 + 95, sharing 20 ps of drop
+     - 68, 36
+     - 1 x HB4
+     - 2 x 517 = 1,034
+     - 106, in channels B and C
+   * - parser to hub, lane 0 to AHB core registers (same tap)
+     - 80, 95
+     - 44, 36
+     - 1 x HB1 (0.058 um2)
+     - 322 + 42
+     - 21
+   * - hub and lanes 0 and 3, AHB core registers and lanes 1 to 3
+     - long wires with repeaters
+     - met by wire delay
+     - none
+     -
+     -
+   * - AHB inputs on ``fabric_clk``
+     - 0 (pin), 60
+     - 83, about 10
+     - 2 x HB4 + 1 x HB1
+     - 59
+     - 15
+
+The top's hold cells come to about 145 um2 against its limit of 10% of
+2,304 um2 (230 um2), and the parser's 184 um2 against 10% of 2,776 um2
+(278 um2), leaving 94 um2 for hold repairs inside the parser. The 7 delay
+cells on each ingress input cost about 7 x 75 = 525 ps at SS. The ingress
+setup check still passes easily: the data arrives by 450 + 525 + 20 = 995 ps
+and is captured at 1,000 + 0.95 x 355 - 30 - 20 = 1,287 ps.
+
+IR drop
+~~~~~~~
+
+The static drop limit of 3% per rail is split between the levels, since
+their drops add. Each partition's own grid may drop 2% (14 mV at 0.7 V),
+measured from its M5 supply pins. The top's grid may drop 1% (7 mV), measured
+from the M9 straps to the partitions' M5 pins. The analysis takes each
+256x64 macro at 2.5 mW and each 64x64 macro at 1.5 mW, so 23 mW per lane
+(about 33 mA at 0.7 V) on top of the logic, whose power comes from the
+workload run's activity.
+
+Floorplan
+---------
+
+From west to east the strip holds the AHB region, ``u_lane0``, ``u_lane1``,
+the centre column, ``u_lane2`` and ``u_lane3``, at the coordinates given
+under Strip. Records enter at the north edge of the centre column and go
+straight down into the parser, the hub sits over the egress pins at the
+south edge, and the AHB-Lite pins, the test pins and ``fabric_clk`` are on
+the west edge. ``core_clk`` enters at (283.4, 111.2), the centre of the centre column's
+north edge.
+
+Lanes 0 and 1 are placed as drawn (R0), with their pins on the east edge.
+Lanes 2 and 3 are the same abstract mirrored about the y axis (MY), with
+their pins on the west edge, so every lane faces the centre column. Each
+lane's pins face a top channel (A, B, C or D), where the top places the
+lane's repeaters, the configuration registers and, in channels B and C, the
+hold delay cells of the short hops.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The coordinates are those of ``u_lane0``'s core as drawn, rounded to 0.1 um,
+with the pin edge at x = 104.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - west channel
+     - 0 to 15.0
+     - 0 to 111.2
+     - ``u_lengths_b0`` (y 58.3 to 86.3) and ``u_lengths_b1`` (y 25.9 to
+       53.9) at x 0.5 to 8.9, orientation MY with pins facing east; logic for
+       column 1 and the lengths writes
+   * - column 1 (bank 0)
+     - 15.0 to 31.7
+     - 69.1 to 111.1 and 0 to 42.0
+     - ``u_bank_b0_0`` north, ``u_bank_b1_0`` south, R0, pins west
+   * - column 2 (bank 1)
+     - 31.8 to 48.5
+     - as column 1
+     - ``u_bank_b0_1``, ``u_bank_b1_1``, MY, pins east
+   * - middle channel
+     - 48.5 to 60.5
+     - 0 to 111.2
+     - logic for columns 2 and 3
+   * - column 3 (bank 2)
+     - 60.5 to 77.2
+     - as column 1
+     - ``u_bank_b0_2``, ``u_bank_b1_2``, R0, pins west
+   * - column 4 (bank 3)
+     - 77.2 to 93.9
+     - as column 1
+     - ``u_bank_b0_3``, ``u_bank_b1_3``, MY, pins east
+   * - pin channel
+     - 93.9 to 104.0
+     - 0 to 111.2
+     - every partition pin, the port registers, input and output slices
+   * - band
+     - 0 to 104.0
+     - 42.0 to 69.1
+     - address unit, queues, feature table, drain unit
+
+Buffer 0 is in the north row and buffer 1 in the south row, so each bank's
+two macros share a column and one set of channel wiring. Every macro's pin
+edge faces a channel. The macros block M1 to M4 and the lane routes only up
+to M5, so signals cross the lane only through the band, which joins the
+three channels. The 64x64 macros are 28 um tall, taller than the band, so
+they stand upright in the west channel, centred on the band with their pins
+facing it. Standing upright, their M4 supply stripes run across the lane's
+vertical M5 straps and are strapped by them. Every macro edge that faces
+logic has a 0.5 um placement halo.
+
+Clocking
+--------
+
+``core_clk`` is distributed by a scripted H-tree on M6 and M7 with a
+non-default rule of double width and spacing. The script takes the tap
+positions from the placed partitions, so it follows the floorplan when the
+outlines change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Route
+     - Length (um)
+   * - drop
+     - M7 from the pin at (283.4, 111.2) to the trunk centre at
+       (283.4, 101.2)
+     - 10
+   * - trunk
+     - M6 at y = 101.2 from the centre to the branch points at x = 121.7
+       (channel A) and x = 445.2 (channel D)
+     - 2 x 161.7
+   * - legs
+     - M6 from each branch point to the centre line of its two lanes
+       (x = 64.5, 179.0, 387.9 and 502.4)
+     - 4 x 57.2
+   * - risers
+     - M7 from each leg up to the lane's tap on its north edge
+     - 4 x 10
+   * - parser leg
+     - from the trunk centre to the parser's tap at (283.4, 110.2),
+       delay-matched
+       to the lane legs with sized buffers
+     -
+
+Each lane tap sees 10 + 161.7 + 57.2 + 10 = 238.9 um from the pin, and the
+tree is symmetric about x = 283.4 because the branch points sit midway
+between their lanes and the channels on both sides of the centre column are
+equal. The parser's tap is only a few microns from the pin, so its leg gets
+the same number of buffer stages and a load matched to a lane leg, to land
+within the 15 ps tap spread. There are five taps, one per partition, each
+being the partition's ``core_clk`` pin at the centre of its north edge.
+
+The hub hangs on the parser's tap, through a branch down the centre column.
+The AHB region's core-side registers (core half of the bridge, core
+registers, configuration pipeline) hang on lane 0's tap. The hops from the
+hub to lanes 0 and 3 are long, and their wire and repeater delay covers hold.
+The hops to and from lanes 1 and 2 cross one channel and get the delay cells
+of the table under Clock budgets. The tap report lists every tap's arrival
+and every neighbour path's hold slack at SS and FF.
+
+``fabric_clk`` enters on the west edge and has its own small tree in the AHB
+region. It clocks only the AHB slave, the fabric half of the bridge and the
+``irq`` synchroniser.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered next to its pin on both sides, so each
+port path is one hop from a flop in one level to a flop in the other. The hop
+has 1,000 - 30 = 970 ps, which we split between the partition and the top.
+The partition side needs about 120 ps (60 ps clock-to-output, the reset gate
+on valid and ready and a pin buffer, or on inputs a pin buffer, the slice's
+enable logic and 30 ps setup) and gets 320 ps. The top side needs about
+320 ps with 5% derate (60 ps clock-to-output, about 170 ps for up to 210 um of
+repeated M6 from lane 0's or lane 3's pin edge to the far side of the hub,
+60 ps of scatter or merge logic, and setup) and gets 650 ps, which also covers
+the tap spread and the skew across partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Outside, max and min (ps)
+     - Inside (ps)
+   * - lane: ``scatter_*``, ``drain_*``, ``cfg_*``, ``status_overflow``
+     - 650, 0
+     - 320
+   * - parser: ``tag_*``
+     - 650, 0
+     - 320
+   * - parser: ``ingress_valid``, ``ingress_data``, ``ingress_last``
+     - 500 (450 outside the block and 50 of top wire), 0
+     - 470
+   * - parser: ``ingress_ready``
+     - 500
+     - 470
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 650, 0
+     - 320
+   * - ``scan_in``, ``scan_out`` in ``shift`` (10 ns period)
+     - 2,500 each way
+     - 7,470
+
+The budgets count from the partition's mean clock arrival at its registers,
+so a partition's own tree depth is not charged to the top. In ``shift`` the
+functional ports keep their ``func`` numbers. The first synthesis met every
+lane port with margin. The tightest partition-side path was the reset-gated
+valid and ready output (about 230 of the 320 ps), and the tightest top-side
+path ran from the merge slice to ``u_lane0/drain_ready`` (met with no margin
+in the estimate).
+
+The ingress rows are referred to the parser's mean clock arrival, which the
+windows of Clock budgets place about 380 ps after the ``core_clk`` pin edge at
+SS. The block's own port limits are referred to the pin, so the
+``ingress_ready`` register must also meet the 400 ps clock limit and the
+ingress inputs carry the hold cells sized there. Flat timing checks both.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``fabric_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 1.0 GHz
+     - 400 MHz, asynchronous
+     - 0
+     - 0
+   * - ``shift``
+     - 100 MHz
+     - 100 MHz
+     - 1
+     - 1
+
+Scan is full, with one set of chains per clock domain. Chains 0 to 7 run on
+``core_clk``: chain ``c`` enters at ``scan_in[c]``, passes the parser, lanes 0
+to 3 and the top's core-domain flops, and leaves at ``scan_out[c]``. Each
+partition has eight chain segments, stitched in the layout between its
+``scan_in[7:0]`` and ``scan_out[7:0]`` pins. Chain 8 runs on ``fabric_clk``
+through the AHB slave and the fabric half of the bridge. The clock gates are
+``ba_clock_gate`` cells with ``scan_en`` on their test enable, so every flop
+is clocked during shift. ``test_mode`` hands the reset pins straight to the
+registers. The macros are not in the chains.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through a two-flop
+synchroniser in its own domain, and all other registers use synchronous
+resets, because the ASAP7 scan flop has no reset pin. What a reset of one
+domain alone does, and what is seen in the first cycle after it, is stated in
+the interface specification, section Resets. In short, a core reset clears
+the parser, hub, lanes and core registers and makes the fabric answer
+core-side accesses with ERROR, and a fabric reset clears only the AHB slave,
+its half of the bridge and ``irq``.
+
+The minimum length of each reset (8 ``fabric_clk`` cycles and 20
+``core_clk`` cycles, with both clocks running) must cover the other domain's
+synchroniser and the bridge handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Chain to cover
+     - Time at nominal clocks
+   * - core
+     - the fabric samples ``core_rst_n`` and resolves it (up to 3 fabric
+       cycles, 7.5 ns), fails the access and drops the request (1 fabric
+       cycle, 2.5 ns), and the core's request synchroniser shows it low
+       (3 core cycles, 3 ns)
+     - 13 ns
+   * - fabric
+     - the core samples ``fabric_rst_n`` (3 core cycles, 3 ns) and lowers the
+       acknowledge (1 core cycle, 1 ns), and the fabric's acknowledge
+       synchroniser shows it low (3 fabric cycles, 7.5 ns)
+     - 11.5 ns
+
+Both fit in 20 ns with at least 7 ns to spare. The last step of the core
+reset's chain is margin rather than need, because the core half already
+ignores a request that is still high after its own reset. What must not be
+missed is the first step: a core reset that the fabric never samples would
+leave the fabric waiting for an acknowledge that the core will not send. Stating the length in cycles of
+both clocks keeps it valid in the shift mode too. Every pipeline register of
+the domain in reset sees at least two clock edges with its reset asserted,
+because the synchroniser's output stays low for two edges after the pin
+rises.
