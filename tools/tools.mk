@@ -29,6 +29,8 @@ SIM_CMD = $(POPPY) sim
 
 # Equivalence of a netlist against the RTL in functional mode, without the
 # scan outputs: $(call equivalence,TOP,LIBS,BOXES,CLOCKS,GUARD,NETLIST,STAGES,RTL,DIR).
+# Where partitions stand as boxes, their scan inputs are left out on both
+# sides, since the layout chains them through the top's own flops.
 # The checker refuses paths through links and inputs in its own folder, so
 # DIR is a real path and the inputs go one folder below it.
 EQ_CMD = $(EQCHECK) --config
@@ -41,6 +43,9 @@ define equivalence
 	    $(addprefix --blackbox ,$(3)) --remove-port scan_out --findings $(9)/in/findings.txt \
 	    -o $(9)/in/ref.v $(8) > $(9)/ref.log 2>&1 || { tail -20 $(9)/ref.log; exit 1; }
 	tclsh $(TOOLS_DIR)/eqcheck/drop_ports.tcl $(6) $(1) scan_out > $(9)/in/net.v
+	$(if $(3),for design in ref net; do \
+	    tclsh $(TOOLS_DIR)/eqcheck/unhook_pins.tcl $(9)/in/$$design.v scan_in > $(9)/in/$$design.unhooked \
+	        && mv $(9)/in/$$design.unhooked $(9)/in/$$design.v || exit 1; done)
 	cp -r $(7) $(9)/in/stages
 	sed -e "s|@TOP@|$(1)|g" -e "s|@RULE@|$(5)|" -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" \
 	    -e "s|@CLOCKS@|$(call eq_list,$(4))|" -e "s|@LIBS@|$(call eq_list,$(2))|" \
