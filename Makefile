@@ -39,8 +39,8 @@ RTL_ba_lane   := $(RTL)
 RTL_camden_ba := $(RTL)
 BOXES_camden_ba := ba_parser ba_lane
 
-# The top sees each partition through a timing model of its synthesised
-# netlist under the partition's budgets, until the placed views exist.
+# The top's synthesis sees each partition through a timing model of the
+# partition's synthesised netlist under its own budgets.
 MODEL_PARTITIONS := ba_parser ba_lane
 PARTITION_MODELS := $(foreach part,$(MODEL_PARTITIONS),$(BUILD)/$(part)/model/$(part).lib)
 MACRO_LIBS_ba_parser := $(SYNTH_MACRO_LIBS)
@@ -48,7 +48,7 @@ MACRO_LIBS_ba_lane   := $(SYNTH_MACRO_LIBS)
 MACRO_LIBS_camden_ba := $(SYNTH_MACRO_LIBS) $(PARTITION_MODELS)
 MODELS_camden_ba     := $(PARTITION_MODELS)
 
-.PHONY: all ci synth synth-summary $(addprefix synth-,$(LEVELS)) counts equiv sdc-check \
+.PHONY: all ci check-sdc-run synth synth-summary $(addprefix synth-,$(LEVELS)) counts equiv sdc-check \
     $(addprefix sdc-check-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) clean-synth
 all: synth
 
@@ -106,6 +106,9 @@ equiv: $(BUILD)/$(LEVEL)/synth.v
 # Constraint check on a netlist: every endpoint constrained, every object named exists
 SDC_MODES  := func shift
 UNSTITCHED ?= $(if $(filter %/synth.v,$(NETLIST)),1,0)
+# A placed top is checked against the placed partitions' slow views
+PLACED_VIEWS := $(foreach part,$(MODEL_PARTITIONS),$(BUILD)/$(part)/views/$(part)_SS.lib)
+CHECK_MACRO_LIBS = $(if $(filter 1,$(UNSTITCHED)),$(MACRO_LIBS_$(LEVEL)),$(SYNTH_MACRO_LIBS) $(if $(MODELS_$(LEVEL)),$(PLACED_VIEWS)))
 sdc-check: $(addprefix sdc-check-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval sdc-check-$(level): $(BUILD)/$(level)/synth.v $(MODELS_$(level)) ; \
     $$(MAKE) --no-print-directory check-sdc-run LEVEL=$(level)))
@@ -114,7 +117,7 @@ check-sdc-run:
 	@set -e; for mode in $(SDC_MODES); do \
 	    sdc=$${CHECK_SDC:-sdc/$(LEVEL).$$mode.sdc}; log=$(BUILD)/$(LEVEL)/sdc_check/$$mode.log; \
 	    CHECK_NETLIST=$(NETLIST) CHECK_TOP=$(LEVEL) CHECK_SDC=$$sdc CHECK_UNSTITCHED=$(UNSTITCHED) \
-	    CHECK_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS_$(LEVEL))" CHECK_REPORT=$(BUILD)/$(LEVEL)/sdc_check/$$mode.txt \
+	    CHECK_LIBS="$(SYNTH_LIBS) $(CHECK_MACRO_LIBS)" CHECK_REPORT=$(BUILD)/$(LEVEL)/sdc_check/$$mode.txt \
 	    $(STA_CMD) sdc/check_sdc.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
 	    if sed -n '/^CHECK reading/,/^CHECK read done/p' $$log | grep -i 'warning\|error'; then \
 	        echo "$(LEVEL) $$mode: $$sdc names objects that do not exist or a command failed"; exit 1; fi; \

@@ -70,13 +70,17 @@ set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 
 # Both resets assert asynchronously and are released through a synchroniser
-# in each domain that reads them, so no clock edge times them. Each path is
-# bounded by one period of the clock that captures it, which also covers the
-# AHB outputs that the fabric reset forces and the port handshakes that the
-# core reset gates. The partitions' reset pins are checked against core_clk,
-# so the first bound reaches them too.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to [get_clocks core_clk]
+# in each domain that reads them, so no clock edge times them. A reset is held
+# for at least 20 core_clk and 8 fabric_clk cycles, so its assertion only has
+# to reach every register well inside that: two core_clk periods for core_clk
+# registers, the partitions' reset pins and their synchronised reset trees,
+# and one fabric_clk period for fabric_clk registers and the AHB outputs that
+# the fabric reset forces.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to [get_clocks core_clk]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to [get_clocks fabric_clk]
+# The core reset gates ingress_ready and egress_valid, so that no transfer
+# completes in the cycle in which it arrives. That path keeps one period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {ingress_ready egress_valid}]
 # The reset inputs have no hold requirement, because their release is synchronised.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 

@@ -1,5 +1,4 @@
-# Constraint check of one mode on a netlist: no unconstrained endpoint, and
-# no constraint that names nothing (the caller greps the log for those)
+# Constraint check of one mode on a netlist
 
 foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
@@ -7,6 +6,8 @@ foreach lib $::env(CHECK_LIBS) {
 read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_TOP)
 
+# The caller fails on any warning between these two markers, since that is
+# how a constraint that names nothing shows
 puts "CHECK reading $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
 puts "CHECK read done"

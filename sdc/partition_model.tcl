@@ -1,5 +1,4 @@
-# Timing model of a synthesised partition under its functional budgets, for
-# the top's synthesis and constraint checks until the placed views exist
+# Timing model of a synthesised partition under its functional budgets
 
 foreach lib $::env(MODEL_LIBS) {
     read_liberty $lib
