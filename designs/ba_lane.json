@@ -65,18 +65,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=overflow",
       "+test=config",
       "+test=framing",
       "+test=directed",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=reset_min +seed=3"
+      "+test=core_reset +seed=3",
+      "+test=fabric_reset +seed=4",
+      "+test=reset_min +seed=5"
     ]
   },
   "flow": {
