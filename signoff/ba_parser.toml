@@ -15,6 +15,15 @@ sdc = ["sdc/ba_parser.func.sdc"]
 name = "shift"
 sdc = ["sdc/ba_parser.shift.sdc"]
 
+# Memories of the lanes, which the top's testbench simulates around the parser
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
