@@ -54,6 +54,7 @@ module ba_lane #(
     logic [191:0]          slot_data;
     logic [4:0]            sample;
     logic                  fill_buffer;
+    logic                  fill_start;
     logic                  swap;
     logic                  flushed;
 
@@ -137,6 +138,7 @@ module ba_lane #(
         .slot_data            (slot_data),
         .sample               (sample),
         .fill_buffer          (fill_buffer),
+        .fill_start           (fill_start),
         .swap                 (swap)
     );
 
@@ -153,6 +155,7 @@ module ba_lane #(
         .cfg_limit      (cfg_limit),
         .cfg_weighted   (cfg_weighted),
         .swap           (swap),
+        .fill_start     (fill_start),
         .take_header0   (take_header0),
         .take_header1   (take_header1),
         .take_end       (take_end),

@@ -1,9 +1,9 @@
 // Settings and counts of the lane's 16 local features. The written table
 // takes configuration writes, and each buffer keeps its own copy of it from
-// the cycle it starts filling. The fill buffer's count of a feature advances
-// one cycle after each record's end beat, and its origin and room are taken
-// again at the next header 1 beat, so every entry of a record sees the count
-// from before that record.
+// the cycle it starts filling, which is when header 0 of sample 0 is taken.
+// The fill buffer's count of a feature advances one cycle after each record's
+// end beat, and its origin and room are taken again at the next header 1
+// beat, so every entry of a record sees the count from before that record.
 
 module ba_lane_feature_table (
     input  logic              clk,
@@ -17,6 +17,7 @@ module ba_lane_feature_table (
     input  logic              cfg_weighted,
 
     input  logic              swap,
+    input  logic              fill_start,
     input  logic              take_header0,
     input  logic              take_header1,
     input  logic              take_end,
@@ -118,10 +119,12 @@ module ba_lane_feature_table (
         assign table_weighted[g] = weighted;
     end
 
-    // Fill buffer copy, loaded during reset and at each swap
+    // Fill buffer copy
+    // The copy takes the table as it stood before the loading edge, so a
+    // write that lands in the same cycle is left for the next sub-batch.
     ba_clock_gate u_fill_copy_gate (
         .clk         (clk),
-        .enable      (!rst_n || swap),
+        .enable      (fill_start),
         .test_enable (test_enable),
         .gated_clk   (fill_copy_clk)
     );

@@ -35,6 +35,7 @@ module ba_lane_input (
     output logic [191:0] slot_data,
     output logic [4:0]   sample,
     output logic         fill_buffer,
+    output logic         fill_start,
     output logic         swap
 );
 
@@ -72,6 +73,7 @@ module ba_lane_input (
     assign take_header1 = take && beat_header1;
     assign take_entry   = take && !beat_header;
     assign take_end     = take && beat_end;
+    assign fill_start   = take_header0 && sample == 5'd0;
 
     // Sample count and buffer swap
     assign swap = waiting && flushed;
