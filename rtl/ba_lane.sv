@@ -3,7 +3,7 @@
 // u_bank_b<b>_<n>, and buffer b's lengths are in u_lengths_b<b>.
 
 module ba_lane #(
-    parameter int WRITE_QUEUE_DEPTH = 4
+    parameter int WRITE_QUEUE_DEPTH = 8
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
