@@ -130,10 +130,9 @@ early: $(addprefix early-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval early-$(level): $(BUILD)/$(level)/synth.v ; \
     signoff run signoff/$(level).toml --early $(BUILD)/$(level)/synth.v --out $(BUILD)/early_$(level)))
 
-# Continuous integration: synthesis, constraint checks and the lane's
-# equivalence. Other makefiles add their own steps with 'ci::'.
-ci:: synth sdc-check early
-	$(MAKE) --no-print-directory equiv LEVEL=ba_lane
+# Continuous integration: every check of a landing, listed in tests/ci.sh
+ci:
+	CI_SIGNOFF_FUNCTION=lock,design,bench,mutants bash tests/ci.sh
 
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/stages $(BUILD)/$(level)/equiv)
