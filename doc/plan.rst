@@ -493,12 +493,30 @@ one feature in a beat always go to different banks. With depth ``D``, a bank
 can absorb ``D`` entries before the address unit has to issue slot by slot,
 and every queue place beyond the worst single-beat burst absorbs one
 conflicting entry of the following beats. Depth 4 lets any single beat enter
-empty queues in one cycle. The reference model predicts the bench workload's
-sustained rate for each depth from 2 to 8. Those predictions and the
-measured rate are added to this section once both runs are complete.
+empty queues in one cycle. The reference model's cycle estimate (``model/cycles.py``) predicts the
+bench workload's sustained rate for each depth:
 
-The depth chosen at the first synthesis is recorded here together with the
-resulting cell counts.
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - 2
+     - 3 to 8
+   * - predicted rate, slots counted free as they leave
+     - 96.7%
+     - 96.7%
+   * - predicted rate, one slot a cycle at most
+     - 94.2%
+     - 96.7%
+
+The rate is set by the parser's one-cycle wait per record and by the swap at
+each sub-batch end, not by the queues. The testbench's workload run measures
+96 beats per 100 cycles on the RTL at depth 8 (``FIGURE throughput_pct 96``).
+
+The first synthesis gave 14,523 cells for a lane at depth 4 and 17,858 at
+depth 8. With the top's 14,856 and the parser's 11,817, depth 8 brings the
+block to about 98,100 cells, the nearest to the planned 114,000, so
+``WRITE_QUEUE_DEPTH`` is 8.
 
 Derived sizes
 -------------
@@ -506,9 +524,12 @@ Derived sizes
 Cell areas and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We take 0.12 um2 a cell and 20% growth from synthesis to routing, so
-0.144 um2 a placed cell. Utilisation is standard-cell area over the core area
-less the macros.
+The first outlines were drawn from the estimates (0.12 um2 a cell and 20%
+growth to routing). They now follow the synthesised netlists, with the lane
+at ``WRITE_QUEUE_DEPTH = 8``. Utilisation is standard-cell area over the core
+area less the macros, measured after placement with the scan flops in. The
+growth from synthesis to placement is that of the scan flops, which are
+larger than the plain ones, and of placement's buffering and sizing.
 
 .. list-table::
    :header-rows: 1
@@ -516,51 +537,63 @@ less the macros.
    * - Item
      - Lane
      - Parser
-   * - cells (estimate)
-     - 20,000
-     - 18,000
-   * - cell area with growth
-     - 20,000 x 0.144 = 2,880 um2
-     - 18,000 x 0.144 = 2,592 um2
-   * - ingress hold cells (see Clock budgets)
-     - none
-     - 1,806 x 0.102 = 184 um2
+   * - cells after synthesis
+     - 17,858
+     - 11,817
+   * - cell area after synthesis
+     - 2,946 um2
+     - 1,902 um2
+   * - growth to placement (measured)
+     - 21%
+     - 17%
+   * - cell area after placement
+     - 3,566 um2
+     - 2,232 um2
    * - target utilisation
      - 54%
      - 52%
    * - area for cells
-     - 2,880 / 0.54 = 5,333 um2
-     - (2,592 + 184) / 0.52 = 5,338 um2
+     - 3,566 / 0.54 = 6,604 um2
+     - 1,902 x 1.17 / 0.52 = 4,280 um2
    * - macros
      - 8 x 16.72 x 42 + 2 x 8.36 x 28 = 6,086 um2
      - none
    * - core area needed
-     - 11,419 um2
-     - 5,338 um2
+     - 12,690 um2
+     - 4,280 um2
    * - core outline
-     - 104.0 x 111.24 um (11,569 um2)
-     - 80.03 x 66.96 um (5,359 um2)
-   * - utilisation at the estimate
-     - 2,880 / 5,483 = 52.5%
-     - 2,776 / 5,359 = 51.8%
+     - 113.886 x 111.24 um (12,669 um2)
+     - 80.028 x 53.73 um (4,300 um2)
+   * - utilisation after placement
+     - 3,566 / 6,583 = 54.2%
+     - 2,232 / 4,300 = 51.9%
 
-The lane's height is set by its two macro rows (2 x 42 um) and the 26 um band
-between them, 110 um. Its width follows from the area: 11,419 / 110 =
-103.8 um, rounded to 104 um. That width holds the four macro columns
-(4 x 16.72 = 66.88 um) and three logic channels of 15, 12 and 10.12 um, the
-first of which also holds the two 64x64 macros. A bank's pins land on tracks
-only if its origin sits on both the 0.27 um rows and the 48 nm M4 tracks, a
-2.16 um grid, so the north row starts at 69.12 um. That widens the band to
-27.12 um and makes the lane 412 rows (111.24 um) tall, which brings the
-estimate's utilisation down to 52.5%. The parser is 80 um wide to fill the
-centre column, and 5,338 / 80.03 = 66.7 um gives 248 rows (66.96 um). Each
-partition adds four sites (0.216 um) of margin on its east and west edges,
-outside the rows, so its supply pins are only its M5 straps.
+The lane's height is set by its two macro rows (2 x 42 um) and the band
+between them. A bank's pins land on tracks only if its origin sits on both
+the 0.27 um rows and the 48 nm M4 tracks, a 2.16 um grid, so the north row
+starts at 69.12 um. That makes the band 27.12 um and the lane 412 rows
+(111.24 um) tall. The width follows from the area: 12,690 / 111.24 =
+114.1 um. We take 113.886 um, the four macro columns (4 x 16.72 = 66.88 um)
+and three logic channels of 16, 15 and 16 um on the site grid, which puts
+the placed lane at 54.2%. The west channel also holds the two 64x64 macros.
 
-The first synthesis gives the measured cell counts, which are entered in
-this section. The outlines are then fixed again from them with the same rule:
-the parser's height follows its synthesised area, and the lane's width
-follows its channels.
+The extra width went mostly to the pin channel, because it was the fullest.
+With the depth-8 netlist placed in the depth-4 outline (channels of 15, 12
+and 10.12 um, 64.7% in all), the pin channel was about 75% full, the middle
+channel and the band about 64% and the west channel 56%. The pin channel
+holds the port registers and the input and output slices, and placement
+also puts about half of the feature table there.
+
+The parser is 80.028 um wide to fill the centre column. Its height follows its
+synthesised area with the parser's measured growth of 17%, so 4,280 / 80.028 =
+53.5 um, rounded up to 199 rows (53.73 um). Each partition adds four sites
+(0.216 um) of margin on its east and west edges, outside the rows, so its
+supply pins are only its M5 straps. The dies are 114.318 x 111.24 um for the
+lane and 80.46 x 53.73 um for the parser.
+
+The tree, hold repair and routing repair add cells after placement, so
+the final utilisation is higher. The parser's ingress hold cells alone
+(184 um2, see Clock budgets) take it to about 56%.
 
 Strip
 ~~~~~
@@ -575,47 +608,50 @@ Strip
      - 0.2 to 10.2
      - 10
    * - channel
-     - 10.2 to 12.3
+     - 10.2 to 12.2
      - 2
    * - ``u_lane0``
-     - 12.3 to 116.7
-     - 104.4
+     - 12.2 to 126.5
+     - 114.3
    * - channel A
-     - 116.7 to 126.7
+     - 126.5 to 136.5
      - 10
    * - ``u_lane1``
-     - 126.7 to 231.2
-     - 104.4
+     - 136.5 to 250.8
+     - 114.3
    * - channel B
-     - 231.2 to 243.2
+     - 250.8 to 262.8
      - 12
    * - centre column (parser north, hub south)
-     - 243.2 to 323.7
+     - 262.8 to 343.3
      - 80.5
    * - channel C
-     - 323.7 to 335.7
+     - 343.3 to 355.3
      - 12
    * - ``u_lane2`` (mirrored)
-     - 335.7 to 440.2
-     - 104.4
+     - 355.3 to 469.6
+     - 114.3
    * - channel D
-     - 440.2 to 450.2
+     - 469.6 to 479.6
      - 10
    * - ``u_lane3`` (mirrored)
-     - 450.2 to 554.6
-     - 104.4
+     - 479.6 to 593.9
+     - 114.3
    * - east margin
-     - 554.6 to 556.7
-     - 2
+     - 593.9 to 596.2
+     - 2.3
 
-Coordinates are rounded to 0.1 um, and the floorplan snaps every edge to the
-0.054 um site grid. The strip is 556.7 x 111.24 um, an aspect ratio of 5.0.
-In the centre column the parser occupies y = 43.2 to 110.2 um and the hub
-y = 0 to 42.2 um, with 1 um between them and 1 um above the parser for the
-top's pins. The top's own logic (16,000 cells, 2,304 um2 with growth) has
-the AHB region (1,110 um2), the hub (3,400 um2), the channels
-(48 x 111.24 = 5,340 um2) and the strip above the parser, about 9,900 um2 in
-all. Every channel is at most 12 um wide.
+Coordinates are rounded to 0.1 um. The floorplan places every block on the
+0.054 um site grid and rounds each position down, so that no channel grows
+past its width (channels B and C are 11.988 um). The strip is
+596.2 x 111.24 um, an aspect ratio of 5.4. In the centre column the parser
+occupies y = 56.4 to 110.2 um and the hub y = 0 to 55.4 um, with 1 um between
+them and 1 um above the parser for the top's pins. The top's own logic has
+the AHB region (1,110 um2), the hub (about 4,500 um2), the channels
+(48 x 111.24 = 5,340 um2) and the strip above the parser, about 11,100 um2
+in all. After placement its cells take 4,228 um2 (38%), of which about
+1,170 um2 were added by placement, mostly buffers on the long wires between
+the partitions. Every channel is at most 12 um wide.
 
 Macros
 ~~~~~~
@@ -885,8 +921,8 @@ the centre column, ``u_lane2`` and ``u_lane3``, at the coordinates given
 under Strip. Records enter at the north edge of the centre column and go
 straight down into the parser, the hub sits over the egress pins at the
 south edge, and the AHB-Lite pins, the test pins and ``fabric_clk`` are on
-the west edge. ``core_clk`` enters at (283.4, 111.2), the centre of the centre column's
-north edge.
+the west edge. ``core_clk`` enters at (303.0, 111.2), the centre of the
+centre column's north edge.
 
 Lanes 0 and 1 are placed as drawn (R0), with their pins on the east edge.
 Lanes 2 and 3 are the same abstract mirrored about the y axis (MY), with
@@ -899,7 +935,7 @@ Lane floorplan
 ~~~~~~~~~~~~~~
 
 The coordinates are those of ``u_lane0``'s core as drawn, rounded to 0.1 um,
-with the pin edge at x = 104.0.
+with the pin edge at x = 113.9.
 
 .. list-table::
    :header-rows: 1
@@ -909,37 +945,37 @@ with the pin edge at x = 104.0.
      - y (um)
      - Contents
    * - west channel
-     - 0 to 15.0
+     - 0 to 16.0
      - 0 to 111.2
      - ``u_lengths_b0`` (y 58.3 to 86.3) and ``u_lengths_b1`` (y 25.9 to
-       53.9) at x 0.5 to 8.9, orientation MY with pins facing east; logic for
+       53.9) at x 0.5 to 8.8, orientation MY with pins facing east; logic for
        column 1 and the lengths writes
    * - column 1 (bank 0)
-     - 15.0 to 31.7
+     - 16.0 to 32.8
      - 69.1 to 111.1 and 0 to 42.0
      - ``u_bank_b0_0`` north, ``u_bank_b1_0`` south, R0, pins west
    * - column 2 (bank 1)
-     - 31.8 to 48.5
+     - 32.8 to 49.5
      - as column 1
      - ``u_bank_b0_1``, ``u_bank_b1_1``, MY, pins east
    * - middle channel
-     - 48.5 to 60.5
+     - 49.5 to 64.5
      - 0 to 111.2
      - logic for columns 2 and 3
    * - column 3 (bank 2)
-     - 60.5 to 77.2
+     - 64.5 to 81.3
      - as column 1
      - ``u_bank_b0_2``, ``u_bank_b1_2``, R0, pins west
    * - column 4 (bank 3)
-     - 77.2 to 93.9
+     - 81.3 to 98.0
      - as column 1
      - ``u_bank_b0_3``, ``u_bank_b1_3``, MY, pins east
    * - pin channel
-     - 93.9 to 104.0
+     - 98.0 to 113.9
      - 0 to 111.2
      - every partition pin, the port registers, input and output slices
    * - band
-     - 0 to 104.0
+     - 0 to 113.9
      - 42.0 to 69.1
      - address unit, queues, feature table, drain unit
 
@@ -952,6 +988,14 @@ they stand upright in the west channel, centred on the band with their pins
 facing it. Standing upright, their M4 supply stripes run across the lane's
 vertical M5 straps and are strapped by them. Every macro edge that faces
 logic has a 0.5 um placement halo.
+
+The band is the limit of this floorplan. Every signal between the pin
+channel and the banks to its west runs through it on M2 and M4, and at
+27.12 um the router counts about 630 tracks across it. In the placed
+depth-8 lane about 1,050 nets cross bank 3's column, so the lane does not yet
+route. The feature table accounts for about 310 of them, because placement
+spreads it into the pin channel, away from the address unit in the band. The
+run record Placement trial at depth 8 gives the figures.
 
 Clocking
 --------

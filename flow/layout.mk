@@ -97,6 +97,19 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
+# Placed pictures for the documents, at most 2000 px wide and cut to 16
+# colours so that each stays under 300 kB. The top is drawn at 2400 px and
+# scaled down, because at 2000 px the viewer no longer draws its cells.
+IMAGE_CONVERT ?= convert
+DOC_IMAGES := doc/images/lane_placed.png doc/images/camden_ba_placed.png
+doc/images/lane_placed.png: $(BUILD)/ba_lane/3_place.png
+doc/images/camden_ba_placed.png: $(BUILD)/camden_ba/3_place.png
+$(DOC_IMAGES):
+	@mkdir -p $(@D)
+	$(IMAGE_CONVERT) $< -strip -resize '2000x>' -colors 16 -define png:compression-level=9 $@
+.PHONY: doc-images
+doc-images: $(DOC_IMAGES)
+
 # Partition abstracts for the top, from the placed partitions
 VIEW_CORNERS := SS TT FF
 define partition_abstract

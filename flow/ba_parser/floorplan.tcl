@@ -1,14 +1,14 @@
 # Parser floorplan: the north part of the centre column, 80 um wide, its
-# height set by the netlist's cell area at 52% utilisation
+# height set by the netlist's cell area
 
 set site_width 0.054
 set row_height 0.27
 set core_width 80.028
 
-# Area for cells: the synthesised area with 20% growth to routing, and room
-# for the delay cells that the ingress inputs need for hold
-set growth 1.2
-set ingress_hold_cells 184.0
+# The core is sized for 52% after placement. Scan flops and placement repair
+# add about 17% to the synthesised area. The ingress hold cells, the tree and
+# routing repair come later and push the figure up from there.
+set placement_growth 1.17
 set utilisation 0.52
 
 set block [ord::get_db_block]
@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-set core_area [expr {($cell_area * $growth + $ingress_hold_cells) / $utilisation}]
+set core_area [expr {$cell_area * $placement_growth / $utilisation}]
 set core_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 puts [format "parser: %.0f um2 of cells, core %.3f x %.2f um (%d rows)" $cell_area $core_width $core_height $core_rows]
