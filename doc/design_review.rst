@@ -70,8 +70,10 @@ Findings
        straps.
      - serious
      - Logic channels along the west edge, in the middle and along the pin
-       edge, and both 64x64 macros upright in the west channel.
-     - floorplan check in CI, global routing overflow in the flow
+       edge, and both 64x64 macros upright in the pin channel, one at each
+       end. The floorplan check passes, but the lane's global route still
+       overflows by 12,501 tracks, so this row is open.
+     - floorplan check in CI, ``make groute-ba_lane`` (open)
    * - R7
      - Hub and lanes 1 and 2 hang on different taps and their hops cross
        one channel. At FF about 1,000 bits miss hold by up to about 20 ps

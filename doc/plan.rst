@@ -574,15 +574,14 @@ the 0.27 um rows and the 48 nm M4 tracks, a 2.16 um grid, so the north row
 starts at 69.12 um. That makes the band 27.12 um and the lane 412 rows
 (111.24 um) tall. The width follows from the area: 12,690 / 111.24 =
 114.1 um. We take 113.886 um, the four macro columns (4 x 16.72 = 66.88 um)
-and three logic channels of 16, 15 and 16 um on the site grid, which puts
-the placed lane at 54.2%. The west channel also holds the two 64x64 macros.
+and three logic channels of 7.5, 10.5 and 29 um on the site grid, which puts
+the placed lane at 54.2% (54.1% with the placement guides described under
+Lane floorplan). The pin channel also holds the two 64x64 macros.
 
-The extra width went mostly to the pin channel, because it was the fullest.
-With the depth-8 netlist placed in the depth-4 outline (channels of 15, 12
-and 10.12 um, 64.7% in all), the pin channel was about 75% full, the middle
-channel and the band about 64% and the west channel 56%. The pin channel
-holds the port registers and the input and output slices, and placement
-also puts about half of the feature table there.
+Most of the width goes to the pin channel, because the logic that must sit
+east of bank 3's column (see Lane floorplan) is about 70% of the lane. The
+west and middle channels keep only the queues of banks 0 to 2, and 7.5 um is
+the narrowest west channel whose rows still reach 6 um beside the halo.
 
 The parser is 80.028 um wide to fill the centre column. Its height follows its
 synthesised area with the parser's measured growth of 17%, so 4,280 / 80.028 =
@@ -945,57 +944,74 @@ with the pin edge at x = 113.9.
      - y (um)
      - Contents
    * - west channel
-     - 0 to 16.0
+     - 0 to 7.5
      - 0 to 111.2
-     - ``u_lengths_b0`` (y 58.3 to 86.3) and ``u_lengths_b1`` (y 25.9 to
-       53.9) at x 0.5 to 8.8, orientation MY with pins facing east; logic for
-       column 1 and the lengths writes
+     - bank 0's queue and read selection
    * - column 1 (bank 0)
-     - 16.0 to 32.8
+     - 7.5 to 24.2
      - 69.1 to 111.1 and 0 to 42.0
      - ``u_bank_b0_0`` north, ``u_bank_b1_0`` south, R0, pins west
    * - column 2 (bank 1)
-     - 32.8 to 49.5
+     - 24.2 to 41.0
      - as column 1
      - ``u_bank_b0_1``, ``u_bank_b1_1``, MY, pins east
    * - middle channel
-     - 49.5 to 64.5
+     - 41.0 to 51.5
      - 0 to 111.2
-     - logic for columns 2 and 3
+     - the queues and read selection of banks 1 and 2
    * - column 3 (bank 2)
-     - 64.5 to 81.3
+     - 51.5 to 68.3
      - as column 1
      - ``u_bank_b0_2``, ``u_bank_b1_2``, R0, pins west
    * - column 4 (bank 3)
-     - 81.3 to 98.0
+     - 68.3 to 85.0
      - as column 1
      - ``u_bank_b0_3``, ``u_bank_b1_3``, MY, pins east
    * - pin channel
-     - 98.0 to 113.9
+     - 85.0 to 113.9
      - 0 to 111.2
-     - every partition pin, the port registers, input and output slices
+     - ``u_lengths_b0`` (y 82.1 to 110.1) and ``u_lengths_b1`` (y 0 to
+       28.0) at x 94.0 to 102.4, R0 with pins facing west; every partition
+       pin, the input slice, address unit, feature table, drain unit, lengths
+       FIFO and bank 3's queue
    * - band
      - 0 to 113.9
      - 42.0 to 69.1
-     - address unit, queues, feature table, drain unit
+     - wiring across the lane; in front of column 4, the overflow of the pin
+       channel's logic
 
 Buffer 0 is in the north row and buffer 1 in the south row, so each bank's
 two macros share a column and one set of channel wiring. Every macro's pin
 edge faces a channel. The macros block M1 to M4 and the lane routes only up
 to M5, so signals cross the lane only through the band, which joins the
 three channels. The 64x64 macros are 28 um tall, taller than the band, so
-they stand upright in the west channel, centred on the band with their pins
-facing it. Standing upright, their M4 supply stripes run across the lane's
-vertical M5 straps and are strapped by them. Every macro edge that faces
-logic has a 0.5 um placement halo.
+they stand upright in the pin channel, one at its north end and one at its
+south end, where they leave both the band and the channel's mouths open.
+Their pins face west, towards the strip in front of bank 3's pins, and the
+lengths FIFO and the drain reach them without crossing a column. Standing
+upright, their M4 supply stripes run across the lane's vertical M5 straps
+and are strapped by them. Every macro edge that faces logic has a 0.5 um
+placement halo.
 
 The band is the limit of this floorplan. Every signal between the pin
-channel and the banks to its west runs through it on M2 and M4, and at
-27.12 um the router counts about 630 tracks across it. In the placed
-depth-8 lane about 1,050 nets cross bank 3's column, so the lane does not yet
-route. The feature table accounts for about 310 of them, because placement
-spreads it into the pin channel, away from the address unit in the band. The
-run record Placement trial at depth 8 gives the figures.
+channel and the banks to its west runs through it on M2 and M4, and at 27.12
+um the router counts about 630 tracks across it. Placement guides therefore
+keep each unit on its side of the columns. Each of banks 0 to 2 has its
+queue and the cells that select its read buffer in a 5 um strip in front of
+its pins. Everything that talks to the pins, the feature table, the lengths
+macros or bank 3 stays east of bank 3's column. Only the entries for banks 0
+to 2 (one 232-bit bus), their read data (48 bits a column), the drain's read
+address and a few controls then need to cross, about 390 nets.
+
+That logic east of bank 3's column is about 70% of the lane, so the pin
+channel takes 29 of the 47 um of channel width, the west channel 7.5 and the
+middle channel 10.5. Even so the region is 90% full, and its cells spill
+into the band in front of bank 3. With 865 nets across that column the
+lane's global route still overflows by 12,501 tracks, over the macros, in
+the band in front of bank 3, at the mouths of the middle channel and in the
+pin channel next to bank 3. The run record Lane routability gives the
+figures and the RTL change to the feature table that would let the table
+leave the pin channel.
 
 Clocking
 --------

@@ -1,4 +1,5 @@
-# Layout stages of each level, from the netlist to global placement with scan.
+# Layout stages of each level, from the netlist to global placement with scan,
+# and global routing of the partitions.
 # The top Makefile includes this file after tools/tools.mk, which gives
 # PNR_CMD. Each stage reads the previous stage's database and is run again
 # only when the content of one of its inputs changes.
@@ -26,6 +27,9 @@ KIND_camden_ba := top
 DENSITY_ba_lane   ?= 0.72
 DENSITY_ba_parser ?= 0.60
 DENSITY_camden_ba ?= 0.55
+ROUTABILITY_ba_lane   ?= 1
+ROUTABILITY_ba_parser ?= 0
+ROUTABILITY_camden_ba ?= 0
 
 # The top places the partitions from their abstracts
 BLOCK_LEFS_camden_ba = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block).lef)
@@ -34,7 +38,7 @@ BLOCK_LIBS_camden_ba = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(b
 FLOW_COMMON := flow/common/libraries.tcl flow/common/macro_utils.tcl
 
 layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) RESULTS=$(BUILD)/$(1) \
-    NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) LEVEL_KIND=$(KIND_$(1)) PLACE_DENSITY=$(DENSITY_$(1)) \
+    NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) LEVEL_KIND=$(KIND_$(1)) PLACE_DENSITY=$(DENSITY_$(1)) PLACE_ROUTABILITY=$(ROUTABILITY_$(1)) \
     BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))"
 
 # A stage's record of its inputs: the hash of every input file and the
@@ -74,8 +78,9 @@ $(BUILD)/$(1)/2_power.odb: $(BUILD)/$(1)/2_power.inputs
 # Global placement, scan chains, placement again
 $(eval $(call input_record,$(BUILD)/$(1)/3_place.inputs, \
     $(BUILD)/$(1)/2_power.odb $(SDC_$(1)) $(FLOW_COMMON) flow/common/place.tcl flow/common/timing.tcl $(wildcard flow/$(1)/timing.tcl) \
-    flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl flow/$(1)/scan.tcl $(BLOCK_LIBS_$(1)), \
-    $(PNR_CMD) $(DENSITY_$(1))))
+    flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl flow/$(1)/scan.tcl $(BLOCK_LIBS_$(1)) \
+    flow/common/route_settings.tcl flow/common/placement_groups.tcl $(wildcard flow/$(1)/regions.tcl), \
+    $(PNR_CMD) $(DENSITY_$(1)) $(ROUTABILITY_$(1))))
 $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v &: $(BUILD)/$(1)/3_place.inputs
 	$(call run_stage,$(1),place.tcl,3_place)
 	grep -E '^(worst slack|tns)' $(BUILD)/$(1)/3_place.log
@@ -134,3 +139,27 @@ layout: $(foreach level,$(LAYOUT_LEVELS),layout-$(level))
 check-floorplan: $(BUILD)/$(CHECK_LEVEL)/3_place.odb flow/check_floorplan.tcl
 	$(call layout_env,$(CHECK_LEVEL)) $(PNR_CMD) flow/check_floorplan.tcl
 layout-always:
+
+# Global routing of a placed partition, which fails on overflow. CI does not
+# run it yet.
+define route_level
+$(eval $(call input_record,$(BUILD)/$(1)/4_groute.inputs, \
+    $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) flow/common/timing.tcl \
+    flow/common/route_settings.tcl flow/common/route_global.tcl, \
+    $(PNR_CMD)))
+$(BUILD)/$(1)/4_groute.odb: $(BUILD)/$(1)/4_groute.inputs
+	$(call run_stage,$(1),route_global.tcl,4_groute)
+	grep -E '^(worst slack|tns|overflow)' $(BUILD)/$(1)/4_groute.log
+
+.PHONY: groute-$(1)
+groute-$(1): $(BUILD)/$(1)/4_groute.odb
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call route_level,$(level))))
+
+# Overflow map of the lane's global route, drawn from its congestion report
+doc/images/lane_congestion.png: $(BUILD)/ba_lane/4_groute_congestion.rpt flow/common/congestion_picture.py
+	@mkdir -p $(@D)
+	python3 flow/common/congestion_picture.py $< $(BUILD)/ba_lane/4_groute.def $(BUILD)/ba_lane/4_groute_congestion.ppm \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	$(IMAGE_CONVERT) $(BUILD)/ba_lane/4_groute_congestion.ppm -strip -colors 16 -define png:compression-level=9 $@

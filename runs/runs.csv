@@ -10,3 +10,16 @@ placement_trial,2026-12-23,c42bad3,ba_lane,global_route,,,,36615,,3565.5,20270,5
 placement_trial,2026-12-23,5d03359,ba_lane,early_signoff,,,,,,,,,signoff --early on 3_place.def: SIGNOFF PARTIAL with every item passing; tree had uncommitted changes
 placement_trial,2026-12-23,5d03359,ba_parser,early_signoff,,,,,,,,,signoff --early on 3_place.def: SIGNOFF PARTIAL with every item passing; tree had uncommitted changes
 placement_trial,2026-12-23,5d03359,camden_ba,early_signoff,,,,,,,,,signoff --early on 3_place.def with the placed partitions' views: SIGNOFF PARTIAL with every item passing; tree had uncommitted changes
+lane_routability,2026-12-23,41e80c8,ba_lane,global_route,-328.0,-15245.1,,27297,,3565.5,20270,54.2,placement trial's database with the new layer settings (M2 0.25 M3 0.15 M4 0.10 M5 0.10); overflow in tracks M2 11908 M3 3241 M4 9210 M5 2938; tree had uncommitted changes
+lane_routability,2026-12-23,41e80c8,ba_lane,place,-1.5,-1.5,,,,3608,20901,54.8,attempt 1: routability-driven placement; queues guided in front of their banks; feature table and address unit guided east of the middle channel; tree had uncommitted changes
+lane_routability,2026-12-23,41e80c8,ba_lane,global_route,-520.0,-84154.9,,92617,,3608,20901,54.8,attempt 1; overflow in tracks M2 45402 M3 2425 M4 42506 M5 2284; drain and input slice pushed west; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_lane,place,19.0,0.0,,,,3576,20364,54.3,attempt 2: lengths macros in the pin channel level with the macro rows; channels 7.5 10.5 29 um; queues and read selection of banks 0-2 in front of their pins; the rest east of bank 3's column; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_lane,global_route,-761.3,-897122.1,,12671,,3576,20364,54.3,attempt 2; overflow in tracks M2 4302 M3 2257 M4 3759 M5 2353; slack on detoured wires; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_lane,global_route,-474.6,-476910.9,,35681,,3557,20101,54.0,attempt 3: queues in the band in front of their columns; placed WNS 54.3; overflow in tracks M2 16491 M3 2176 M4 14515 M5 2499; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_lane,global_route,-672.3,-1036484.4,,13130,,3578,20442,54.4,attempt 4: attempt 2 with soft blockages at the middle channel's mouths; placed WNS 32.4; overflow in tracks M2 4074 M3 2546 M4 4024 M5 2486; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_lane,global_route,-1235.6,-1471325.2,,83924,,3583,20393,54.4,attempt 5: attempt 2 with the feature table in the band west of bank 3; placed WNS 25.0; overflow in tracks M2 38401 M3 4590 M4 36409 M5 4524; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_lane,global_route,-1230.1,-1478971.3,,13145,,3557,20152,54.0,attempt 6: attempt 2 without placement padding; placed WNS -4.9; overflow in tracks M2 4318 M3 2545 M4 3835 M5 2447; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_lane,place,44.9,0.0,,,,3563,20188,54.1,attempt 7 (kept): attempt 2 with the lengths macros at the north and south ends of the pin channel; check-floorplan passes; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_lane,global_route,-697.6,-916644.3,,12501,,3563,20188,54.1,attempt 7 (kept); overflow in tracks M2 4405 M3 2208 M4 3716 M5 2172; 28% of the lane over capacity; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_lane,global_route,-373.1,-15226.5,,11292,,3530,19885,53.6,check outside the flow: attempt 2 with a 37.8 um band (die 104.22 x 122.04 um; pin channel 18.9 um); placed WNS 70.6; overflow in tracks M2 3849 M3 2107 M4 3427 M5 1909; architecture change not proposed; tree had uncommitted changes
+lane_routability,2026-12-23,fa753bc,ba_parser,global_route,34.5,0.0,,0,,2232,12323,51.9,global routing stage on the placed parser (unchanged placement); passes; tree had uncommitted changes

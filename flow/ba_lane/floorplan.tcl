@@ -6,9 +6,9 @@ set row_height 0.27
 # Sizes in microns
 set sram_width 16.72
 set sram_height 42.0
-set west_channel 16.0
-set middle_channel 15.0
-set pin_channel 16.0
+set west_channel 7.5
+set middle_channel 10.5
+set pin_channel 29.0
 set band 26.0
 
 source $::env(FLOW_DIR)/common/macro_utils.tcl

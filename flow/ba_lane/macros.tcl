@@ -23,22 +23,22 @@ foreach inst [find_macros fakeram_256x64] {
     place_macro_at $inst [lindex $column_x $bank] $y [lindex $column_orient $bank]
 }
 
-# Lengths macros stand upright in the west channel, one above the other and
-# centred on the band, with their pins facing east. At 28 um they are taller
-# than the band, and anywhere else they would cut its M1-M4 tracks.
+# Lengths macros stand upright in the pin channel, 9 um east of bank 3's
+# column, one at the north end and one at the south end. At 28 um they are
+# taller than the band, and across it they would cut its M1-M4 tracks. At the
+# ends they also leave the channel open where it meets the band. Their pins
+# face west, so the lengths FIFO and the drain reach them without crossing a
+# column.
 set regfile_height 28.0
-set regfile_x 0.5
-set regfile_gap 2.0
-set band_centre [expr {($south_y + $sram_height + $north_y) / 2}]
-set regfile_y [list \
-    [snap_up [expr {$band_centre + $regfile_gap / 2}] $macro_y_grid] \
-    [snap_up [expr {$band_centre - $regfile_gap / 2 - $regfile_height - $macro_y_grid}] $macro_y_grid]]
+set regfile_gap 9.0
+set regfile_x [snap_up [expr {[lindex $column_x 3] + $sram_width + $regfile_gap}] $site_width]
+set regfile_y [list [snap_down [expr {$core_height - $regfile_height}] $macro_y_grid] $south_y]
 
 foreach inst [find_macros fakeregfile_64x64] {
     if {![regexp {u_lengths_b(\d)} [$inst getName] -> buffer]} {
         error "lengths macro [$inst getName] has no buffer in its name"
     }
-    place_macro_at $inst $regfile_x [lindex $regfile_y $buffer] MY
+    place_macro_at $inst $regfile_x [lindex $regfile_y $buffer] R0
 }
 
 # Keep-outs

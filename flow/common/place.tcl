@@ -8,14 +8,24 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/scan.tcl
 # scan_en is left to its own tree, which is built by location after stitching
 set_dont_touch [get_nets scan_en]
 
+# Guides, and the routing capacity that routability-driven placement reads
+if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/regions.tcl]} {
+    source $::env(FLOW_DIR)/$::env(DESIGN)/regions.tcl
+}
+set routability {}
+if {$::env(PLACE_ROUTABILITY)} {
+    source $::env(FLOW_DIR)/common/route_settings.tcl
+    set routability -routability_driven
+}
+
 set density $::env(PLACE_DENSITY)
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
 write_db $::env(RESULTS)/3_1_global_place.odb
 
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 unset_dont_touch [get_nets scan_en]
 source $::env(FLOW_DIR)/common/scan_enable_tree.tcl
-global_placement -incremental -timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
 
 # Every endpoint, the scan ports included, must be constrained and clocked
 if {![check_setup -unconstrained_endpoints -no_clock]} {

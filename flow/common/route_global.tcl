@@ -1,0 +1,48 @@
+# Global routing stage: legal placement, global routes, congestion report
+
+source $::env(FLOW_DIR)/common/libraries.tcl
+read_db $::env(RESULTS)/3_place.odb
+source $::env(FLOW_DIR)/common/timing.tcl
+
+detailed_placement
+check_placement
+
+# Routing capacity by layer
+source $::env(FLOW_DIR)/common/route_settings.tcl
+
+# The route is kept with its overflow, so that the congestion report and the
+# database can be read, and the stage fails below instead. The router writes
+# the report only when some gcell is over capacity, so an old one goes first.
+set congestion_report $::env(RESULTS)/4_groute_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# Timing on the routed wires
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 1 \
+    > $::env(RESULTS)/4_groute_timing.rpt
+
+write_def $::env(RESULTS)/4_groute.def
+
+# Overflow count from the report, one marker for each gcell over capacity
+set overflow 0
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+            incr overflow [expr {$usage - $capacity}]
+        }
+    }
+    close $channel
+}
+puts "overflow in the congestion report: $overflow"
+
+# A congested route is kept under another name, so that make runs the stage
+# again and fails again
+if {$overflow > 0} {
+    write_db $::env(RESULTS)/4_groute_overflow.odb
+    error "global routing ends with $overflow tracks of overflow"
+}
+write_db $::env(RESULTS)/4_groute.odb

@@ -1,0 +1,349 @@
+Lane routability
+================
+
+The placed lane did not route. Its trial global route (run record Placement
+trial at depth 8) overflowed by 36,615 tracks, and 45% of the lane was over
+capacity, so the review's R6 fix was not shown to work. This record covers
+the diagnosis, the global routing stage that now follows placement, and the
+runs that brought the overflow down to 12,501 tracks. The lane still does
+not route.
+
+Every run placed the depth-8 lane netlist of the placement trial
+(``build/ba_lane/synth.v``, 17,858 cells) from its floorplan, on commit
+41e80c8 or fa753bc (which changed no layout input), with the flow changes
+below not yet committed. Timing is at SS with ideal clocks, as in the
+placement trial. Overflow is the router's own total from its final
+congestion table, in tracks.
+
+Global routing stage
+--------------------
+
+``make groute-ba_lane`` runs ``flow/common/route_global.tcl`` on the placed
+lane: detailed placement, global routing, timing on the routed wires, and a
+congestion report (``build/ba_lane/4_groute_congestion.rpt``). It writes
+``4_groute.odb`` only when no gcell is over capacity. Otherwise the database
+is kept as ``4_groute_overflow.odb`` and the stage fails, so make runs it
+again next time. Every run in this record failed there, for example::
+
+    overflow in the congestion report: 12483
+    global routing ends with 12483 tracks of overflow
+
+The count in that message adds up the report's gcells and differs a little
+from the router's table. The router writes no report when nothing overflows.
+On the placed parser (``make groute-ba_parser``) the stage passed, with no
+overflow and a WNS of +34.5 ps on the routed wires. CI does not run it.
+
+The routing capacity by layer is in ``flow/common/route_settings.tcl``, read by
+both global routing and routability-driven placement. M2 keeps the platform's
+reserve of 25%, because the cells' M1 pins are reached through it. In the band
+only M2 and M4 run east to west, so M4 gives up 10% rather than 25%, and M3
+and M5 give up 15% and 10%.
+
+``make doc/images/lane_congestion.png`` draws the overflow map from the
+congestion report, with the macros outlined: white is within capacity, and
+yellow to red is overflow, red being the worst gcell.
+
+Diagnosis
+---------
+
+On the trial's placement with the new layer settings the overflow was 27,297
+tracks, so the settings alone took off about a quarter. The rest sat in the
+band across columns 3 and 4 (banks 2 and 3), in horizontal strips over the
+macros where the router had nowhere else to go, and at the mouths of the
+middle channel.
+
+We counted the nets whose pins lie on both sides of each column's centre line
+and sorted the cells by unit. Synthesis keeps a unit's prefix only in register
+names, so each other cell was put with the unit that most of its neighbours
+belong to. The trial's placement gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Median x (um)
+     - Where it should be
+   * - ``g_bank[0]`` queue
+     - 1,585
+     - 5.7
+     - at bank 0's pins (x 16)
+   * - ``g_bank[1]`` queue
+     - 2,343
+     - 12.8
+     - at bank 1's pins (x 49.5)
+   * - ``g_bank[2]`` queue
+     - 1,713
+     - 31.1
+     - at bank 2's pins (x 64.5)
+   * - ``g_bank[3]`` queue
+     - 2,367
+     - 51.0
+     - at bank 3's pins (x 98.0)
+   * - ``u_address``
+     - 706
+     - 52.6
+     - next to the feature table
+   * - ``u_feature_table``
+     - 5,655
+     - 99.3 (10% at 63.6 or less)
+     - next to the address unit and the drain
+   * - ``u_drain``
+     - 2,932
+     - 105.2
+     - near the pins
+   * - ``u_lengths_fifo``
+     - 977
+     - 56.0
+     - near the lengths macros (west channel)
+
+1,079 nets crossed bank 3's column (764, 952 and 1,053 for banks 0 to 2). Of
+those, 532 ran between cells of the feature table itself, which stretched from
+the middle channel to the pin channel. Each queue sat about one column west of
+its bank. The lengths macros stood in the west channel, so their write data,
+mask and address came from the lengths FIFO across the lane, and their read
+data went back to the drain near the pins.
+
+What has to cross bank 3's column follows from the data flow. The entries for
+banks 0 to 2 go west (one bus of 232 bits, which reaches every queue), their
+read data comes back east (48 of 64 bits are read, and synthesis already
+selects the buffer in one AO32 per bit that takes both macros of a column, so
+48 bits a column), plus the drain's read address and a few controls. That is
+about 390 nets, against about 630 tracks. Everything else the band carries
+comes from logic that is placed on the wrong side of a column.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (M2, M3, M4, M5)
+     - Total
+     - WNS placed (ps)
+     - WNS routed (ps)
+   * - trial
+     - placement trial, platform's 0.25 on every layer
+     - 12,975, 4,708, 14,157, 4,775
+     - 36,615
+     - +52.2
+     - not run
+   * - settings
+     - trial placement, layer settings above
+     - 11,908, 3,241, 9,210, 2,938
+     - 27,297
+     - +52.2
+     - -328.0
+   * - attempt 1
+     - routability-driven placement, each queue guided into a 6 um strip in
+       front of its bank's pins, feature table and address unit guided into
+       the band east of the middle channel and the pin channel
+     - 45,402, 2,425, 42,506, 2,284
+     - 92,617
+     - -1.5
+     - -520.0
+   * - attempt 2
+     - lengths macros moved to the pin channel beside the macro rows, channels
+       rebalanced, column read selection guided with its queue, everything
+       that talks to the pins guided east of bank 3's column
+     - 4,302, 2,257, 3,759, 2,353
+     - 12,671
+     - +19.0
+     - -761.3
+   * - attempt 3
+     - as 2, with queues 0 to 2 also in the band in front of their columns and
+       queue 3 in the band at columns 3 and 4, pin channel for the rest alone
+     - 16,491, 2,176, 14,515, 2,499
+     - 35,681
+     - +54.3
+     - -474.6
+   * - attempt 4
+     - as 2, with soft blockages 4 um deep at both mouths of the middle channel
+     - 4,074, 2,546, 4,024, 2,486
+     - 13,130
+     - +32.4
+     - -672.3
+   * - attempt 5
+     - as 2, with the feature table guided into the band west of bank 3's
+       column, where about 1,800 um2 stand empty
+     - 38,401, 4,590, 36,409, 4,524
+     - 83,924
+     - +25.0
+     - -1,235.6
+   * - attempt 6
+     - as 2, without placement's padding of one site each side of a cell
+     - 4,318, 2,545, 3,835, 2,447
+     - 13,145
+     - -4.9
+     - -1,230.1
+   * - attempt 7
+     - as 2, with the lengths macros at the north and south ends of the pin
+       channel instead of level with the band's edges
+     - 4,405, 2,208, 3,716, 2,172
+     - 12,501
+     - +44.9
+     - -697.6
+
+Attempt 7 is the best and is what the flow now does. Attempt 2 brought most
+of the gain, and attempts 3 to 6 tried to improve on it. Attempt 1 filled the
+pin channel with the feature table, so placement pushed the drain (median
+x 9 um) and the input slice (38 um) out to the west, and 1,960 nets crossed
+bank 2's column. Attempt 3 shows that queue logic in the band costs more
+than it saves: its own wiring takes the band's horizontal tracks at columns 1
+to 3. The blockages of attempt 4 moved the middle channel's overflow into its
+strips without removing it. In attempt 5 the feature table's wiring filled
+the band at columns 1 to 3 (about 1,000 to 1,200 nets each), because its 832
+outputs to the address unit and the drain still had to reach the pin channel.
+Taking the padding off (attempt 6) left the region less full on paper but
+packed the same wiring closer, and the overflow stayed where it was. In
+attempt 2 the lengths macros stood level with the band's edges and narrowed
+the pin channel where it meets the band. Moved to the channel's ends in
+attempt 7, they cut the routing demand by 6% and gave placement 26 ps more
+slack, while the overflow fell by only 170 tracks.
+
+The routed slack is taken on wires that detour around the overflow and
+means little until the lane routes. In attempt 2 the worst routed path,
+``g_bank[3].u_queue.fill_count[3]`` through the queue's free-place count and
+back (16 cells), came to -761.3 ps, and it met timing on placement's
+estimate.
+
+The kept layout
+---------------
+
+The lengths macros stand upright (R0) in the pin channel, 9 um east of bank
+3's column, with their pins facing west towards the strip in front of bank
+3's pins. ``u_lengths_b0`` is at the channel's north end (y 82.1 to 110.1)
+and ``u_lengths_b1`` at its south end (y 0 to 28.0), so the band and the
+channel's mouths stay open. The lengths FIFO, the drain and both lengths
+macros are now on the same side of every column.
+
+With the west channel no longer holding the lengths macros, it went from 16 to
+7.5 um, which still leaves rows of at least 6 um beside the halo. The middle
+channel went from 15 to 10.5 um and the pin channel from 16 to 29 um. The
+lane keeps its size (114.318 x 111.24 um) and its utilisation (54.1%).
+
+``flow/ba_lane/regions.tcl`` guides the placement by unit, from the placed
+macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guide
+     - Units
+     - Box
+   * - ``column0`` to ``column2``
+     - the bank's queue, its macro wrappers and the cells that select the
+       buffer of its read data
+     - a 5 um strip of channel in front of the bank's pins, full height
+   * - ``east``
+     - input slice, address unit, feature table, drain, lengths FIFO, queue 3,
+       bank 3's wrappers and read selection
+     - the band across bank 3's column, and the pin channel
+
+Now 865 nets cross bank 3's column (477, 804 and 767 for banks 0 to 2), and
+the router no longer reports a cut with more nets than tracks. Queue 3 sits
+in the band in front of bank 3 (median x 75.8 um), where the entries for the
+other banks pass anyway.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement trial
+     - Attempt 7
+   * - overflow (tracks)
+     - 36,615
+     - 12,501
+   * - M2, M3, M4, M5
+     - 12,975, 4,708, 14,157, 4,775
+     - 4,405, 2,208, 3,716, 2,172
+   * - lane over capacity
+     - 45%
+     - 28%
+   * - nets across bank 3's column
+     - 1,079
+     - 865
+   * - channels west, middle, pin (um)
+     - 16, 15, 16
+     - 7.5, 10.5, 29
+   * - lengths macros
+     - west channel, centred on the band
+     - pin channel, at its ends
+   * - utilisation
+     - 54.2%
+     - 54.1%
+   * - placed WNS (ps)
+     - +52.2
+     - +44.9
+   * - WNS at global routing (ps)
+     - not run (-328.0 with the new settings)
+     - -697.6
+   * - placed cells
+     - 20,270
+     - 20,188
+
+``make check-floorplan`` passes on attempt 7: every macro upright with its pin
+edge facing a channel, the lengths macros R0 with their pins west, 583 pins on
+their edges and layers, and 5,629 scan flops on 8 chains. The overflow map is
+``doc/images/lane_congestion.png``.
+
+What remains
+------------
+
+The remaining 12,501 tracks lie, by the congestion report's gcells, over the
+macros (about 4,100, routes the band had no room for), in the band across
+bank 3's column (3,600), at the mouths of the middle channel (2,200), in the
+pin channel next to bank 3's column (2,100), and in the rest of the band
+(400).
+
+All of it comes back to room east of bank 3's column. The units that must
+sit there take 2,721 um2 with placement's padding, against 3,017 um2 of rows
+in the pin channel and the band in front of bank 3, so that region is 90% full
+and its cells fill the band there. The queue strips are 76% full. Widening the
+pin channel further narrows the middle channel, whose mouths already overflow
+at 10.5 um.
+
+A taller band is no cure on its own. As a check outside the flow, a band of
+37.8 um (die 104.22 x 122.04 um, 53.6%, pin channel 18.9 um, and the east
+guide widened over the band in front of column 3 to hold its cells) gave
+11,292 tracks, because the pin channel lost the width that the band gained.
+Its routed slack was better (-373.1 ps, TNS -15.2 ns), so the taller band
+shortens the detours, but it would change the strip's height for a tenth of
+the overflow, and we do not propose it.
+
+What would help is a narrower feature table boundary, so that the table can
+leave the pin channel. The table's outputs are wide because each copy is read
+whole: ``origin`` and ``room`` (304 bits) go to the address unit, which picks
+each slot's feature, and the drain copy (528 bits) goes to the drain, which
+picks the feature it is draining. An RTL change would keep the two buffers'
+copies side by side in the table, indexed by buffer rather than copied at the
+swap, and move both selections into the table: four lookups by slot feature
+(76 bits out, 16 in) and one by the drain's feature (33 bits out, 4 in),
+registered at the table's output. The table's boundary would then be about
+230 nets with the header lengths and the configuration port, and the table
+could sit in the band west of bank 3, where about 1,800 um2 are free. The
+registered lookup costs the address path one cycle, the last spare of the 11
+in the latency budget, so the change needs the latency and throughput
+checked again. It is not tried here.
+
+Two other RTL changes were looked at and are not needed. Each column's two
+macros already share their write data nets, and synthesis already selects
+the buffer of each column's read data in one cell a bit, which the guides now
+place beside the column.
+
+Not checked
+-----------
+
+No run routed, so nothing was run past global routing: no detailed route, no
+tree, no hold. Slack at global routing is on detoured wires. The units in the
+diagnosis are our own sorting of unnamed cells by their neighbours, so their
+counts are approximate. The parser was placed again with the changed
+placement script and gave the same WNS (+34.4 ps). The lane's abstract and
+the top were not built again, so the top has not seen the lane's new pin
+positions. The lane's outline is unchanged. Routability-driven placement and
+the guides are on for the lane only (``ROUTABILITY_ba_lane``).
