@@ -426,11 +426,12 @@ function automatic void sb_build_candidate(input int slot, input int lane, input
     end
 endfunction
 
-// A lane copies its settings when a buffer starts filling, which the ports
-// do not show. That moment lies between the last accepted beat of the
-// previous sub-batch (the core reset for the first one) and the first egress
-// beat of this one. A write that completed before that window counts, and
-// each one inside it adds a candidate table, in the order of the writes.
+// A lane copies its settings when it takes header 0 of sample 0, which the
+// ports do not show. For the first sub-batch after a core reset every write
+// that completed before that header was accepted counts. Later, the moment
+// lies between the last accepted beat of the previous sub-batch and the first
+// egress beat of this one. A write that completed before that window counts,
+// and each one inside it adds a candidate table, in the order of the writes.
 function automatic void sb_build(input int subbatch);
     int          slot;
     realtime     window_start;
@@ -442,7 +443,7 @@ function automatic void sb_build(input int subbatch);
     slot = subbatch % SLOTS;
     now = $realtime;
     if (raw_after_reset[slot]) begin
-        window_start = core_rise_time;
+        window_start = raw_first_time[slot];
     end else begin
         window_start = raw_last_time[(subbatch - 1) % SLOTS];
     end

@@ -110,6 +110,13 @@ class record_generator;
         record(lengths, cut_beat, extra_beats);
     endfunction
 
+    function void uniform_lengths(output logic [7:0] lengths [64], input int low, input int high);
+        /*verilator unroll_disable*/
+        for (int f = 0; f < 64; f++) begin
+            lengths[f] = 8'(range(low, high));
+        end
+    endfunction
+
     function void random_record();
         logic [7:0] lengths [64];
         random_lengths(lengths);

@@ -174,6 +174,36 @@ function automatic logic [31:0] random_disjoint_setting(input int feature);
     return feature_value(base, limit, rand_range(0, 1) == 1);
 endfunction
 
+// Settings that put each lane's local features in a random order of the
+// 64-entry slots, so that every base bit of every local feature gets used
+task automatic permuted_configuration();
+    int slot_of [16];
+    int pick;
+    int swap;
+    int low;
+    int base;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 4; lane++) begin
+        /*verilator unroll_disable*/
+        for (int g = 0; g < 16; g++) begin
+            slot_of[g] = g;
+        end
+        /*verilator unroll_disable*/
+        for (int g = 15; g > 0; g--) begin
+            pick = rand_range(0, g);
+            swap = slot_of[g];
+            slot_of[g] = slot_of[pick];
+            slot_of[pick] = swap;
+        end
+        /*verilator unroll_disable*/
+        for (int g = 0; g < 16; g++) begin
+            low = 64 * slot_of[g];
+            base = low + 4 * rand_range(0, 8);
+            feature_write(4 * g + lane, feature_value(base, base + rand_range(0, low + 64 - base), rand_range(0, 1) == 1));
+        end
+    end
+endtask
+
 task automatic random_configuration(input int percent);
     /*verilator unroll_disable*/
     for (int f = 0; f < 64; f++) begin
@@ -237,7 +267,7 @@ task automatic test_random();
     normal_traffic();
     generator.garbage = 1'b1;
     min_subbatches = 3;
-    random_configuration(50);
+    permuted_configuration();
     egress_ready_pct = rand_range(50, 95);
     ingress_gap_pct = rand_range(0, 25);
     $display("random: egress ready %0d%%, ingress gaps %0d%%", egress_ready_pct, ingress_gap_pct);
@@ -253,11 +283,12 @@ task automatic test_random();
     check_status("random");
 endtask
 
-// overflow: entries dropped at limits, at the buffer end and with limit below base
+// overflow: entries dropped at limits, at the buffer end, with limit below base, and in very long records
 
 task automatic test_overflow();
     logic [63:0] forced;
     logic [7:0]  forced_length [64];
+    logic [7:0]  lengths [64];
     initial_reset();
     min_subbatches = 3;
     run_case("overflow", 40000);
@@ -303,6 +334,51 @@ task automatic test_overflow();
     clear_status();
     check_status("overflow after clearing");
     expect_irq(1'b0, "overflow cleared");
+
+    // Every feature at 255 makes a record of 16,320 entries, whose prefix
+    // sums pass 8,192 and whose sums over eight features pass 512
+    core_reset_cycle();
+    generator.uniform_lengths(lengths, 255, 255);
+    generator.record(lengths, -1, 0);
+    generator.uniform_lengths(lengths, 0, 255);
+    generator.record(lengths, -1, 0);
+
+    // Feature 5 at 255 in four more samples takes its count past the buffer's 1,024 entries
+    forced = '0;
+    forced[5] = 1'b1;
+    forced_length[5] = 8'd255;
+    /*verilator unroll_disable*/
+    repeat (4) generator.forced_record(forced, forced_length, -1, 0);
+    /*verilator unroll_disable*/
+    repeat (26) generator.random_record();
+
+    // The 16,320-entry record again, with 64 beats after its count ran out
+    generator.uniform_lengths(lengths, 255, 255);
+    generator.record(lengths, -1, 64);
+    /*verilator unroll_disable*/
+    repeat (31) generator.random_record();
+
+    // Records of 512 entries and more, one cut short on entry beat 140 and one with extra beats
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 32; r++) begin
+        case (r)
+            0: begin
+                generator.uniform_lengths(lengths, 10, 10);
+                generator.record(lengths, -1, 0);
+            end
+            4: begin
+                generator.uniform_lengths(lengths, 10, 12);
+                generator.record(lengths, 142, 0);
+            end
+            9: begin
+                generator.uniform_lengths(lengths, 9, 9);
+                generator.record(lengths, -1, 1);
+            end
+            default: generator.random_record();
+        endcase
+    end
+    wait_idle(60000, "long records");
+    check_status("long records");
 endtask
 
 // config: register map, the base rule, rewrites during fill and drain
@@ -357,6 +433,8 @@ endfunction
 task automatic test_config();
     logic [31:0] value;
     int          drained;
+    logic [63:0] forced;
+    logic [7:0]  forced_length [64];
     initial_reset();
     min_subbatches = 12;
     light_traffic();
@@ -431,6 +509,22 @@ task automatic test_config();
     push_config_subbatch();
     wait_idle(30000, "config, restored");
 
+    // Lane 2's local features 8 and 12 swap ranges, which sets bit 8 of
+    // feature 34's base. Written after a core reset, they apply to the first sub-batch.
+    core_reset_cycle();
+    feature_write(34, feature_value(768, 832, 1));
+    feature_write(50, feature_value(512, 576, 0));
+    forced = '0;
+    forced[34] = 1'b1;
+    forced[50] = 1'b1;
+    /*verilator unroll_disable*/
+    foreach (forced_length[f]) forced_length[f] = 8'd2;
+    /*verilator unroll_disable*/
+    repeat (32) generator.forced_record(forced, forced_length, -1, 0);
+    wait_idle(20000, "config, swapped ranges in lane 2");
+    feature_write(34, feature_default(34));
+    feature_write(50, feature_default(50));
+
     // Random rewrites while traffic flows
     normal_traffic();
     egress_ready_pct = 85;
@@ -452,6 +546,7 @@ endtask
 task automatic test_framing();
     logic [63:0] forced;
     logic [7:0]  forced_length [64];
+    int          length;
     initial_reset();
     min_subbatches = 5;
     run_case("framing", 40000);
@@ -490,6 +585,9 @@ task automatic test_framing();
             12: begin
                 generator.forced_record(forced, forced_length, -1, 3);
             end
+            13: begin
+                generator.forced_record(forced, forced_length, -1, 1);
+            end
             15: begin
                 forced = '1;
                 generator.forced_record(forced, forced_length, -1, 2);
@@ -517,6 +615,24 @@ task automatic test_framing();
     check_status("framing");
     clear_status();
     check_status("framing after clearing");
+
+    // Every feature ends the sub-batch at exactly its limit, and the last
+    // records run out of entries one or three beats before ingress_last, so
+    // an entry stored after the count ran out would be dropped and show in
+    // OVERFLOW, or overwrite a stored one
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 32; r++) begin
+        generator.uniform_lengths(forced_length, 2, 2);
+        generator.record(forced_length, -1, (r == 31) ? 1 : 0);
+    end
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 32; r++) begin
+        length = (r == 0) ? 4 : (r == 31) ? 0 : 2;
+        generator.uniform_lengths(forced_length, length, length);
+        generator.record(forced_length, -1, (r == 30) ? 1 : (r == 31) ? 3 : 0);
+    end
+    wait_idle(30000, "framing, features filled to their limits");
+    check_status("framing, features filled to their limits");
 endtask
 
 // directed: bank collisions, short last records, interleaved egress, irq
