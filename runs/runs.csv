@@ -23,3 +23,7 @@ lane_routability,2026-12-23,fa753bc,ba_lane,place,44.9,0.0,,,,3563,20188,54.1,at
 lane_routability,2026-12-23,fa753bc,ba_lane,global_route,-697.6,-916644.3,,12501,,3563,20188,54.1,attempt 7 (kept); overflow in tracks M2 4405 M3 2208 M4 3716 M5 2172; 28% of the lane over capacity; tree had uncommitted changes
 lane_routability,2026-12-23,fa753bc,ba_lane,global_route,-373.1,-15226.5,,11292,,3530,19885,53.6,check outside the flow: attempt 2 with a 37.8 um band (die 104.22 x 122.04 um; pin channel 18.9 um); placed WNS 70.6; overflow in tracks M2 3849 M3 2107 M4 3427 M5 1909; architecture change not proposed; tree had uncommitted changes
 lane_routability,2026-12-23,fa753bc,ba_parser,global_route,34.5,0.0,,0,,2232,12323,51.9,global routing stage on the placed parser (unchanged placement); passes; tree had uncommitted changes
+layout_9a7252b,2026-12-23,9a7252b,ba_lane,place,44.9,0.0,,,,,,54.1,make layout from a clean build folder on the routability floorplan
+layout_9a7252b,2026-12-23,9a7252b,ba_parser,place,34.4,0.0,,,,,,51.9,make layout
+layout_9a7252b,2026-12-23,9a7252b,camden_ba,place,67.9,0.0,,,,,,,estimate on the placed partitions' abstracts
+ci_41e80c8,2026-12-23,41e80c8,all,ci,,,,,,,,,.ci/run from a clean clone: 13 passed 0 failed in 14 min 15 s

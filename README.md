@@ -1,0 +1,77 @@
+# Camden-BA
+
+Camden-BA is the multi-hot input batch assembler of a recommendation training
+accelerator. It takes training records from the host interface, one 256-bit
+beat a cycle, and hands them to the embedding-lookup cluster as
+feature-major, key-jagged sub-batches of 32 samples. It is built in ASAP7 at a
+1.0 GHz core clock as a 5:1 strip: a top level (`camden_ba`) with the hub, the
+AHB-Lite registers and the clock tree, around one parser partition
+(`ba_parser`) and four lane partitions (`ba_lane`), with 40 SRAM macros.
+
+![Placed top level](doc/images/camden_ba_placed.png)
+
+**Status: trial netlist, placed; not signed off.** Every level is synthesised
+at full size and placed on its designed floorplan with scan. Clock trees,
+routing, GDS and the full sign-off run are the next step.
+
+## Targets and results
+
+Figures are from the runs named, on the commits given; `runs/` has the
+records. Timing is at SS with ideal clocks after global placement, with the
+scan flops, clock gates, 5% OCV and the uncertainty in. The top's figures rest
+on abstracts of the placed partitions and the SRAMs have typical-only timing
+views, so those figures are estimates.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| core clock, placed setup WNS | no worse than -50 ps after placement (1.0 GHz) | lane +44.9 ps, parser +34.4 ps, top +67.9 ps (estimate) | `make layout`, 9a7252b |
+| sustained ingress rate | at least 90% | 96% (`FIGURE throughput_pct 96`) | bench workload run, c42bad3 |
+| ingress beat to bank write | at most 11 cycles | 11 cycles worst | `tests/lane/latency_tb.sv`, c42bad3 |
+| utilisation (cells over core less macros) | 54% lanes, 52% parser | 54.1%, 51.9% | lane routability runs, 9a7252b |
+| top channels | at most 12 um | 11.988 um | placement trial, c42bad3 |
+| SLVT share of cells | at most 35% | 0% at every level | first synthesis, c42bad3 |
+| cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 17,858, 11,817, 14,848 at synthesis | first synthesis, c42bad3 |
+| testbench on the RTL | every run passes | 10 of 10 at every level | `signoff --only lock,design,bench,mutants`, 41e80c8 |
+| mutants | 26 of 30 and 14 of 20 | passed at every level (lane 1, parser 5, top 2 survivors) | same run |
+| constraints, early sign-off | every item passes | SIGNOFF PARTIAL, all items pass, on each placed level | CI run, 41e80c8 |
+| placed lane against the RTL | equivalent | equivalent | CI run, 41e80c8 |
+| lane global route | no overflow | 12,501 tracks of overflow (open); parser none | lane routability runs, 9a7252b |
+| clock insertion, tap spread, skew, hold buffers, IR drop, DRC, LVS | see the limits | not built yet | |
+
+The lane does not yet route globally: the logic that has to sit east of its
+last macro column fills that region, and the feature table's wide outputs
+cross the band. runs/lane_routability.rst has the seven attempts.
+
+## What is where
+
+| Folder | Contents |
+|---|---|
+| `doc/` | the plan (specification, pipelines, derived sizes, floorplan, clocking), the interface specification (ports, formats, registers, resets), the design review table |
+| `rtl/` | the SystemVerilog RTL, one module per file; `models/` our simulation models of the two memory macros and the clock-gate cell |
+| `model/` | the Python reference model and its cycle estimate; `tests/cases/` the vectors it generates |
+| `tb/` | the self-checking top-level testbench; `tests/lane/` our own lane and latency tests |
+| `sdc/` | constraints by mode (`func`, `shift`) for each level |
+| `flow/` | the layout stages (floorplan, power grid, scan swap, macro and pin placement, placement, scan stitching) and the floorplan check |
+| `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools: the make include, the synthesis script, the equivalence job, and a README with versions and which tool runs each step |
+| `signoff/` | the sign-off configuration of each level with its limits, and `signoff/pending` |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Building and testing
+
+The project needs the tools listed in `tools/README.rst`, OpenROAD (for
+pictures), Verilator, Python 3 with pytest, and the `signoff` command, which
+is the project's sign-off. `build/` may be a link to a folder elsewhere.
+
+- `make synth` synthesises every level; `make layout` takes every level
+  through global placement with scan; `make check-floorplan` holds the placed
+  lane to its floorplan and scan targets.
+- The test command is `make ci` (what `.ci/run` calls). It runs the model's
+  tests, our own lane tests, `signoff run --only lock,design,bench,mutants` on
+  every level, synthesis, layout through global placement, the floorplan check,
+  the constraint check, equivalence of the placed lane against the RTL, and
+  `signoff run --early` on every level's placed layout, and closes with a
+  count of passed and failed steps.
+
+## Open items
+
+OPEN_ITEMS
