@@ -31,8 +31,9 @@ views, so those figures are estimates.
 | top channels | at most 12 um | 11.988 um | placement trial, c42bad3 |
 | SLVT share of cells | at most 35% | 0% at every level | first synthesis, c42bad3 |
 | cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 17,858, 11,817, 14,848 at synthesis | first synthesis, c42bad3 |
-| testbench on the RTL | every run passes | 10 of 10 at every level | `signoff --only lock,design,bench,mutants`, 41e80c8 |
-| mutants | 26 of 30 and 14 of 20 | passed at every level (lane 1, parser 5, top 2 survivors) | same run |
+| testbench on the RTL | every run passes | 10 of 10 at every level | `signoff --only design,bench,mutants`, 6343965 |
+| mutants | 26 of 30 and 14 of 20 | parser 29/30 and 20/20, top 29/30 and 20/20, lane 30/30 and 19/20 | same run |
+| coverage (not yet required) | 90% lines and branches | 99.7% lines, 99.1% branches | `signoff --only coverage`, 6343965 |
 | constraints, early sign-off | every item passes | SIGNOFF PARTIAL, all items pass, on each placed level | CI run, 41e80c8 |
 | placed lane against the RTL | equivalent | equivalent | CI run, 41e80c8 |
 | lane global route | no overflow | 12,501 tracks of overflow (open); parser none | lane routability runs, 9a7252b |
