@@ -75,4 +75,25 @@ is the project's sign-off. `build/` may be a link to a folder elsewhere.
 
 ## Open items
 
-OPEN_ITEMS
+Open items are listed in `signoff/pending` when a check fails; the rest
+are steps not yet built.
+
+- The lane does not route globally yet (12,501 tracks of overflow), so the
+  review's R6 fix is not shown to route. The next candidates are an RTL change
+  that selects the feature table's per-slot and per-drain settings inside the
+  table, and a rebalanced lane floorplan.
+- Clock trees, detailed routing, GDS, partition views, the full `signoff run`
+  at every level, flat timing across the levels, the tap report, the scan
+  shift and four-state reset simulations, hold buffers and IR drop are not
+  built yet. The clock arrival windows that the second review asked for
+  (egress registers clocked by about 400 ps, one tap-to-register window for
+  every partition) are rules in the plan and are checked only once the trees
+  exist.
+- The block synthesises to about 98,100 cells at queue depth 8, 14% under the
+  planned 114,000. Nothing was added to make up the difference.
+- The worst ingress-to-bank latency is 11 cycles, exactly the limit; the plan
+  allotted 10 with one spare.
+- Three mutants survive because the specification makes their effect
+  invisible at the top's ports (runs/verification.rst).
+- The strip is 596.2 um long rather than the architecture's 560 um, because
+  the lanes grew to hold 54% at queue depth 8.
