@@ -305,6 +305,28 @@ foreach name {VDD VSS} {
     }
 }
 
+# Supply connections: every supply pin of every instance on VDD or VSS
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+            incr unconnected
+            if {$unconnected <= 5} {
+                fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+            }
+        }
+    }
+}
+if {$unconnected == 0} {
+    pass "every supply pin on VDD or VSS"
+}
+
 # Routing layers: the flow's setting in the floorplan script
 set floorplan_script $::env(FLOW_DIR)/$level/floorplan.tcl
 set source [open $floorplan_script]

@@ -38,6 +38,9 @@ repair_design
 repair_timing -setup
 estimate_parasitics -placement
 
+# Supplies of the scan, enable-tree and repair buffers added since the grid
+global_connect
+
 # Reports
 set report $::env(RESULTS)/3_place_timing.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
