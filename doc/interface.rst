@@ -204,6 +204,10 @@ zero. ``egress_last`` is high on the last beat of each feature, which is the
 lengths beat when ``n = 0``. Every feature sends at least its lengths beat, so
 a sub-batch has exactly 64 lengths beats and 64 beats with ``egress_last``.
 
+While ``egress_valid`` is low, ``egress_feature``, ``egress_kind``,
+``egress_last``, ``egress_error`` and ``egress_batch_last`` read zero, and
+``egress_data`` is undefined.
+
 The order of beats within a feature is fixed as above. The order between
 features is free: beats of different features are interleaved, and the
 lookup cluster must place each beat by ``egress_feature`` and

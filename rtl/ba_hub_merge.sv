@@ -155,14 +155,14 @@ module ba_hub_merge (
         .out_data    (out_beat)
     );
 
-    // The one-bit flags read 0 without a beat, because the payload registers
-    // have no reset
+    // The flags, kind and feature read 0 without a beat, because the payload
+    // registers have no reset and these must never be unknown after reset
     assign egress_valid      = out_valid && rst_n;
     assign egress_batch_last = out_beat[OUT_WIDTH-1] && out_valid;
     assign egress_error      = out_beat[OUT_WIDTH-2] && out_valid;
     assign egress_last       = out_beat[OUT_WIDTH-3] && out_valid;
-    assign egress_kind       = out_beat[OUT_WIDTH-4 -: 2];
-    assign egress_feature    = out_beat[OUT_WIDTH-6 -: 6];
+    assign egress_kind       = out_beat[OUT_WIDTH-4 -: 2] & {2{out_valid}};
+    assign egress_feature    = out_beat[OUT_WIDTH-6 -: 6] & {6{out_valid}};
     assign egress_data       = out_beat[255:0];
 
     // Sub-batch delivered event
