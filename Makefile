@@ -139,3 +139,4 @@ clean-synth:
 
 # Layout stages
 -include flow/layout.mk
+include tests/tests.mk

@@ -48,6 +48,8 @@ step layout make layout
 step floorplan_check make check-floorplan CHECK_LEVEL=ba_lane
 step constraints make sdc-check
 step equivalence_placed_lane make equiv LEVEL=ba_lane NETLIST=build/ba_lane/3_place.v
+step scan_shift make scan-shift-all
+step reset_from_unknown make xreset
 for level in ba_lane ba_parser camden_ba; do
     step "signoff_early_$level" signoff_step "$log_dir/signoff_early_$level.out" \
         "signoff/$level.toml" --early "build/$level/3_place.def" --out "build/ci_early_$level"

@@ -1,0 +1,29 @@
+# Simulations of the placed netlists: scan shift through every chain, and
+# both resets from an unknown state. SIM_CMD comes from tools/tools.mk.
+
+ifndef SIM_CMD
+$(error SIM_CMD is not set: the simulator command comes from tools/tools.mk)
+endif
+
+BUILD        ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SCAN_LEVELS  := ba_lane ba_parser camden_ba
+SIM_OUT      := $(BUILD)/scan_sim
+
+# The top's netlist holds the partitions as instances, so it needs theirs too
+placed_netlists = $(foreach level,$(if $(filter camden_ba,$(1)),camden_ba ba_parser ba_lane,$(1)),$(BUILD)/$(level)/3_place.v)
+
+.PHONY: scan-shift scan-shift-all xreset $(addprefix scan-shift-,$(SCAN_LEVELS))
+
+# make scan-shift LEVEL=ba_parser
+scan-shift: scan-shift-$(LEVEL)
+scan-shift-all: $(addprefix scan-shift-,$(SCAN_LEVELS))
+
+$(foreach level,$(SCAN_LEVELS),$(eval scan-shift-$(level): $(call placed_netlists,$(level))))
+$(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%:
+	@SIM_CMD="$(SIM_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_DIR=$(BUILD) OUT_DIR=$(SIM_OUT)/$* \
+	    bash tests/scan/run_scan_shift.sh $*
+
+xreset: $(call placed_netlists,camden_ba)
+	@SIM_CMD="$(SIM_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_DIR=$(BUILD) OUT_DIR=$(SIM_OUT)/xreset \
+	    bash tests/xreset/run_xreset.sh
