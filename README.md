@@ -24,7 +24,7 @@ views, so those figures are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, placed setup WNS | no worse than -50 ps after placement (1.0 GHz) | lane +44.9 ps, parser +34.4 ps, top +67.9 ps (estimate) | `make layout`, 9a7252b |
+| core clock, placed setup WNS | no worse than -50 ps after placement (1.0 GHz) | lane +44.9 ps, parser +34.4 ps, top +97.2 ps (estimate) | `make layout`, bedf2cc |
 | sustained ingress rate | at least 90% | 96% (`FIGURE throughput_pct 96`) | bench workload run, c42bad3 |
 | ingress beat to bank write | at most 11 cycles | 11 cycles worst | `tests/lane/latency_tb.sv`, c42bad3 |
 | utilisation (cells over core less macros) | 54% lanes, 52% parser | 54.1%, 51.9% | lane routability runs, 9a7252b |
@@ -36,6 +36,8 @@ views, so those figures are estimates.
 | coverage (not yet required) | 90% lines and branches | 99.7% lines, 99.1% branches | `signoff --only coverage`, 6343965 |
 | constraints, early sign-off | every item passes | SIGNOFF PARTIAL, all items pass, on each placed level | CI run, 41e80c8 |
 | placed lane against the RTL | equivalent | equivalent | CI run, 41e80c8 |
+| scan shift through every chain (our own) | every chain, exact length | pass on all 25 chains of the three levels | `make scan-shift-all`, bedf2cc |
+| control outputs after reset from unknown (our own) | none unknown | none unknown (after the fix in 64c7a1f) | `make xreset`, bedf2cc |
 | lane global route | no overflow | 12,501 tracks of overflow (open); parser none | lane routability runs, 9a7252b |
 | clock insertion, tap spread, skew, hold buffers, IR drop, DRC, LVS | see the limits | not built yet | |
 
@@ -69,9 +71,12 @@ is the project's sign-off. `build/` may be a link to a folder elsewhere.
 - The test command is `make ci` (what `.ci/run` calls). It runs the model's
   tests, our own lane tests, `signoff run --only lock,design,bench,mutants` on
   every level, synthesis, layout through global placement, the floorplan check,
-  the constraint check, equivalence of the placed lane against the RTL, and
+  the constraint check, equivalence of the placed lane against the RTL, the
+  scan shift and reset simulations of the placed netlists, and
   `signoff run --early` on every level's placed layout, and closes with a
-  count of passed and failed steps.
+  count of passed and failed steps. It takes about 17 minutes.
+- `make groute-ba_lane` and `make groute-ba_parser` run global routing and
+  fail on overflow (the lane's does, see below).
 
 ## Open items
 
@@ -83,9 +88,9 @@ are steps not yet built.
   that selects the feature table's per-slot and per-drain settings inside the
   table, and a rebalanced lane floorplan.
 - Clock trees, detailed routing, GDS, partition views, the full `signoff run`
-  at every level, flat timing across the levels, the tap report, the scan
-  shift and four-state reset simulations, hold buffers and IR drop are not
-  built yet. The clock arrival windows that the second review asked for
+  at every level, flat timing across the levels, the tap report, hold buffers
+  and IR drop are not built yet. The scan shift and reset simulations run on
+  the placed netlists for now. The clock arrival windows that the second review asked for
   (egress registers clocked by about 400 ps, one tap-to-register window for
   every partition) are rules in the plan and are checked only once the trees
   exist.
