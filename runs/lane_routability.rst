@@ -336,6 +336,92 @@ macros already share their write data nets, and synthesis already selects
 the buffer of each column's read data in one cell a bit, which the guides now
 place beside the column.
 
+Drain lookup in the feature table
+---------------------------------
+
+We tried the half of that change that costs no latency. The drain's lookup
+registers (base, limit, count, weighted and error bit of the feature being
+drained, and the entry count taken from them) moved from the drain unit into
+the feature table, with the same timing as before: the lookup follows the
+drain's feature by one cycle and the entry count by two, and the drain first
+needs the entry count on its fourth lengths read. The table then sent the
+drain 21 bits (word, entry count, weighted, error) for 4 bits of feature,
+instead of the 529 bits of the drain copy. Origin and room for the address
+unit stayed as they are. Selecting them inside the table without a register
+would move no cell, because synthesis flattens the lane and the guides place
+unnamed cells by their neighbours, and a register would cost the address
+path its last spare cycle.
+
+The lane's ports were unchanged cycle for cycle. Our own tests passed (3
+passed, 0 failed, worst latency 11 cycles against the limit of 11), and the
+sign-off design and bench items passed, 14 of 14 each, with a throughput of
+96% (6,837 cycles). All runs below are on commit 324e030 with the kept flow.
+The flow on the unchanged RTL gave exactly the figures of attempt 7 again, so
+the difference is the change's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (M2, M3, M4, M5)
+     - Total
+     - WNS placed (ps)
+     - WNS routed (ps)
+   * - attempt 7
+     - kept flow, RTL of the commit
+     - 4,405, 2,208, 3,716, 2,172
+     - 12,501
+     - +44.9
+     - -697.6
+   * - attempt 8
+     - drain lookup in the feature table, guides unchanged
+     - 4,370, 2,354, 4,061, 2,309
+     - 13,094
+     - +38.0
+     - -589.5
+   * - check 8a
+     - as 8, feature table guided into the band from x 24.5 to 85.2 um
+     - 29,960, 3,312, 29,388, 3,780
+     - 66,440
+     - +55.3
+     - -1,301.3
+   * - check 8b
+     - as 8a, with the address unit in the same box
+     - 23,120, 3,357, 22,275, 3,710
+     - 52,462
+     - +62.0
+     - -369.1
+
+The overflow did not come down, because the drain copy's wires never
+crossed the band. The table and the drain both sat in the pin channel
+(median register x 101.5 and 106.3 um in attempt 7), so the change only
+shortened wires inside the east guide. The nets across bank 3's column
+centre went from 1,017 to 1,033 by our own count (from the cells' origins in
+the placed DEF, nets of up to 60 pins, so not comparable with the 865
+above). The router's demand rose by 2.8% (477,905 to 491,445) and its
+tightest gcell moved from the pin channel's south end to the band::
+
+    [INFO GRT-9011] Tightest area (74.1, 39.9) (76.4, 42.2) um: 271% of what detailed routing can fill; 29.7% of the die is above 100%.
+
+The worst placed path of attempt 8 runs from the input slice through the
+address unit's overflow event to ``u_feature_table.fill_overflow[15]``
+(+38.0 ps). Placement used 5,402 LVT cells against 3,422, and the lane had
+20,369 cells (3,586 um2, 54.5%) against 20,188.
+
+With its drain boundary narrowed the table still does not fit in the band
+west of bank 3. In check 8a its own wiring, about 5,300 cells' worth, took
+the band's tracks as in attempt 5, and origin, room and the header lengths
+had to cross bank 3's column. Moving the address unit with it (check 8b) put
+the entry bus across the column as well. The table is too large for the band,
+whatever its boundary, and the overflow that remains is not in its outputs to
+the drain. We therefore did not keep the change, and the RTL is as committed.
+
+The two checks used a guide written for them and not kept. A third, with the
+table guided into the pin channel alone, failed in detailed placement
+(DPL-0036) and gave no figures. The changed RTL was not checked for
+equivalence with the committed netlist, and nothing ran past global routing.
+
 Not checked
 -----------
 
