@@ -43,7 +43,7 @@ views, so those figures are estimates.
 
 The lane does not yet route globally: the logic that has to sit east of its
 last macro column fills that region, and the feature table's wide outputs
-cross the band. runs/lane_routability.rst has the seven attempts.
+cross the band. runs/lane_routability.rst has the eight attempts.
 
 ## What is where
 
