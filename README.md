@@ -42,8 +42,7 @@ views, so those figures are estimates.
 | clock insertion, tap spread, skew, hold buffers, IR drop, DRC, LVS | see the limits | not built yet | |
 
 The lane does not yet route globally: the logic that has to sit east of its
-last macro column fills that region, and the feature table's wide outputs
-cross the band. runs/lane_routability.rst has the eight attempts.
+last macro column fills that region. runs/lane_routability.rst has the eight attempts.
 
 ## What is where
 
@@ -84,9 +83,11 @@ Open items are listed in `signoff/pending` when a check fails; the rest
 are steps not yet built.
 
 - The lane does not route globally yet (12,501 tracks of overflow), so the
-  review's R6 fix is not shown to route. The next candidates are an RTL change
-  that selects the feature table's per-slot and per-drain settings inside the
-  table, and a rebalanced lane floorplan.
+  review's R6 fix is not shown to route. Eight attempts on the floorplan,
+  placement guides and the feature table's outputs are recorded. The region
+  east of the last macro column is 90% full, so the remaining options change
+  the lane's shape or the feature table's size, which needs a review of the
+  architecture.
 - Clock trees, detailed routing, GDS, partition views, the full `signoff run`
   at every level, flat timing across the levels, the tap report, hold buffers
   and IR drop are not built yet. The scan shift and reset simulations run on
