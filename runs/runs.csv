@@ -32,3 +32,4 @@ lane_routability,2026-12-23,324e030,ba_lane,place,38.0,0.0,,,,3586,20369,54.5,at
 lane_routability,2026-12-23,324e030,ba_lane,global_route,-589.5,-902203.0,,13094,,3586,20369,54.5,attempt 8 (not kept); overflow in tracks M2 4370 M3 2354 M4 4061 M5 2309; RTL uncommitted and restored
 lane_routability,2026-12-23,324e030,ba_lane,global_route,-1301.3,-1501958.7,,66440,,3587,20401,54.5,check 8a: attempt 8 with the feature table guided into the band west of bank 3's pins; placed WNS 55.3; overflow in tracks M2 29960 M3 3312 M4 29388 M5 3780; RTL and guide uncommitted
 lane_routability,2026-12-23,324e030,ba_lane,global_route,-369.1,-258702.6,,52462,,3525,19815,53.5,check 8b: as 8a with the address unit in the same box; placed WNS 62.0; overflow in tracks M2 23120 M3 3357 M4 22275 M5 3710; RTL and guide uncommitted
+ci_324e030,2026-12-23,324e030,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in 15 min 32 s

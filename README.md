@@ -73,7 +73,7 @@ is the project's sign-off. `build/` may be a link to a folder elsewhere.
   the constraint check, equivalence of the placed lane against the RTL, the
   scan shift and reset simulations of the placed netlists, and
   `signoff run --early` on every level's placed layout, and closes with a
-  count of passed and failed steps. It takes about 17 minutes.
+  count of passed and failed steps. It takes about 16 minutes (15 min 32 s on commit 324e030).
 - `make groute-ba_lane` and `make groute-ba_parser` run global routing and
   fail on overflow (the lane's does, see below).
 
