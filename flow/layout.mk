@@ -69,7 +69,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
 
 # Taps and power grid
 $(eval $(call input_record,$(BUILD)/$(1)/2_power.inputs, \
-    $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/common/power.tcl \
+    $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/common/power.tcl flow/common/pin_clearance.tcl \
     $(wildcard flow/$(1)/power.tcl), \
     $(PNR_CMD) $(KIND_$(1))))
 $(BUILD)/$(1)/2_power.odb: $(BUILD)/$(1)/2_power.inputs
@@ -163,3 +163,58 @@ doc/images/lane_congestion.png: $(BUILD)/ba_lane/4_groute_congestion.rpt flow/co
 	python3 flow/common/congestion_picture.py $< $(BUILD)/ba_lane/4_groute.def $(BUILD)/ba_lane/4_groute_congestion.ppm \
 	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 	$(IMAGE_CONVERT) $(BUILD)/ba_lane/4_groute_congestion.ppm -strip -colors 16 -define png:compression-level=9 $@
+
+# Clock tree, routing and final views of the partitions. Repair runs at the
+# slow and fast corners in one session. Times are in ps.
+REPAIR_CORNERS ?= SS FF
+CTS_MAX_SKEW   ?= 40
+SETUP_MARGIN   ?= 10
+HOLD_MARGIN    ?= 5
+KLAYOUT        ?= klayout
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+stage_env = CORNERS="$(REPAIR_CORNERS)" CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+TREE_TIMING := flow/common/timing.tcl flow/common/tree_timing.tcl
+
+define finish_level
+# Clock tree and repair
+$(eval $(call input_record,$(BUILD)/$(1)/4_cts.inputs, \
+    $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) $(TREE_TIMING) flow/common/cts.tcl, \
+    $(PNR_CMD) $(stage_env)))
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
+	$(stage_env) $(call run_stage,$(1),cts.tcl,4_cts)
+	grep -E '^cts ' $(BUILD)/$(1)/4_cts.log
+
+# Global and detailed routes
+$(eval $(call input_record,$(BUILD)/$(1)/5_route.inputs, \
+    $(BUILD)/$(1)/4_cts.odb $(SDC_$(1)) $(FLOW_COMMON) $(TREE_TIMING) flow/common/route_settings.tcl \
+    flow/common/route_detail.tcl, \
+    $(PNR_CMD) $(stage_env)))
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.inputs
+	$(stage_env) $(call run_stage,$(1),route_detail.tcl,5_route)
+	grep -E '^(route|router violations)' $(BUILD)/$(1)/5_route.log
+
+# Fill and the final database, DEF and netlist
+$(eval $(call input_record,$(BUILD)/$(1)/6_final.inputs, \
+    $(BUILD)/$(1)/5_route.odb $(FLOW_COMMON) flow/common/finish.tcl, $(PNR_CMD)))
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $(BUILD)/$(1)/6_final.inputs
+	$(call run_stage,$(1),finish.tcl,6_final)
+
+# GDS from the final DEF and the cells' own layout
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/common/merge_gds.py
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$$< -rd gds_file=$$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	    -rd layout_files="$(CELL_GDS)" > $(BUILD)/$(1)/6_final_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/6_final_gds.log; exit 1; }
+	tail -2 $(BUILD)/$(1)/6_final_gds.log
+
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1): $(BUILD)/$(1)/4_cts.odb
+route-$(1): $(BUILD)/$(1)/5_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.odb
+gds-$(1): $(BUILD)/$(1)/6_final.gds
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call finish_level,$(level))))

@@ -33,3 +33,7 @@ lane_routability,2026-12-23,324e030,ba_lane,global_route,-589.5,-902203.0,,13094
 lane_routability,2026-12-23,324e030,ba_lane,global_route,-1301.3,-1501958.7,,66440,,3587,20401,54.5,check 8a: attempt 8 with the feature table guided into the band west of bank 3's pins; placed WNS 55.3; overflow in tracks M2 29960 M3 3312 M4 29388 M5 3780; RTL and guide uncommitted
 lane_routability,2026-12-23,324e030,ba_lane,global_route,-369.1,-258702.6,,52462,,3525,19815,53.5,check 8b: as 8a with the address unit in the same box; placed WNS 62.0; overflow in tracks M2 23120 M3 3357 M4 22275 M5 3710; RTL and guide uncommitted
 ci_324e030,2026-12-23,324e030,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in 15 min 32 s
+parser_first_pass,2026-12-23,1438f47,ba_parser,place,29.1,0.0,,,,2242,12935,52,pins moved clear of the M5 straps; ideal clocks; tree had uncommitted changes
+parser_first_pass,2026-12-23,1438f47,ba_parser,cts,-28.8,-48.7,8.3,,,2407,,56,SS and FF on placement estimates; insertion SS 218.5 to 235.3 FF 110.1 to 124.6 skew 16.8; worst core_rst_n to tag_valid; tree had uncommitted changes
+parser_first_pass,2026-12-23,1438f47,ba_parser,route,-18.5,-18.8,5.7,0,0,2421,14565,56,extracted; insertion SS 207.2 to 224.3 FF 105.7 to 118.6 skew 17.1; 1549 hold cells 96.7 um2; tree had uncommitted changes
+parser_first_pass,2026-12-23,1438f47,ba_parser,signoff,-10.9,-10.9,5.1,0,0,2400.6,14565,56.3,SIGNOFF FAIL: slack output_setup/func/SS (core_rst_n to tag_valid); crossings unlisted/func; record; 24 checks passed; tree had uncommitted changes

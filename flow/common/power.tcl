@@ -42,6 +42,9 @@ if {[file exists $::env(FLOW_DIR)/$::env(DESIGN)/power.tcl]} {
 }
 
 pdngen
+if {$::env(LEVEL_KIND) eq "partition"} {
+    source $::env(FLOW_DIR)/common/pin_clearance.tcl
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
