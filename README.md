@@ -11,8 +11,10 @@ AHB-Lite registers and the clock tree, around one parser partition
 ![Placed top level](doc/images/camden_ba_placed.png)
 
 **Status: trial netlist, placed; not signed off.** Every level is synthesised
-at full size and placed on its designed floorplan with scan. Clock trees,
-routing, GDS and the full sign-off run are the next step.
+at full size and placed on its designed floorplan with scan. The parser has
+gone on through its clock tree and routing to GDS, and its first whole
+sign-off run failed on three checks (slack, crossings, record; see
+`signoff/pending`). The lane does not yet route, and the top waits for it.
 
 ## Targets and results
 
@@ -39,7 +41,11 @@ views, so those figures are estimates.
 | scan shift through every chain (our own) | every chain, exact length | pass on all 25 chains of the three levels | `make scan-shift-all`, bedf2cc |
 | control outputs after reset from unknown (our own) | none unknown | none unknown (after the fix in 64c7a1f) | `make xreset`, bedf2cc |
 | lane global route | no overflow | 12,501 tracks of overflow (open); parser none | lane routability runs, 9a7252b |
-| clock insertion, tap spread, skew, hold buffers, IR drop, DRC, LVS | see the limits | not built yet | |
+| parser, whole sign-off on routed GDS | SIGNOFF PASS | FAIL: 24 checks pass (drc, lvs, routing, ir, clocks, electrical, equiv among them); slack -10.9 ps, crossings and record open | `signoff run`, 1438f47 with the parser stages of 0104319 |
+| parser tree | skew 80 ps, insertion 595 ps | skew 16.4 ps, insertion 217 ps at SS (mean) | same run |
+| parser hold buffers | under 10% of cell area | 4.0% | same run |
+| parser static IR drop | 2% | 1.31% | same run |
+| lane and top tree, tap spread, routing, GDS | see the limits | not built yet | |
 
 The lane does not yet route globally: the logic that has to sit east of its
 last macro column fills that region. runs/lane_routability.rst has the eight attempts.
