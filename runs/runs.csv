@@ -37,3 +37,4 @@ parser_first_pass,2026-12-23,1438f47,ba_parser,place,29.1,0.0,,,,2242,12935,52,p
 parser_first_pass,2026-12-23,1438f47,ba_parser,cts,-28.8,-48.7,8.3,,,2407,,56,SS and FF on placement estimates; insertion SS 218.5 to 235.3 FF 110.1 to 124.6 skew 16.8; worst core_rst_n to tag_valid; tree had uncommitted changes
 parser_first_pass,2026-12-23,1438f47,ba_parser,route,-18.5,-18.8,5.7,0,0,2421,14565,56,extracted; insertion SS 207.2 to 224.3 FF 105.7 to 118.6 skew 17.1; 1549 hold cells 96.7 um2; tree had uncommitted changes
 parser_first_pass,2026-12-23,1438f47,ba_parser,signoff,-10.9,-10.9,5.1,0,0,2400.6,14565,56.3,SIGNOFF FAIL: slack output_setup/func/SS (core_rst_n to tag_valid); crossings unlisted/func; record; 24 checks passed; tree had uncommitted changes
+ci_0104319,2026-12-23,0104319,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in 15 min 17 s

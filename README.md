@@ -79,7 +79,7 @@ is the project's sign-off. `build/` may be a link to a folder elsewhere.
   the constraint check, equivalence of the placed lane against the RTL, the
   scan shift and reset simulations of the placed netlists, and
   `signoff run --early` on every level's placed layout, and closes with a
-  count of passed and failed steps. It takes about 16 minutes (15 min 32 s on commit 324e030).
+  count of passed and failed steps. It takes about 16 minutes (15 min 17 s on commit 0104319).
 - `make groute-ba_lane` and `make groute-ba_parser` run global routing and
   fail on overflow (the lane's does, see below).
 
