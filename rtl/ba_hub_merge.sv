@@ -139,7 +139,8 @@ module ba_hub_merge (
     logic [OUT_WIDTH-1:0] out_beat;
 
     ba_skid #(
-        .WIDTH (OUT_WIDTH)
+        .WIDTH        (OUT_WIDTH),
+        .READY_AT_PIN (1'b1)
     ) u_egress (
         .clk         (clk),
         .rst_n       (rst_n),

@@ -162,7 +162,8 @@ module ba_parser (
 
     // Output register, which moves the whole pipeline while it has room
     ba_skid #(
-        .WIDTH (TAG_WIDTH)
+        .WIDTH        (TAG_WIDTH),
+        .READY_AT_PIN (1'b1)
     ) u_tag (
         .clk         (core_clk),
         .rst_n       (rst_n),
