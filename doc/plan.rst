@@ -543,37 +543,37 @@ its channels rather than by the area, and its routed utilisation is 55.5%.
      - Parser
    * - cells after synthesis
      - 17,858
-     - 11,817
+     - 12,150
    * - cell area after synthesis
      - 2,946 um2
-     - 1,902 um2
+     - 1,941 um2
    * - growth to placement (measured)
      - 21%
-     - 17%
+     - 18%
    * - cell area after placement
      - 3,566 um2
-     - 2,232 um2
+     - 2,284 um2
    * - target utilisation
      - 54%
      - 52%
    * - area for cells
      - 3,566 / 0.54 = 6,604 um2
-     - 1,902 x 1.17 / 0.52 = 4,280 um2
+     - 1,941 x 1.17 x 1.07 / 0.52 = 4,673 um2
    * - macros
      - 8 x 16.72 x 42 + 2 x 8.36 x 28 = 6,086 um2
      - none
    * - core area needed
      - 12,690 um2
-     - 4,280 um2
+     - 4,673 um2
    * - core outline
      - 116.91 x 111.24 um (13,005 um2), set by the channels
-     - 80.028 x 53.73 um (4,300 um2)
+     - 80.028 x 58.59 um (4,689 um2)
    * - utilisation after placement
      - 3,525 / 6,919 = 50.9%
-     - 2,232 / 4,300 = 51.9%
+     - 2,284 / 4,689 = 48.7%
    * - utilisation after routing
      - 3,837 / 6,919 = 55.5%
-     - 2,413 / 4,300 = 56.1%
+     - 2,434 / 4,689 = 51.9%
 
 The lane's height is set by its two macro rows (2 x 42 um) and the band
 between them. A bank's pins land on tracks only if its origin sits on both
@@ -591,11 +591,12 @@ east of bank 3's column (see Lane floorplan) is about 65% of the lane. The
 middle channel carries only wiring, and the east channel bank 3's queue.
 
 The parser is 80.028 um wide to fill the centre column. Its height follows its
-synthesised area with the parser's measured growth of 17%, so 4,280 / 80.028 =
-53.5 um, rounded up to 199 rows (53.73 um). Each partition adds four sites
+synthesised area with the parser's measured growth of 17% to placement and
+7% more to routing (51.9% placed and 55.7% routed in the first full pass), so
+4,673 / 80.028 = 58.4 um, rounded up to 217 rows (58.59 um). Each partition adds four sites
 (0.216 um) of margin on its east and west edges, outside the rows, so its
 supply pins are only its M5 straps. The dies are 117.342 x 111.24 um for the
-lane and 80.46 x 53.73 um for the parser.
+lane and 80.46 x 58.59 um for the parser.
 
 The tree, hold repair and routing repair add cells after placement, so
 the final utilisation is higher. We hold the routed partition to its target
@@ -604,7 +605,9 @@ and 51 to 55% in the parser. The lower side allows for the outline moving in
 whole rows and sites, and the upper side for the cells added after
 placement. Growth past 3 points means that the outline no longer follows the
 netlist and has to be drawn again. The parser's ingress hold cells alone
-(184 um2, see Clock budgets) take it to about 56%, which is over that band.
+(184 um2, see Clock budgets) took its first outline, sized for 52% after
+placement, to 55.7%, so the parser's outline now allows for the growth after
+placement as well.
 
 Strip
 ~~~~~
@@ -657,10 +660,10 @@ Coordinates are rounded to 0.1 um. The floorplan places every block on the
 past its width (channels B and C are 11.826 and 11.934 um), and each
 partition's M5 pins on the top's M5 tracks. The strip is 608.3 x 111.24 um,
 an aspect ratio of 5.5. In the centre column the parser
-occupies y = 56.4 to 110.2 um and the hub y = 0 to 55.4 um, with 1 um between
+occupies y = 51.6 to 110.2 um and the hub y = 0 to 50.6 um, with 1 um between
 them and 1 um above the parser for the top's pins. The top's own logic has
-the AHB region (1,110 um2), the hub (about 4,500 um2), the channels
-(45 x 111.24 = 5,006 um2) and the strip above the parser, about 10,700 um2
+the AHB region (1,110 um2), the hub (about 4,050 um2), the channels
+(45 x 111.24 = 5,006 um2) and the strip above the parser, about 10,200 um2
 in all. On the routed top of commit 0831f1d its cells take 4,763 um2, of
 which 414 um2 are hold cells. Every channel is at most 12 um wide.
 

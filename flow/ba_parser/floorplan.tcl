@@ -5,10 +5,11 @@ set site_width 0.054
 set row_height 0.27
 set core_width 80.028
 
-# The core is sized for 52% after placement. Scan flops and placement repair
-# add about 17% to the synthesised area. The ingress hold cells, the tree and
-# routing repair come later and push the figure up from there.
+# The core is sized for 52% once routed. Scan flops and placement repair add
+# about 17% to the synthesised area, and the tree, the ingress hold cells and
+# repair after the tree another 7% (51.9% placed and 55.7% routed on 0831f1d).
 set placement_growth 1.17
+set routed_growth 1.07
 set utilisation 0.52
 
 set block [ord::get_db_block]
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-set core_area [expr {$cell_area * $placement_growth / $utilisation}]
+set core_area [expr {$cell_area * $placement_growth * $routed_growth / $utilisation}]
 set core_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 puts [format "parser: %.0f um2 of cells, core %.3f x %.2f um (%d rows)" $cell_area $core_width $core_height $core_rows]
