@@ -208,11 +208,11 @@ stage_env = CORNERS="$(REPAIR_CORNERS)" CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGI
 ROUTE_ALLOW_CONGESTION_ba_lane := 1
 TREE_TIMING := flow/common/timing.tcl flow/common/tree_timing.tcl
 
-# ECO on the routed database of the levels that need one: slew repair on
-# the extracted wires and incremental routing of what it touched. Sign-off's
-# slews came out about 20% over the route stage's estimate on a few long
-# nets of the lane, hence the margin (percent under the limit).
-ECO_LEVELS      := ba_lane
+# ECO on the routed database of the levels that need one: slew and hold
+# repair on the extracted wires and incremental routing of what it touched.
+# Sign-off's slews came out about 20% over the route stage's estimate on a
+# few long nets of the lane, hence the margin (percent under the limit).
+ECO_LEVELS      := ba_lane ba_parser
 ECO_SLEW_MARGIN ?= 30
 final_source = $(if $(filter $(1),$(ECO_LEVELS)),$(BUILD)/$(1)/5_eco.odb,$(BUILD)/$(1)/5_route.odb)
 

@@ -16,19 +16,19 @@ ba_lane,timed_endpoints,24739
 ba_lane,wire_length_um,233213
 ba_parser,bench_cycles,6837
 ba_parser,bench_throughput_pct,96
-ba_parser,cell_area_um2,2394.33
-ba_parser,core_area_um2,4299.9
-ba_parser,die_area_um2,4323.12
+ba_parser,cell_area_um2,2448.42
+ba_parser,core_area_um2,4688.84
+ba_parser,die_area_um2,4714.15
 ba_parser,excepted_endpoints,166
 ba_parser,exceptions,8
-ba_parser,hold_slack_ns,0.006444
+ba_parser,hold_slack_ns,0.008243
 ba_parser,max_delays_ns,11
 ba_parser,period_ns,1
-ba_parser,power_mw,3.44169
-ba_parser,setup_slack_ns,0.012393
-ba_parser,synth_cells,11817
-ba_parser,timed_endpoints,16009
-ba_parser,wire_length_um,85525.9
+ba_parser,power_mw,4.29045
+ba_parser,setup_slack_ns,0.041675
+ba_parser,synth_cells,12150
+ba_parser,timed_endpoints,16007
+ba_parser,wire_length_um,89995.8
 camden_ba,bench_cycles,6837
 camden_ba,bench_throughput_pct,96
 camden_ba,cell_area_um2,4763.18

@@ -1,5 +1,5 @@
-# ECO stage on the routed database: slew repair on the extracted wires,
-# then incremental routing of only the nets that it touched
+# ECO stage on the routed database: slew and hold repair on the extracted
+# wires, then incremental routing of only the nets that it touched
 
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_db $::env(RESULTS)/5_route.odb
@@ -32,6 +32,14 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 report_corner_slack "eco, before repair"
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# Hold on the extracted wires
+# The detailed route can take a few ps from hold paths that the route
+# stage repaired on global-route estimates (a scan input of the parser
+# fell from +11.2 to +0.9 ps at SS), so hold is repaired again here.
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use {HB*xp67_ASAP7_75t_R}
 detailed_placement
 check_placement
 
