@@ -207,6 +207,10 @@ stage_env = CORNERS="$(REPAIR_CORNERS)" CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGI
 # lets the global route through and judges the detailed route.
 ROUTE_ALLOW_CONGESTION_ba_lane := 1
 TREE_TIMING := flow/common/timing.tcl flow/common/tree_timing.tcl
+# The lane's tree is built of LVT buffers and gates. Nine in ten of its
+# registers sit behind a clock gate, and in RVT its tree was about 100 ps
+# deeper than the parser's (runs/lane_tree.rst).
+CTS_VT_ba_lane := L
 
 # ECO on the routed database of the levels that need one: slew repair on
 # the extracted wires and incremental routing of what it touched. Sign-off's
@@ -234,9 +238,9 @@ define finish_level
 # Clock tree and repair
 $(eval $(call input_record,$(BUILD)/$(1)/4_cts.inputs, \
     $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) $(TREE_TIMING) flow/common/cts.tcl, \
-    $(PNR_CMD) $(stage_env)))
+    $(PNR_CMD) $(stage_env)$(if $(CTS_VT_$(1)), CTS_VT=$(CTS_VT_$(1)))))
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
-	$(stage_env) $(call run_stage,$(1),cts.tcl,4_cts)
+	$(stage_env) CTS_VT=$(CTS_VT_$(1)) $(call run_stage,$(1),cts.tcl,4_cts)
 	grep -E '^cts ' $(BUILD)/$(1)/4_cts.log
 
 # Global and detailed routes

@@ -15,6 +15,22 @@ detailed_placement
 # where the worst path stays missed. Both settings are kept in the database.
 set_opt_config -keep_port_buffers 1 -close_reachable 1
 
+# Tree flavour
+# CTS_VT picks the flavour of the tree's buffers (R unless a level sets it).
+# The clock gates take the same flavour, because synthesis maps them to the
+# flops' RVT, and on a level whose registers sit mostly behind gates the
+# gate is one stage of every path.
+set tree_vt [expr {[info exists ::env(CTS_VT)] && $::env(CTS_VT) ne "" ? $::env(CTS_VT) : "R"}]
+if {$tree_vt ne "R"} {
+    set swapped 0
+    foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*_ASAP7_75t_R"] {
+        replace_cell $gate [regsub {_R$} [get_property $gate ref_name] "_$tree_vt"]
+        incr swapped
+    }
+    puts "tree flavour $tree_vt: $swapped clock gates swapped"
+}
+set tree_buffers [lmap size {4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_ $tree_vt }]
+
 # Tree
 # The skew bound keeps the builder from spending skew on data paths, and
 # signoff holds port registers to 30 ps of the mean arrival. Leaves of up to
@@ -24,8 +40,8 @@ set_opt_config -keep_port_buffers 1 -close_reachable 1
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
+    -root_buf BUFx12f_ASAP7_75t_$tree_vt \
+    -buf_list $tree_buffers \
     -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew 60 \
     -sink_clustering_size 64
@@ -48,7 +64,7 @@ foreach net [get_nets -hierarchical *] {
     if {!$buffered} {
         set name [get_full_name $net]
         puts "clock gate net $name: [llength $loads] loads and no tree, buffered"
-        insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R \
+        insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_$tree_vt \
             -buffer_name [string map {/ _ . _} $name]_tree -net_name [string map {/ _ . _} $name]_tree
     }
 }
