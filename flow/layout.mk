@@ -211,6 +211,10 @@ TREE_TIMING := flow/common/timing.tcl flow/common/tree_timing.tcl
 # registers sit behind a clock gate, and in RVT its tree was about 100 ps
 # deeper than the parser's (runs/lane_tree.rst).
 CTS_VT_ba_lane := L
+# The ECO stage repairs the lane's scan enable and test mode trees, which
+# case analysis holds constant in both modes, as switching nets
+# (runs/lane_tree.rst).
+ECO_CONSTANT_PORTS_ba_lane := scan_en test_mode
 
 # ECO on the routed database of the levels that need one: slew repair on
 # the extracted wires and incremental routing of what it touched. Sign-off's
@@ -223,9 +227,9 @@ final_source = $(if $(filter $(1),$(ECO_LEVELS)),$(BUILD)/$(1)/5_eco.odb,$(BUILD
 define eco_level
 $(eval $(call input_record,$(BUILD)/$(1)/5_eco.inputs, \
     $(BUILD)/$(1)/5_route.odb $(SDC_$(1)) $(FLOW_COMMON) $(TREE_TIMING) flow/common/eco.tcl, \
-    $(PNR_CMD) $(stage_env) $(ECO_SLEW_MARGIN)))
+    $(PNR_CMD) $(stage_env) $(ECO_SLEW_MARGIN)$(if $(ECO_CONSTANT_PORTS_$(1)), $(ECO_CONSTANT_PORTS_$(1)))))
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco.inputs
-	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(stage_env) $(call run_stage,$(1),eco.tcl,5_eco)
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CONSTANT_PORTS="$(ECO_CONSTANT_PORTS_$(1))" $(stage_env) $(call run_stage,$(1),eco.tcl,5_eco)
 	grep -E '^eco' $(BUILD)/$(1)/5_eco.log
 
 .PHONY: eco-$(1)

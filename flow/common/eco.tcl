@@ -31,7 +31,21 @@ close $channel
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_corner_slack "eco, before repair"
 global_route -start_incremental -allow_congestion
+
+# Constant nets
+# The flow's timer gives a net that case analysis holds constant no slew of
+# its own, while sign-off times its edges as on any other net. The trees
+# behind the level's ECO_CONSTANT_PORTS (scan enable, test mode) are
+# therefore repaired with their case analysis lifted, and the constraints are
+# read again after.
+set constant_ports [expr {[info exists ::env(ECO_CONSTANT_PORTS)] ? $::env(ECO_CONSTANT_PORTS) : ""}]
+if {$constant_ports ne ""} {
+    unset_case_analysis [get_ports $constant_ports]
+}
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {$constant_ports ne ""} {
+    source $::env(FLOW_DIR)/common/tree_timing.tcl
+}
 detailed_placement
 check_placement
 
@@ -78,3 +92,8 @@ write_db $::env(RESULTS)/5_eco.odb
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_corner_slack "eco"
 report_check_types -max_slew -max_capacitance -violators
+if {$constant_ports ne ""} {
+    unset_case_analysis [get_ports $constant_ports]
+    puts "eco: slew and capacitance with case analysis lifted on $constant_ports"
+    report_check_types -max_slew -max_capacitance -violators
+}
