@@ -67,3 +67,7 @@ first_full_pass,2026-12-23,0831f1d,all,flat_timing,-29.2,-139.7,-29.8,,,,,,make 
 first_full_pass,2026-12-23,0831f1d,all,flat_timing,0.0,0.0,2.7,,,,,,make flat-timing with the ports referenced to the top's own registers: passes func and shift at SS and FF (hold +16.2 SS)
 ci_51a0cfd,2026-12-23,51a0cfd,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in 16 min 35 s (coverage in the function sign-off)
 make_signoff_b0bf5f5,2026-12-23,b0bf5f5,all,signoff,,,,,,,,,make signoff from a clean clone: lane SIGNOFF OPEN (electrical pending) parser SIGNOFF PASS top SIGNOFF FAIL (equiv/rtl pending rows stale; routing rows not itemised; record power 166.07 vs 162.63); own checks all pass but utilisation; same layout figures as 0831f1d
+lane_tree,2026-12-23,9094800,ba_lane,cts,38.1,0.0,5.2,,,,,,LVT tree buffers and clock gates; registers 205.9 to 234.2 ps SS (297.4 to 333.9 in RVT); 972 hold cells (1473)
+lane_tree,2026-12-23,9094800,ba_lane,route,35.4,0.0,4.8,,0,,,,routed tree 234.8 to 270.1 ps SS in the route stage's report; 2091 hold cells (2403)
+lane_tree,2026-12-23,9094800,ba_lane,signoff,42.9,0.0,3.5,,0,3827,,55.3,--only timing electrical routing drc lvs ir: all pass but the two stale electrical pending rows; slew repaired on scan_en and test_mode trees in the ECO stage; hold buffers 3.53%
+lane_tree,2026-12-23,9094800,camden_ba,tap_report,,,,,,,,,make tap-report on a top rebuilt with the new lane views and the top flow of 49f5573: PASS; spread 10.0 SS 4.4 FF; insertion 477.5 SS; skew across partitions 74.6 SS 45.2 FF
