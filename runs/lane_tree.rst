@@ -234,7 +234,13 @@ flow of 49f5573 passed at both corners:
      - 100
 
 The latest registers there are the top's own (415.1 to 477.5 ps at SS), not
-the lanes' (433.2 to 434.7 ps).
+the lanes' (433.2 to 434.7 ps). ``make flat-timing`` on that top, with each
+level's SPEF from a ``--only parasitics`` sign-off run, passed in both modes
+at both corners: setup +4.0 ps at SS, hold +0.4 ps at FF, and both worst
+paths lie in the top's own scatter stage. The other sign-off checks of the
+lane (equiv, rtl, structure, crossings, gatesim, placement, macros, grid,
+power) passed in a second ``--only`` run, as did ``make scan-shift-ba_lane
+SCAN_NETLIST=6_final`` and ``make xreset``.
 
 Open
 ----
@@ -245,7 +251,10 @@ Open
   196.1 ps before).
 - Sign-off's hold at FF is +3.5 ps (+6.7 before), on the ``cfg_*`` inputs,
   whose hold across the boundary the tap report covers. Between the lane's
-  own registers it is +5.3 ps. Flat timing was not run again.
+  own registers it is +5.3 ps.
+- The figures of the lane in ``runs/signoff.csv`` (setup, hold) have moved
+  by more than the record check allows, and are recorded again only by a
+  whole run.
 - The two pending rows of the lane's electrical check must go.
 - The top's slew miss at ``u_lane0/test_mode`` looks like the same constant
   net. The top's ECO stage does not name ``test_mode`` here.

@@ -71,3 +71,4 @@ lane_tree,2026-12-23,9094800,ba_lane,cts,38.1,0.0,5.2,,,,,,LVT tree buffers and 
 lane_tree,2026-12-23,9094800,ba_lane,route,35.4,0.0,4.8,,0,,,,routed tree 234.8 to 270.1 ps SS in the route stage's report; 2091 hold cells (2403)
 lane_tree,2026-12-23,9094800,ba_lane,signoff,42.9,0.0,3.5,,0,3827,,55.3,--only timing electrical routing drc lvs ir: all pass but the two stale electrical pending rows; slew repaired on scan_en and test_mode trees in the ECO stage; hold buffers 3.53%
 lane_tree,2026-12-23,9094800,camden_ba,tap_report,,,,,,,,,make tap-report on a top rebuilt with the new lane views and the top flow of 49f5573: PASS; spread 10.0 SS 4.4 FF; insertion 477.5 SS; skew across partitions 74.6 SS 45.2 FF
+lane_tree,2026-12-23,5adb29d,all,flat_timing,4.0,0.0,0.4,,,,,,make flat-timing on the top of the tap report row with SPEFs from --only parasitics runs: PASS func and shift at SS and FF; worst setup and hold in the top's scatter stage
