@@ -207,6 +207,14 @@ stage_env = CORNERS="$(REPAIR_CORNERS)" CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGI
 # lets the global route through and judges the detailed route.
 ROUTE_ALLOW_CONGESTION_ba_lane := 1
 TREE_TIMING := flow/common/timing.tcl flow/common/tree_timing.tcl
+# The lane's tree is built of LVT buffers and gates. Nine in ten of its
+# registers sit behind a clock gate, and in RVT its tree was about 100 ps
+# deeper than the parser's (runs/lane_tree.rst).
+CTS_VT_ba_lane := L
+# The ECO stage repairs the lane's scan enable and test mode trees, which
+# case analysis holds constant in both modes, as switching nets
+# (runs/lane_tree.rst).
+ECO_CONSTANT_PORTS_ba_lane := scan_en test_mode
 
 # ECO on the routed database of the levels that need one: slew and hold
 # repair on the extracted wires and incremental routing of what it touched.
@@ -219,9 +227,9 @@ final_source = $(if $(filter $(1),$(ECO_LEVELS)),$(BUILD)/$(1)/5_eco.odb,$(BUILD
 define eco_level
 $(eval $(call input_record,$(BUILD)/$(1)/5_eco.inputs, \
     $(BUILD)/$(1)/5_route.odb $(SDC_$(1)) $(FLOW_COMMON) $(TREE_TIMING) flow/common/eco.tcl, \
-    $(PNR_CMD) $(stage_env) $(ECO_SLEW_MARGIN)))
+    $(PNR_CMD) $(stage_env) $(ECO_SLEW_MARGIN)$(if $(ECO_CONSTANT_PORTS_$(1)), $(ECO_CONSTANT_PORTS_$(1)))))
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco.inputs
-	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) $(stage_env) $(call run_stage,$(1),eco.tcl,5_eco)
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CONSTANT_PORTS="$(ECO_CONSTANT_PORTS_$(1))" $(stage_env) $(call run_stage,$(1),eco.tcl,5_eco)
 	grep -E '^eco' $(BUILD)/$(1)/5_eco.log
 
 .PHONY: eco-$(1)
@@ -234,9 +242,9 @@ define finish_level
 # Clock tree and repair
 $(eval $(call input_record,$(BUILD)/$(1)/4_cts.inputs, \
     $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) $(TREE_TIMING) flow/common/cts.tcl, \
-    $(PNR_CMD) $(stage_env)))
+    $(PNR_CMD) $(stage_env)$(if $(CTS_VT_$(1)), CTS_VT=$(CTS_VT_$(1)))))
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
-	$(stage_env) $(call run_stage,$(1),cts.tcl,4_cts)
+	$(stage_env) CTS_VT=$(CTS_VT_$(1)) $(call run_stage,$(1),cts.tcl,4_cts)
 	grep -E '^cts ' $(BUILD)/$(1)/4_cts.log
 
 # Global and detailed routes
