@@ -13,7 +13,12 @@ set ahb_channel 2.0
 set outer_channel 10.0
 set inner_channel 12.0
 set east_margin 2.0
-set parser_top_gap 1.0
+# The rows above the parser hold the ingress port buffers under their pins.
+# The block's halo and the tap cells' halo both cut rows, so with 1 um there
+# were none, and the buffers went to the channels beside the parser, which
+# sent every ingress net 10 to 40 um sideways and back over the parser's
+# north edge.
+set parser_top_gap 2.0
 
 set lanes [find_macros ba_lane]
 set parser [lindex [find_macros ba_parser] 0]

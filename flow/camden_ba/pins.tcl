@@ -27,10 +27,11 @@ place_pin -pin_name core_clk -layer M5 \
 set_io_pin_constraint -pin_names $north_pins -region top:$centre_x0-$centre_x1
 set_io_pin_constraint -pin_names $south_pins -region bottom:$centre_x0-$centre_x1
 set_io_pin_constraint -pin_names $west_pins -region left:*
-# The top's own M5 straps run to the south edge under the hub, so no M5 pin
-# may land on a strap pair there (VDD and VSS, 0.12 um wide with 0.072 um
-# between, every 5.4 um from 0.3 um into the core, as the power stage draws
-# them), with 0.2 um kept clear each side
+# The top's own M5 straps run to the south edge under the hub and to the
+# north edge over the rows above the parser, so no M5 pin may land on a
+# strap pair there (VDD and VSS, 0.12 um wide with 0.072 um between, every
+# 5.4 um from 0.3 um into the core, as the power stage draws them), with
+# 0.2 um kept clear each side
 set strap_pitch 5.4
 set strap_offset 0.3
 set strap_pair 0.312
@@ -38,8 +39,10 @@ set strap_clearance 0.2
 set excluded {}
 for {set x [expr {$margin_x + $strap_offset}]} {$x < $centre_x1} {set x [expr {$x + $strap_pitch}]} {
     if {$x + $strap_pair + $strap_clearance > $centre_x0} {
-        lappend excluded -exclude [format "bottom:%.3f-%.3f" [expr {$x - $strap_clearance}] \
-            [expr {$x + $strap_pair + $strap_clearance}]]
+        foreach edge {bottom top} {
+            lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [expr {$x - $strap_clearance}] \
+                [expr {$x + $strap_pair + $strap_clearance}]]
+        }
     }
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks {*}$excluded
