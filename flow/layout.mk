@@ -300,10 +300,23 @@ $(BUILD)/camden_ba/5_route.odb: $(BUILD)/camden_ba/5_route.inputs
 	    || { tail -30 $(BUILD)/camden_ba/5_route.log; exit 1; }
 	grep -E '^(route|router violations)' $(BUILD)/camden_ba/5_route.log
 
+# The top's ECO is the lane's: slew repair on the extracted wires, with the
+# partitions' views read as in routing. The test ports' nets run across the
+# lanes, and the repair sees them switch.
+ECO_SWITCHING_PORTS_TOP := test_mode scan_en
+$(eval $(call input_record,$(BUILD)/camden_ba/5_eco.inputs, \
+    $(BUILD)/camden_ba/5_route.odb $(SDC_camden_ba) $(FLOW_COMMON) $(TREE_TIMING) flow/common/eco.tcl \
+    flow/camden_ba/views.tcl $(TOP_VIEW_LIBS), \
+    $(PNR_CMD) $(stage_env) $(ECO_SLEW_MARGIN) $(ECO_SWITCHING_PORTS_TOP)))
+$(BUILD)/camden_ba/5_eco.odb: $(BUILD)/camden_ba/5_eco.inputs
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SWITCHING_PORTS="$(ECO_SWITCHING_PORTS_TOP)" $(top_env) $(PNR_CMD) flow/common/eco.tcl > $(BUILD)/camden_ba/5_eco.log 2>&1 \
+	    || { tail -30 $(BUILD)/camden_ba/5_eco.log; exit 1; }
+	grep -E '^eco' $(BUILD)/camden_ba/5_eco.log
+
 $(eval $(call input_record,$(BUILD)/camden_ba/6_final.inputs, \
-    $(BUILD)/camden_ba/5_route.odb $(FLOW_COMMON) flow/common/finish.tcl, $(PNR_CMD)))
+    $(BUILD)/camden_ba/5_eco.odb $(FLOW_COMMON) flow/common/finish.tcl, $(PNR_CMD)))
 $(BUILD)/camden_ba/6_final.odb $(BUILD)/camden_ba/6_final.def $(BUILD)/camden_ba/6_final.v &: $(BUILD)/camden_ba/6_final.inputs
-	$(call run_stage,camden_ba,finish.tcl,6_final)
+	FINAL_SOURCE=$(BUILD)/camden_ba/5_eco.odb $(call run_stage,camden_ba,finish.tcl,6_final)
 
 # The top's GDS takes each partition's cells from the partition's own GDS.
 # KLayout reads relative LEF and layout paths from the DEF's folder, so they
@@ -317,16 +330,18 @@ $(BUILD)/camden_ba/6_final.gds: $(BUILD)/camden_ba/6_final.def flow/common/merge
 	    || { tail -20 $(BUILD)/camden_ba/6_final_gds.log; exit 1; }
 	tail -2 $(BUILD)/camden_ba/6_final_gds.log
 
-.PHONY: cts-camden_ba route-camden_ba final-camden_ba gds-camden_ba
+.PHONY: cts-camden_ba route-camden_ba eco-camden_ba final-camden_ba gds-camden_ba
 cts-camden_ba: $(BUILD)/camden_ba/4_cts.odb
 route-camden_ba: $(BUILD)/camden_ba/5_route.odb
+eco-camden_ba: $(BUILD)/camden_ba/5_eco.odb
 final-camden_ba: $(BUILD)/camden_ba/6_final.odb
 gds-camden_ba: $(BUILD)/camden_ba/6_final.gds
 
 # Tap report of the top at SS and at FF, each corner in a session of its
-# own, on the routed top where there is one and on the clock tree stage's
-# database until then. It fails when a limit is missed or a figure is missing.
-TAP_DB = $(firstword $(wildcard $(BUILD)/camden_ba/5_route.odb) $(BUILD)/camden_ba/4_cts.odb)
+# own, on the routed top where there is one (after its ECO) and on the clock
+# tree stage's database until then. It fails when a limit is missed or a
+# figure is missing.
+TAP_DB = $(firstword $(wildcard $(BUILD)/camden_ba/5_eco.odb $(BUILD)/camden_ba/5_route.odb) $(BUILD)/camden_ba/4_cts.odb)
 .PHONY: tap-report
 tap-report: $(TAP_DB)
 	@status=0; for corner in SS FF; do \

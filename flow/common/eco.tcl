@@ -2,6 +2,9 @@
 # then incremental routing of only the nets that it touched
 
 source $::env(FLOW_DIR)/common/libraries.tcl
+if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+    source $::env(FLOW_DIR)/$::env(DESIGN)/views.tcl
+}
 read_db $::env(RESULTS)/5_route.odb
 source $::env(FLOW_DIR)/common/timing.tcl
 source $::env(FLOW_DIR)/common/tree_timing.tcl
@@ -31,7 +34,21 @@ close $channel
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_corner_slack "eco, before repair"
 global_route -start_incremental -allow_congestion
+
+# Ports that the constraints hold constant (test_mode, scan_en) switch in
+# the other mode, and sign-off holds their nets to the slew limit in both.
+# Held constant, their nets are timed with a default slew that repair takes
+# as met, so the ports named in ECO_SWITCHING_PORTS are let go for the
+# repair and the constraints are read again after it.
+set switching [expr {[info exists ::env(ECO_SWITCHING_PORTS)] ? $::env(ECO_SWITCHING_PORTS) : ""}]
+if {$switching ne ""} {
+    unset_case_analysis [get_ports $switching]
+}
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {$switching ne ""} {
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
 detailed_placement
 check_placement
 
