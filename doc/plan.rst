@@ -657,8 +657,10 @@ Coordinates are rounded to 0.1 um. The floorplan places every block on the
 past its width (channels B and C are 11.826 and 11.934 um), and each
 partition's M5 pins on the top's M5 tracks. The strip is 608.3 x 111.24 um,
 an aspect ratio of 5.5. In the centre column the parser
-occupies y = 56.4 to 110.2 um and the hub y = 0 to 55.4 um, with 1 um between
-them and 1 um above the parser for the top's pins. The top's own logic has
+occupies y = 55.4 to 109.1 um and the hub y = 0 to 54.4 um, with 1 um between
+them and 2.2 um above the parser for the top's pins. The block's halo and
+the tap cells' halo take 1 um of that, and the two rows left hold the
+ingress port buffers right under their pins. The top's own logic has
 the AHB region (1,110 um2), the hub (about 4,500 um2), the channels
 (45 x 111.24 = 5,006 um2) and the strip above the parser, about 10,700 um2
 in all. On the routed top of commit 0831f1d its cells take 4,763 um2, of
@@ -766,7 +768,9 @@ and its legs run along one row of M6 with double width and spacing. That row
 takes three tracks, and we keep one free track on each side of it, so five
 tracks are reserved. We also set aside 20% of the tracks for the power via
 stacks from M8 down to the lanes' M5 straps, which leaves
-1,738 x 0.8 - 5 = 1,385 tracks.
+1,738 x 0.8 - 5 = 1,385 tracks. Each stack leaves an M6 pad 0.6 um tall
+that no horizontal wire can pass, so the grid's 26 M8 straps over a lane
+take about 11 tracks each, or 16% in all.
 
 .. list-table::
    :header-rows: 1
@@ -924,6 +928,20 @@ from the M9 straps to the partitions' M5 pins. The analysis takes each
 (about 33 mA at 0.7 V) on top of the logic, whose power comes from the
 workload run's activity.
 
+The top's grid has M9 straps (1.6 um, VDD and VSS every 10 um) and M8
+pairs (0.6 um straps, VSS under VDD with 0.5 um between them), joined to the
+top's own M5 straps and to every partition M5 strap that an M8 strap
+crosses by a stack of one column of cuts (about 3.5 ohm). Sign-off feeds a
+partition's current into the middle of each of its pin shapes, and a lane's
+pins are full-height M5 straps with a stub at either end, so a lane's
+current enters at mid-height and at the strip's north and south edges. The
+M8 pairs are therefore 10 um apart with one across the lanes' mid-height,
+plus one along each long edge. The drop is then 0.77% (VDD) and 0.71% (VSS)
+at the lanes' mid-height, and 0.62% at the top's own worst point, in the AHB
+region. The same pairs every 5 um gave 0.73% but took 28% of the M6 tracks
+over the lanes, more than the 20% set aside above. The run record Top routing
+beside the grid, IR drop and slew gives the trials.
+
 Floorplan
 ---------
 
@@ -1040,7 +1058,7 @@ Clocking
 non-default rule of double spacing. The kit's M6 and M7 have no width of
 twice the minimum, so the rule keeps the width and doubles the spacing. The
 script takes the tap positions from the placed partitions, so it follows the
-floorplan when the outlines change. On the strip of commit 0831f1d (608.3 um)
+floorplan when the outlines change. On the strip of commit a831b78 (608.3 um)
 it places:
 
 .. list-table::
@@ -1062,7 +1080,7 @@ it places:
      - M7 from each leg up to the lane's tap on its north edge
    * - parser leg
      - three buffers from the west channel buffer down to the parser's tap
-       at (308.5, 110.1), sized by the script to land with the lane taps
+       at (308.5, 109.0), sized by the script to land with the lane taps
 
 There are five taps, one per partition, each being the partition's
 ``core_clk`` pin at the centre of its north edge. The script sizes the leg

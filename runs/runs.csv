@@ -67,3 +67,10 @@ first_full_pass,2026-12-23,0831f1d,all,flat_timing,-29.2,-139.7,-29.8,,,,,,make 
 first_full_pass,2026-12-23,0831f1d,all,flat_timing,0.0,0.0,2.7,,,,,,make flat-timing with the ports referenced to the top's own registers: passes func and shift at SS and FF (hold +16.2 SS)
 ci_51a0cfd,2026-12-23,51a0cfd,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in 16 min 35 s (coverage in the function sign-off)
 make_signoff_b0bf5f5,2026-12-23,b0bf5f5,all,signoff,,,,,,,,,make signoff from a clean clone: lane SIGNOFF OPEN (electrical pending) parser SIGNOFF PASS top SIGNOFF FAIL (equiv/rtl pending rows stale; routing rows not itemised; record power 166.07 vs 162.63); own checks all pass but utilisation; same layout figures as 0831f1d
+top_grid_and_eco,2026-12-23,e4bcc7a,camden_ba,route,0.0,0.0,4.2,,0,,,,parser 2 um under the north edge and M8 pairs every 10 um with pairs at the lanes' mid-height and the long edges; router violations 0 (61 before); 4295 hold cells
+top_grid_and_eco,2026-12-23,e4bcc7a,camden_ba,route,8.2,0.0,6.3,,0,,,,trial: the M8 pairs alone on the floorplan of 49f5573; router violations 0
+top_grid_and_eco,2026-12-23,e4bcc7a,camden_ba,route,7.6,0.0,7.4,,0,,,,trial: the floorplan of a831b78 alone with M8 pairs every 5 um; router violations 0
+top_grid_and_eco,2026-12-23,1519c33,camden_ba,eco,0.0,0.0,4.1,,0,,,,test_mode and scan_en seen switching: 292 cells resized and 219 buffers added; 625 nets routed again with no violation
+top_grid_and_eco,2026-12-23,1519c33,camden_ba,signoff,0.0,0.0,1.6,,0,4689,,,signoff --only routing lvs ir electrical timing then drc: 0 shorts and 0 rule markers; lvs 0 shorts; drc no marker in 147 windows; ir 0.77% VDD 0.71% VSS; no slew pin over; slack 42 of 42
+top_grid_and_eco,2026-12-23,1519c33,camden_ba,tap_report,,,,,,,,,make tap-report fails as before: spread 9.2 SS 3.7 FF; insertion 523.2 SS; skew across partitions 150.6 SS 95.4 FF (149.0 and 90.2 on the layout of 49f5573)
+top_grid_and_eco,2026-12-23,1519c33,all,flat_timing,0.0,0.0,1.6,,,,,,make flat-timing with the partitions' parasitics from --only parasitics runs: passes func and shift at SS and FF (hold +16.2 SS)

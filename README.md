@@ -13,10 +13,11 @@ AHB-Lite registers and the clock tree, around one parser partition
 **Status: first full pass; not signed off.** Every level goes from its
 netlist to routed GDS, and the top's GDS is assembled with the partitions'
 GDS merged in. The parser passes sign-off (SIGNOFF PASS). The lane (OPEN)
-misses on two slew pins, and the top (OPEN) on routing shorts beside its
-power grid, IR drop and two slew pins; the skew across partitions misses too
-(see `signoff/pending` and runs/first_full_pass.rst). The RTL is not frozen
-yet.
+misses on two slew pins. The top's routing, LVS, DRC, IR drop and slew,
+open in the first full pass, now pass in sign-off runs of those checks
+alone, and its whole run has not been repeated since; the skew across
+partitions misses too (see `signoff/pending`, runs/first_full_pass.rst and
+runs/top_grid_and_eco.rst). The RTL is not frozen yet.
 
 ## Targets and results
 
@@ -35,12 +36,12 @@ partitions' Liberty views except in flat timing.
 | core clock 1.0 GHz, setup | no negative slack | parser +12.4 ps, lane +24.1 ps, top 0.0 ps | same |
 | hold, under OCV | no negative slack | parser +6.4 ps, lane +6.7 ps, top +2.7 ps | same |
 | flat timing across the levels | no negative slack | setup 0.0 ps (func SS), hold +2.7 ps (FF), both modes | `make flat-timing`, 0831f1d with the script of this commit |
-| tap arrival spread | 15 ps | 14.6 ps SS, 6.8 ps FF | `make tap-report`, 0831f1d |
-| insertion delay | 595 ps | 535.3 ps SS | same |
+| tap arrival spread | 15 ps | 9.2 ps SS, 3.7 ps FF | `make tap-report`, 1519c33 |
+| insertion delay | 595 ps | 523.2 ps SS | same |
 | skew within a partition | 80 ps | parser 23.9 ps, lane 48.3 ps (SS) | sign-off and route stage, 0831f1d |
-| skew across partitions | 100 ps | 156.8 ps SS, 105.5 ps FF (open) | `make tap-report`, 0831f1d |
-| static IR drop | 2% in a partition, 1% in the top | parser 0.82%, lane 0.40%, top 1.31% (open) | sign-off, 0831f1d |
-| hold buffers | under 10% of cell area | top 8.69%, parser 4.06%, lane 4.06% | `make hold-buffers`, 0831f1d |
+| skew across partitions | 100 ps | 150.6 ps SS, 95.4 ps FF (open) | `make tap-report`, 1519c33 |
+| static IR drop | 2% in a partition, 1% in the top | parser 0.82%, lane 0.40% (0831f1d), top 0.77% (`--only ir`, 1519c33) | sign-off |
+| hold buffers | under 10% of cell area | top 5.81% (1519c33), parser 4.06%, lane 4.06% (0831f1d) | `make hold-buffers` |
 | utilisation, routed | 54% lanes, 52% parser | lane 55.8%, parser 55.7% (open) | `make utilisation`, 0831f1d |
 | top channels | at most 12 um | 11.934 um | `make channels`, 0831f1d |
 | SLVT share of cells | at most 35% | 0% at every level | `make slvt`, 0831f1d |
@@ -110,11 +111,10 @@ Every failing check is listed in `signoff/pending` with its figure.
 
 - The lane fails sign-off on two slew pins, by at most 3.4 ps, which our own
   extraction reads well under the limit.
-- The top's router leaves 61 violations on M6 and V6 beside the via stacks of
-  its power grid, which sign-off sees as 44 shorts; its IR drop is 1.31%
-  against 1%, and two pins miss slew. The top has no ECO stage yet.
+- The top's routing, LVS, DRC, IR and slew rows in `signoff/pending` are
+  stale: on 1519c33 those checks pass when run alone.
 - The lanes' own clock trees are about 110 ps deeper than the parser's, so
-  the skew across partitions is 156.8 ps at SS against 100 ps.
+  the skew across partitions is 150.6 ps at SS against 100 ps.
 - The top's pins `egress_ready` and `ingress_valid` still reach clock gate
   enables, the case that commit 90be267 fixed in the lane. Flat timing
   meets setup with no margin, on a lane's last scan flop into the top's
