@@ -26,14 +26,18 @@ set to_vss_centre [expr {($strap_width + $strap_gap) / 2.0}]
 # the lanes, where the south band carries the drain streams, and the router
 # could not close there.
 set pair_pitch 10.0
+set south [expr {$strap_width / 2.0}]
+set north [expr {$core_top - $pair_height}]
+
+# The pairs between the edge pairs keep at least a pair's height clear of them
+set lowest [expr {$south + 2 * $pair_height}]
+set highest [expr {$north - 2 * $pair_height}]
 set first [expr {$lane_middle - $to_vss_centre}]
-set first [expr {$first - $pair_pitch * floor(($first - $pair_height) / $pair_pitch)}]
-set pairs [expr {int(floor(($core_top - $pair_height - $first) / $pair_pitch)) + 1}]
+set first [expr {$first - $pair_pitch * floor(($first - $lowest) / $pair_pitch)}]
+set pairs [expr {int(floor(($highest - $first) / $pair_pitch)) + 1}]
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch $pair_pitch \
     -offset $first -number_of_straps $pairs
 
-set south [expr {$strap_width / 2.0}]
-set north [expr {$core_top - $pair_height}]
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch [expr {$north - $south}] \
     -offset $south -number_of_straps 2
 
