@@ -4,9 +4,11 @@ Top routing beside the grid, IR drop and slew
 The first full pass left the top with 61 router violations beside the power
 grid's via stacks, an IR drop over the top's 1% and two slew pins over the
 limit. Three commits close them: a831b78 (rows above the parser), e4bcc7a
-(the M8 straps) and 1519c33 (an ECO stage for the top). The partitions are
-unchanged, and the top was laid out again with ``make gds-camden_ba`` from
-the partitions' current views. Each result was checked with
+(the M8 straps) and 1519c33 (an ECO stage for the top). e8a8d8d then keeps
+the grid's pairs apart on other outlines, and lays out this one byte for
+byte as before. The partitions are unchanged, and the top was laid out
+again with ``make gds-camden_ba`` from the partitions' current views. The
+early check of the placed top (``--early``) passes as well. Each result was checked with
 ``signoff run signoff/camden_ba.toml --only ...`` on its own output folder.
 
 Routing
