@@ -238,7 +238,10 @@ latest. After routing that group comes about 20 ps ahead of the hub, where
 the leaf match had put the two 2.7 ps apart on the tree stage's estimates.
 The leaf match sizes the two roots only against each other, not against
 the partitions' window, so the figure moves with any change of layout: the
-two one-fix trials gave 130.9 and 130.5 ps at SS. The worst neighbour hold
+two one-fix trials gave 130.9 and 130.5 ps at SS. A trial leaf match that
+also held the top's sampled registers inside the partitions' window chose
+the same roots, because on the tree stage's estimates they already lie
+inside it; the group moves early only once routed. The worst neighbour hold
 slack is now the parser's input from the ingress pins, whose detour is
 gone. The rows of ``signoff/pending`` for the top's routing, lvs, drc, ir
 and electrical no longer match a failure and must be removed. Flat timing
