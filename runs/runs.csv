@@ -72,3 +72,10 @@ lane_tree,2026-12-23,9094800,ba_lane,route,35.4,0.0,4.8,,0,,,,routed tree 234.8 
 lane_tree,2026-12-23,9094800,ba_lane,signoff,42.9,0.0,3.5,,0,3827,,55.3,--only timing electrical routing drc lvs ir: all pass but the two stale electrical pending rows; slew repaired on scan_en and test_mode trees in the ECO stage; hold buffers 3.53%
 lane_tree,2026-12-23,9094800,camden_ba,tap_report,,,,,,,,,make tap-report on a top rebuilt with the new lane views and the top flow of 49f5573: PASS; spread 10.0 SS 4.4 FF; insertion 477.5 SS; skew across partitions 74.6 SS 45.2 FF
 lane_tree,2026-12-23,5adb29d,all,flat_timing,4.0,0.0,0.4,,,,,,make flat-timing on the top of the tap report row with SPEFs from --only parasitics runs: PASS func and shift at SS and FF; worst setup and hold in the top's scatter stage
+top_grid_and_eco,2026-12-23,e4bcc7a,camden_ba,route,0.0,0.0,4.2,,0,,,,parser 2 um under the north edge and M8 pairs every 10 um with pairs at the lanes' mid-height and the long edges; router violations 0 (61 before); 4295 hold cells
+top_grid_and_eco,2026-12-23,e4bcc7a,camden_ba,route,8.2,0.0,6.3,,0,,,,trial: the M8 pairs alone on the floorplan of 49f5573; router violations 0
+top_grid_and_eco,2026-12-23,e4bcc7a,camden_ba,route,7.6,0.0,7.4,,0,,,,trial: the floorplan of a831b78 alone with M8 pairs every 5 um; router violations 0
+top_grid_and_eco,2026-12-23,1519c33,camden_ba,eco,0.0,0.0,4.1,,0,,,,test_mode and scan_en seen switching: 292 cells resized and 219 buffers added; 625 nets routed again with no violation
+top_grid_and_eco,2026-12-23,1519c33,camden_ba,signoff,0.0,0.0,1.6,,0,4689,,,signoff --only routing lvs ir electrical timing then drc: 0 shorts and 0 rule markers; lvs 0 shorts; drc no marker in 147 windows; ir 0.77% VDD 0.71% VSS; no slew pin over; slack 42 of 42
+top_grid_and_eco,2026-12-23,1519c33,camden_ba,tap_report,,,,,,,,,make tap-report fails as before: spread 9.2 SS 3.7 FF; insertion 523.2 SS; skew across partitions 150.6 SS 95.4 FF (149.0 and 90.2 on the layout of 49f5573)
+top_grid_and_eco,2026-12-23,1519c33,all,flat_timing,0.0,0.0,1.6,,,,,,make flat-timing with the partitions' parasitics from --only parasitics runs: passes func and shift at SS and FF (hold +16.2 SS)

@@ -2,6 +2,9 @@
 # wires, then incremental routing of only the nets that it touched
 
 source $::env(FLOW_DIR)/common/libraries.tcl
+if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+    source $::env(FLOW_DIR)/$::env(DESIGN)/views.tcl
+}
 read_db $::env(RESULTS)/5_route.odb
 source $::env(FLOW_DIR)/common/timing.tcl
 source $::env(FLOW_DIR)/common/tree_timing.tcl
