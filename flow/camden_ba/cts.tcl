@@ -36,11 +36,26 @@ delete_clock [get_clocks core_clk]
 dict for {name root} $htree_leaf_roots {
     create_clock -name $name -period $core_period [get_pins $root/Y]
 }
+
+# Leaf flavour
+# The hub's and the AHB region's registers sit mostly behind clock gates,
+# and in RVT their leaf trees clocked them about 50 ps after the lanes'
+# registers, which then set the skew across partitions and the ports'
+# budgets. The leaf buffers and the gates are LVT, as in the lane.
+set leaf_vt L
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG*_ASAP7_75t_R $master]} {
+        replace_cell [get_cells [$inst getName]] [regsub {_R$} $master "_$leaf_vt"]
+    }
+}
+set leaf_buffers [lmap size {4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_ $leaf_vt }]
+
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R} \
+    -root_buf BUFx12f_ASAP7_75t_$leaf_vt \
+    -buf_list $leaf_buffers \
     -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew 60 \
     -sink_clustering_size 64
@@ -67,7 +82,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set name [$net getName]
         set label [string map {/ _ . _ \\ "" \[ _ \] _} $name]
         puts "clock gate net $name: [expr {[$net getITermCount] - 1}] loads and no tree, buffered"
-        insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${label}_tree -net_name ${label}_tree
+        insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_$leaf_vt -buffer_name ${label}_tree -net_name ${label}_tree
     }
 }
 detailed_placement
