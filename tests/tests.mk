@@ -34,3 +34,10 @@ XRESET_NETLIST ?= $(if $(wildcard $(BUILD)/camden_ba/6_final.v),6_final,3_place)
 xreset:
 	@SIM_CMD="$(SIM_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_DIR=$(BUILD) NETLIST_STAGE=$(XRESET_NETLIST) \
 	    OUT_DIR=$(SIM_OUT)/xreset bash tests/xreset/run_xreset.sh
+
+# The top-level testbench on the RTL, or on a modified copy of it
+# (make bench BENCH_RTL=build/scratch/rtl), with every run of design.json
+BENCH_RTL ?= rtl
+.PHONY: bench
+bench:
+	@bash tests/run_bench.sh -r $(BENCH_RTL) -o $(BUILD)/bench
