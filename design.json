@@ -88,6 +88,7 @@
       "+test=config",
       "+test=framing",
       "+test=directed",
+      "+test=stall_idle",
       "+test=core_reset +seed=3",
       "+test=fabric_reset +seed=4",
       "+test=reset_min +seed=5"

@@ -199,6 +199,7 @@ module camden_ba_tb;
             "config":       test_config();
             "framing":      test_framing();
             "directed":     test_directed();
+            "stall_idle":   test_stall_idle();
             "core_reset":   test_core_reset();
             "fabric_reset": test_fabric_reset();
             "reset_min":    test_reset_min();

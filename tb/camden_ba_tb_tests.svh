@@ -720,6 +720,79 @@ task automatic test_directed();
     check_status("directed, irq");
 endtask
 
+// stall_idle: record ends held at the lanes while ingress falls idle
+
+// Sends the queued beats, then leaves ingress idle for gap cycles. Returns
+// whether the last beat was held back at ingress, which shows that the
+// lanes were stalled and the pipeline in front of them full. The gap must
+// outlast that backlog, about 12 beats at eight cycles each.
+task automatic send_then_idle(input int gap, output bit held);
+    held = 1'b0;
+    while (generator.beats.size() > 0) begin
+        @(posedge core_clk);
+        #(0.25 * core_period);
+        if (generator.beats.size() == 1 && ingress_valid === 1'b1 && ingress_ready !== 1'b1) begin
+            held = 1'b1;
+        end
+    end
+    wait_core(gap);
+endtask
+
+// A group is a few records and then a run of empty records, whose header 1
+// carries the record end. The empty records fill the lanes' lengths FIFOs,
+// so the last header 1 waits at every lane's input with nothing behind it.
+// Taking it twice would count one record too many in a lane, and every later
+// sub-batch would be cut one record early in that lane only.
+task automatic stall_idle_subbatch(input int gap, inout int held_groups);
+    bit held;
+    /*verilator unroll_disable*/
+    for (int group = 0; group < 4; group++) begin
+        /*verilator unroll_disable*/
+        repeat (2) generator.random_record();
+        generator.empty_records(6);
+        send_then_idle(gap, held);
+        if (held) begin
+            held_groups++;
+        end
+    end
+endtask
+
+task automatic test_stall_idle();
+    int held_groups;
+    initial_reset();
+    min_subbatches = 8;
+    light_traffic();
+    held_groups = 0;
+
+    // Egress at full rate
+    egress_ready_pct = 100;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+        stall_idle_subbatch(150 + 20 * b, held_groups);
+    end
+
+    // Long egress back-pressure, so lanes also wait for their swap with
+    // the next sub-batch queued behind them
+    egress_ready_pct = 10;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 2; b++) begin
+        stall_idle_subbatch(200, held_groups);
+    end
+    egress_ready_pct = 100;
+
+    // Records with entries close every sub-batch, so that a lane that
+    // counted an extra record would send samples out of place
+    normal_traffic();
+    /*verilator unroll_disable*/
+    repeat (2) generator.subbatch();
+    wait_idle(40000, "stall_idle");
+    check_status("stall_idle");
+    $display("stall_idle: %0d of 24 groups held back at ingress on their last beat", held_groups);
+    if (held_groups < 12) begin
+        fail($sformatf("stall_idle: only %0d groups were held back at ingress, the lanes were not stalled on the record end", held_groups));
+    end
+endtask
+
 // core_reset: core reset alone, mid-traffic and in each cycle of a register write
 
 task automatic test_core_reset();
