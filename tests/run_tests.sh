@@ -8,7 +8,8 @@ jobs=${JOBS:-4}
 passed=0
 failed=0
 
-rtl=("$root"/rtl/*.sv "$root"/models/*.sv)
+# RTL_DIR runs the tests on a modified copy of rtl/
+rtl=("${RTL_DIR:-$root/rtl}"/*.sv "$root"/models/*.sv)
 
 run() {
     local name=$1
@@ -24,7 +25,8 @@ run() {
         return
     fi
     (cd "$root" && "$dir/obj/sim") > "$dir/run.log" 2>&1
-    if [ "$(grep -v '^- ' "$dir/run.log" | tail -n 1)" = "PASS" ]; then
+    result=$(grep -v '^- ' "$dir/run.log" | tail -n 1)
+    if [ "$result" = "PASS" ] || [ "$result" = "BENCH PASS" ]; then
         echo "$name: passed"
         passed=$((passed + 1))
     else
@@ -37,6 +39,7 @@ run() {
 run lane_r2_depth2 lane_r2_tb -GDEPTH=2 "$root/tests/lane/lane_r2_tb.sv"
 run lane_r2_depth8 lane_r2_tb -GDEPTH=8 "$root/tests/lane/lane_r2_tb.sv"
 run latency latency_tb "$root/tests/lane/latency_tb.sv"
+run lane_reset lane_reset_tb "$root/tests/lane/lane_reset_tb.sv"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
