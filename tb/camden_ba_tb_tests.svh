@@ -877,6 +877,18 @@ endtask
 
 // fabric_reset: fabric reset alone, mid-traffic and in each cycle of a register write
 
+realtime core_edge_time;
+
+always @(posedge core_clk) core_edge_time = $realtime;
+
+// Waits for a falling fabric_clk edge in the first half of a core_clk cycle
+// (late = 0) or in the second half (late = 1)
+task automatic fabric_phase(input bit late);
+    do begin
+        @(negedge fabric_clk);
+    end while (($realtime - core_edge_time >= 0.5 * core_period) != late);
+endtask
+
 task automatic test_fabric_reset();
     logic [31:0] data;
     logic [31:0] value;
@@ -887,6 +899,7 @@ task automatic test_fabric_reset();
     realtime     start_time;
     int          feature;
     int          other;
+    int          d;
     initial_reset();
     min_subbatches = 4;
     normal_traffic();
@@ -917,10 +930,21 @@ task automatic test_fabric_reset();
     expect_irq(1'b0, "delivered bit cleared");
 
     // Fabric reset in each core cycle of a FEATURE write, after a write to
-    // another feature has left its address and data in the bridge
+    // another feature has left its address and data in the bridge. Each
+    // cycle is tried with the access started in both phases of fabric_clk
+    // against core_clk. In one of them the request rises early in a core
+    // cycle, so a reset in that cycle reaches the core's synchronisers on the
+    // same edge as the request.
     /*verilator unroll_disable*/
-    for (int d = 0; d < 34; d++) begin
-        feature = (7 * d + 3) % 64;
+    for (int trial = 0; trial < 68; trial++) begin
+        d = trial / 2;
+        // A sub-batch halfway keeps the writes whose timing against the
+        // fill is open within what the scoreboard can follow
+        if (trial == 34) begin
+            generator.subbatch();
+            wait_idle(30000, "traffic halfway through the write sweep");
+        end
+        feature = (7 * trial + 3) % 64;
         other = (feature + 17) % 64;
         feature_write(other, random_disjoint_setting(other));
         previous = feature_reg[feature];
@@ -929,6 +953,7 @@ task automatic test_fabric_reset();
         if (value == previous) begin
             value = value ^ 32'h8000_0000;
         end
+        fabric_phase(trial % 2 == 1);
         fork
             ahb_access(1'b1, ADDR_FEATURE + 12'(4 * feature), value, 3'd2, 1'b0, data, error, aborted, clean, start_time);
             begin
@@ -946,10 +971,10 @@ task automatic test_fabric_reset();
         if (data === value) begin
             sb_log_feature_write(feature, value, start_time);
         end else if (data !== previous || !aborted) begin
-            fail($sformatf("fabric reset %0d core cycles into a write of %h to FEATURE[%0d] (%s): it reads %h, expected %h%s",
-                           d, value, feature, aborted ? "cut off" : "completed", data, value, aborted ? $sformatf(" or %h", previous) : ""));
+            fail($sformatf("fabric reset %0d core cycles into a write of %h to FEATURE[%0d] (trial %0d, %s): it reads %h, expected %h%s",
+                           d, value, feature, trial, aborted ? "cut off" : "completed", data, value, aborted ? $sformatf(" or %h", previous) : ""));
         end
-        check_all_features($sformatf("other registers after fabric reset trial %0d", d));
+        check_all_features($sformatf("other registers after fabric reset trial %0d", trial));
         reg_check(ADDR_IRQ_ENABLE);
     end
 
