@@ -720,6 +720,79 @@ task automatic test_directed();
     check_status("directed, irq");
 endtask
 
+// stall_idle: record ends held at the lanes while ingress falls idle
+
+// Sends the queued beats, then leaves ingress idle for gap cycles. Returns
+// whether the last beat was held back at ingress, which shows that the
+// lanes were stalled and the pipeline in front of them full. The gap must
+// outlast that backlog, about 12 beats at eight cycles each.
+task automatic send_then_idle(input int gap, output bit held);
+    held = 1'b0;
+    while (generator.beats.size() > 0) begin
+        @(posedge core_clk);
+        #(0.25 * core_period);
+        if (generator.beats.size() == 1 && ingress_valid === 1'b1 && ingress_ready !== 1'b1) begin
+            held = 1'b1;
+        end
+    end
+    wait_core(gap);
+endtask
+
+// A group is a few records and then a run of empty records, whose header 1
+// carries the record end. The empty records fill the lanes' lengths FIFOs,
+// so the last header 1 waits at every lane's input with nothing behind it.
+// Taking it twice would count one record too many in a lane, and every later
+// sub-batch would be cut one record early in that lane only.
+task automatic stall_idle_subbatch(input int gap, inout int held_groups);
+    bit held;
+    /*verilator unroll_disable*/
+    for (int group = 0; group < 4; group++) begin
+        /*verilator unroll_disable*/
+        repeat (2) generator.random_record();
+        generator.empty_records(6);
+        send_then_idle(gap, held);
+        if (held) begin
+            held_groups++;
+        end
+    end
+endtask
+
+task automatic test_stall_idle();
+    int held_groups;
+    initial_reset();
+    min_subbatches = 8;
+    light_traffic();
+    held_groups = 0;
+
+    // Egress at full rate
+    egress_ready_pct = 100;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 4; b++) begin
+        stall_idle_subbatch(150 + 20 * b, held_groups);
+    end
+
+    // Long egress back-pressure, so lanes also wait for their swap with
+    // the next sub-batch queued behind them
+    egress_ready_pct = 10;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < 2; b++) begin
+        stall_idle_subbatch(200, held_groups);
+    end
+    egress_ready_pct = 100;
+
+    // Records with entries close every sub-batch, so that a lane that
+    // counted an extra record would send samples out of place
+    normal_traffic();
+    /*verilator unroll_disable*/
+    repeat (2) generator.subbatch();
+    wait_idle(40000, "stall_idle");
+    check_status("stall_idle");
+    $display("stall_idle: %0d of 24 groups held back at ingress on their last beat", held_groups);
+    if (held_groups < 12) begin
+        fail($sformatf("stall_idle: only %0d groups were held back at ingress, the lanes were not stalled on the record end", held_groups));
+    end
+endtask
+
 // core_reset: core reset alone, mid-traffic and in each cycle of a register write
 
 task automatic test_core_reset();
@@ -804,6 +877,18 @@ endtask
 
 // fabric_reset: fabric reset alone, mid-traffic and in each cycle of a register write
 
+realtime core_edge_time;
+
+always @(posedge core_clk) core_edge_time = $realtime;
+
+// Waits for a falling fabric_clk edge in the first half of a core_clk cycle
+// (late = 0) or in the second half (late = 1)
+task automatic fabric_phase(input bit late);
+    do begin
+        @(negedge fabric_clk);
+    end while (($realtime - core_edge_time >= 0.5 * core_period) != late);
+endtask
+
 task automatic test_fabric_reset();
     logic [31:0] data;
     logic [31:0] value;
@@ -814,6 +899,7 @@ task automatic test_fabric_reset();
     realtime     start_time;
     int          feature;
     int          other;
+    int          d;
     initial_reset();
     min_subbatches = 4;
     normal_traffic();
@@ -844,10 +930,21 @@ task automatic test_fabric_reset();
     expect_irq(1'b0, "delivered bit cleared");
 
     // Fabric reset in each core cycle of a FEATURE write, after a write to
-    // another feature has left its address and data in the bridge
+    // another feature has left its address and data in the bridge. Each
+    // cycle is tried with the access started in both phases of fabric_clk
+    // against core_clk. In one of them the request rises early in a core
+    // cycle, so a reset in that cycle reaches the core's synchronisers on the
+    // same edge as the request.
     /*verilator unroll_disable*/
-    for (int d = 0; d < 34; d++) begin
-        feature = (7 * d + 3) % 64;
+    for (int trial = 0; trial < 68; trial++) begin
+        d = trial / 2;
+        // A sub-batch halfway keeps the writes whose timing against the
+        // fill is open within what the scoreboard can follow
+        if (trial == 34) begin
+            generator.subbatch();
+            wait_idle(30000, "traffic halfway through the write sweep");
+        end
+        feature = (7 * trial + 3) % 64;
         other = (feature + 17) % 64;
         feature_write(other, random_disjoint_setting(other));
         previous = feature_reg[feature];
@@ -856,6 +953,7 @@ task automatic test_fabric_reset();
         if (value == previous) begin
             value = value ^ 32'h8000_0000;
         end
+        fabric_phase(trial % 2 == 1);
         fork
             ahb_access(1'b1, ADDR_FEATURE + 12'(4 * feature), value, 3'd2, 1'b0, data, error, aborted, clean, start_time);
             begin
@@ -873,10 +971,10 @@ task automatic test_fabric_reset();
         if (data === value) begin
             sb_log_feature_write(feature, value, start_time);
         end else if (data !== previous || !aborted) begin
-            fail($sformatf("fabric reset %0d core cycles into a write of %h to FEATURE[%0d] (%s): it reads %h, expected %h%s",
-                           d, value, feature, aborted ? "cut off" : "completed", data, value, aborted ? $sformatf(" or %h", previous) : ""));
+            fail($sformatf("fabric reset %0d core cycles into a write of %h to FEATURE[%0d] (trial %0d, %s): it reads %h, expected %h%s",
+                           d, value, feature, trial, aborted ? "cut off" : "completed", data, value, aborted ? $sformatf(" or %h", previous) : ""));
         end
-        check_all_features($sformatf("other registers after fabric reset trial %0d", d));
+        check_all_features($sformatf("other registers after fabric reset trial %0d", trial));
         reg_check(ADDR_IRQ_ENABLE);
     end
 
