@@ -83,3 +83,10 @@ reason = "in test mode the tester drives the reset directly and holds it still w
 what = "unread_input"
 names = ["cfg_base[0]", "cfg_base[1]"]
 reason = "a feature's base is a multiple of 4 entries, so the FEATURE register's base bits 1:0 read as zero and the lane ignores them"
+
+# The lane's own reset test: scatter_ready stays low in reset and until the
+# second core_clk edge after release, and the first beats pass after it
+[[extra_bench]]
+top = "lane_reset_tb"
+files = ["tests/lane/lane_reset_tb.sv"]
+plusargs = ["+seed=1"]
