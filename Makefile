@@ -231,7 +231,7 @@ signoff:
 	@$(call signoff_run,ba_parser)
 	+@$(call signoff_build,camden_ba)
 	@$(call signoff_run,camden_ba)
-	+@for check in $(TARGET_CHECKS) flat-timing; do \
+	+@for check in $(TARGET_CHECKS) flat-timing tap-report $(addprefix port-arrival-,$(MODEL_PARTITIONS)); do \
 	    if $(MAKE) --no-print-directory $$check; then echo "check $$check pass" >> $(SIGNOFF_STATUS); \
 	    else echo "check $$check fail" >> $(SIGNOFF_STATUS); fi; \
 	done
