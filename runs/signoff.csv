@@ -31,16 +31,16 @@ ba_parser,timed_endpoints,16007
 ba_parser,wire_length_um,89995.8
 camden_ba,bench_cycles,6837
 camden_ba,bench_throughput_pct,96
-camden_ba,cell_area_um2,4763.18
+camden_ba,cell_area_um2,4488.88
 camden_ba,core_area_um2,54164.8
 camden_ba,die_area_um2,67668.4
 camden_ba,excepted_endpoints,6874
 camden_ba,exceptions,18
-camden_ba,hold_slack_ns,0.00273
+camden_ba,hold_slack_ns,0.010233
 camden_ba,max_delays_ns,15.5
 camden_ba,period_ns,1
-camden_ba,power_mw,166.073
-camden_ba,setup_slack_ns,0
-camden_ba,synth_cells,14859
-camden_ba,timed_endpoints,29308
-camden_ba,wire_length_um,524670
+camden_ba,power_mw,167.152
+camden_ba,setup_slack_ns,0.052415
+camden_ba,synth_cells,15120
+camden_ba,timed_endpoints,29306
+camden_ba,wire_length_um,484662
