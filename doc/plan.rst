@@ -660,14 +660,14 @@ Coordinates are rounded to 0.1 um. The floorplan places every block on the
 past its width (channels B and C are 11.826 and 11.934 um), and each
 partition's M5 pins on the top's M5 tracks. The strip is 608.3 x 111.24 um,
 an aspect ratio of 5.5. In the centre column the parser
-occupies y = 55.4 to 109.1 um and the hub y = 0 to 54.4 um, with 1 um between
+occupies y = 50.5 to 109.1 um and the hub y = 0 to 49.5 um, with 1 um between
 them and 2.2 um above the parser for the top's pins. The block's halo and
 the tap cells' halo take 1 um of that, and the two rows left hold the
 ingress port buffers right under their pins. The top's own logic has
-the AHB region (1,110 um2), the hub (about 4,500 um2), the channels
-(45 x 111.24 = 5,006 um2) and the strip above the parser, about 10,700 um2
-in all. On the routed top of commit 0831f1d its cells take 4,763 um2, of
-which 414 um2 are hold cells. Every channel is at most 12 um wide.
+the AHB region (1,110 um2), the hub (about 3,980 um2), the channels
+(45 x 111.24 = 5,006 um2) and the strip above the parser, about 10,270 um2
+in all. On the routed top of commit 32b4740 its cells take 4,489 um2, of
+which 269 um2 are hold cells. Every channel is at most 12 um wide.
 
 Macros
 ~~~~~~

@@ -79,3 +79,12 @@ top_grid_and_eco,2026-12-23,1519c33,camden_ba,eco,0.0,0.0,4.1,,0,,,,test_mode an
 top_grid_and_eco,2026-12-23,1519c33,camden_ba,signoff,0.0,0.0,1.6,,0,4689,,,signoff --only routing lvs ir electrical timing then drc: 0 shorts and 0 rule markers; lvs 0 shorts; drc no marker in 147 windows; ir 0.77% VDD 0.71% VSS; no slew pin over; slack 42 of 42
 top_grid_and_eco,2026-12-23,1519c33,camden_ba,tap_report,,,,,,,,,make tap-report fails as before: spread 9.2 SS 3.7 FF; insertion 523.2 SS; skew across partitions 150.6 SS 95.4 FF (149.0 and 90.2 on the layout of 49f5573)
 top_grid_and_eco,2026-12-23,1519c33,all,flat_timing,0.0,0.0,1.6,,,,,,make flat-timing with the partitions' parasitics from --only parasitics runs: passes func and shift at SS and FF (hold +16.2 SS)
+signoff_all_levels,2026-12-23,32b4740,ba_lane,eco,38.5,0.0,9.6,,0,,,,1315 nets routed again; build from an empty build/ at four threads
+signoff_all_levels,2026-12-23,32b4740,ba_lane,signoff,40.5,0.0,9.7,,0,3858.9,,55.8,SIGNOFF PASS: 27 passed; lane_reset_tb as extra bench; mutants 30/30 20/20; recorded in runs/signoff.csv
+signoff_all_levels,2026-12-23,32b4740,ba_parser,signoff,41.7,0.0,8.2,,0,2448.4,15111,52.2,SIGNOFF PASS: 26 passed; same figures as e523542; recorded in runs/signoff.csv
+signoff_all_levels,2026-12-23,32b4740,camden_ba,route,56.7,0.0,7.8,,0,,,,router violations 0; top leaf trees LVT
+signoff_all_levels,2026-12-23,32b4740,camden_ba,eco,51.0,0.0,9.7,,0,,,,2516 nets routed again with no violation
+signoff_all_levels,2026-12-23,32b4740,camden_ba,signoff,52.4,0.0,10.2,,0,4488.9,29307,,SIGNOFF PASS: 29 passed; IR 0.77% VDD 0.71% VSS; recorded in runs/signoff.csv (second whole run; the first failed only on stale pending rows)
+signoff_all_levels,2026-12-23,32b4740,camden_ba,tap_report,,,,,,,,,make tap-report PASS: spread 3.6 SS 1.7 FF; insertion 417.8 SS; skew across partitions 79.1 SS 59.8 FF
+signoff_all_levels,2026-12-23,32b4740,all,flat_timing,51.9,0.0,9.1,,,,,,make flat-timing PASS func and shift at SS and FF; worst setup egress_ready to u_egress.out_valid
+signoff_all_levels,2026-12-23,32b4740,all,targets,,,,,,,,,make targets PASS; scan-shift-all on 6_final PASS; port-arrival fails at both partitions (pending)

@@ -183,9 +183,12 @@ all eleven runs:
   ``scatter_ready`` rises before the second edge. ``lane_reset_tb`` fails on
   the mutant (``scatter_ready is 1 before rising edge 2 after the release``,
   three times) and passes on ``rtl/``, in Verilator and in the four-state
-  simulator. It runs with our own tests, but it is not an extra bench of the
-  lane's sign-off configuration, so the lane's draw still counts the mutant
-  as a survivor.
+  simulator. It runs with our own tests, and since commit 451c825 it is also
+  an extra bench of the lane's sign-off configuration: the lane's whole
+  sign-off run on the build of 32b4740 catches 30 of 30 and 20 of 20
+  (runs/signoff_all_levels.rst). The command notes that an extra bench does
+  not count at a release, where the lane's own bench alone catches 19 of 20
+  in control logic.
 
 Coverage
 --------

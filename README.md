@@ -10,53 +10,60 @@ AHB-Lite registers and the clock tree, around one parser partition
 
 ![Routed top level, partitions merged](doc/images/camden_ba_routed.png)
 
-**Status: first full pass; not signed off.** Every level goes from its
-netlist to routed GDS, and the top's GDS is assembled with the partitions'
-GDS merged in. The parser passes sign-off (SIGNOFF PASS). The lane (OPEN)
-misses on two slew pins. The top's routing, LVS, DRC, IR drop and slew,
-open in the first full pass, now pass in sign-off runs of those checks
-alone, and its whole run has not been repeated since; the skew across
-partitions misses too (see `signoff/pending`, runs/first_full_pass.rst and
-runs/top_grid_and_eco.rst). The RTL is not frozen yet.
+**Status: first full pass closed; every level signed off (SIGNOFF PASS).**
+Every level goes from its netlist to routed GDS, and the top's GDS is
+assembled with the partitions' GDS merged in. On one build of commit
+32b4740 the lane, the parser and the top each pass a whole sign-off run
+(runs/signoff_all_levels.rst), and the tap report, flat timing and our own
+target checks pass. One item is open: the plan's clock window for the
+partitions' port registers (see Open items and `signoff/pending`). The RTL is
+frozen at commit 5651fe6 (runs/rtl_freeze.rst).
 
 ## Targets and results
 
-Figures are from the runs named, on the commits given; `runs/` has the
-records and `runs/runs.csv` the table. Timing is sign-off's, at SS for setup
-and FF for hold, on extracted wires with 5% OCV and the uncertainty in, unless
-the row says otherwise. The SRAMs have typical-only timing views, so the
+Figures are from the build of commit 32b4740 (runs/signoff_all_levels.rst)
+unless the row says otherwise; `runs/runs.csv` has every run. Timing is
+sign-off's, at SS for setup and FF for hold, on extracted wires with 5% OCV
+and the uncertainty in. The SRAMs have typical-only timing views, so the
 lane's paths through them are estimates, and the top is timed on the
 partitions' Liberty views except in flat timing.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sign-off, parser | SIGNOFF PASS | PASS, 27 checks | `make signoff` from a clean checkout, b0bf5f5 |
-| sign-off, lane | SIGNOFF PASS | OPEN (FAIL before its rows were pending), 27 passed; electrical (2 slew pins, worst 0.3234 ns against 0.32) | `make signoff` from a clean checkout, b0bf5f5 |
-| sign-off, top | SIGNOFF PASS | OPEN, 23 passed; open: routing (44 shorts), lvs, drc (5 V6), ir, electrical, levels | `signoff run --record` in the clean build of `make signoff`, b0bf5f5 with the pending rows of this commit |
-| core clock 1.0 GHz, setup | no negative slack | parser +12.4 ps, lane +24.1 ps, top 0.0 ps | same |
-| hold, under OCV | no negative slack | parser +6.4 ps, lane +6.7 ps, top +2.7 ps | same |
-| flat timing across the levels | no negative slack | setup 0.0 ps (func SS), hold +2.7 ps (FF), both modes | `make flat-timing`, 0831f1d with the script of this commit |
-| tap arrival spread | 15 ps | 9.2 ps SS, 3.7 ps FF | `make tap-report`, 1519c33 |
-| insertion delay | 595 ps | 523.2 ps SS | same |
-| skew within a partition | 80 ps | parser 23.9 ps, lane 48.3 ps (SS) | sign-off and route stage, 0831f1d |
-| skew across partitions | 100 ps | 150.6 ps SS, 95.4 ps FF (open) | `make tap-report`, 1519c33 |
-| static IR drop | 2% in a partition, 1% in the top | parser 0.82%, lane 0.40% (0831f1d), top 0.77% (`--only ir`, 1519c33) | sign-off |
-| hold buffers | under 10% of cell area | top 5.81% (1519c33), parser 4.06%, lane 4.06% (0831f1d) | `make hold-buffers` |
-| utilisation, routed | 54% lanes, 52% parser | lane 55.8%, parser 55.7% (open) | `make utilisation`, 0831f1d |
-| top channels | at most 12 um | 11.934 um | `make channels`, 0831f1d |
-| SLVT share of cells | at most 35% | 0% at every level | `make slvt`, 0831f1d |
-| ingress beat to bank write | at most 11 cycles | 11 cycles worst | `make latency`, 0831f1d |
+| sign-off, lane | SIGNOFF PASS | PASS, 27 checks | `signoff run --record`, 32b4740 |
+| sign-off, parser | SIGNOFF PASS | PASS, 26 checks | same |
+| sign-off, top | SIGNOFF PASS | PASS, 29 checks | same |
+| core clock 1.0 GHz, setup | no negative slack | lane +40.5 ps, parser +41.7 ps, top +52.4 ps | same |
+| hold, under OCV | no negative slack | lane +9.7 ps, parser +8.2 ps, top +10.2 ps | same |
+| flat timing across the levels | no negative slack | setup +51.9 ps (func SS), hold +9.1 ps (FF), both modes | `make flat-timing`, 32b4740 |
+| tap arrival spread | 15 ps | 3.6 ps SS, 1.7 ps FF | `make tap-report`, 32b4740 |
+| insertion delay | 595 ps | 417.8 ps SS | same |
+| skew within a partition | 80 ps | lane 26.4 ps, parser 11.6 ps, top 50.8 ps (SS) | same |
+| skew across partitions | 100 ps | 79.1 ps SS, 59.8 ps FF | same |
+| static IR drop | 2% in a partition, 1% in the top | lane 0.37%, parser 1.04%, top 0.77% | sign-off, 32b4740 |
+| hold buffers | under 10% of cell area | lane 4.44%, parser 4.58%, top 6.00% | `make hold-buffers`, 32b4740 |
+| utilisation, routed | 54% lanes, 52% parser | lane 55.8%, parser 52.2% | `make utilisation`, 32b4740 |
+| top channels | at most 12 um | 11.934 um | `make channels`, 32b4740 |
+| SLVT share of cells | at most 35% | 0% at every level | `make slvt`, 32b4740 |
+| ingress beat to bank write | at most 11 cycles | 11 cycles worst | `make latency`, 32b4740 |
 | sustained ingress rate | at least 90% | 96% (`FIGURE throughput_pct 96`) | bench workload, every sign-off run |
-| mutants | 26 of 30 and 14 of 20 | parser 29/30 and 20/20, lane 30/30 and 19/20, top pass | sign-off, 0831f1d |
-| coverage | 90% lines and branches | parser 99.0% and 97.2%, lane 100% and 99.0% | sign-off, 0831f1d; in CI |
-| scan shift through every chain (our own) | every chain, exact length | pass on the routed lane (8), parser (8) and top (9) | `make scan-shift-all SCAN_NETLIST=6_final`, 0831f1d |
-| control outputs after reset from unknown (our own) | none unknown | none unknown on the routed netlists | `make xreset`, 0831f1d |
-| cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 18,022, 11,817, 14,859 at synthesis | sign-off, 0831f1d |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 20/20, parser 29/30 and 20/20, top 29/30 and 20/20 | sign-off, 32b4740 |
+| coverage | 90% lines and branches | lane 100% and 99.0%, parser 99.0% and 97.2%, top 99.7% and 99.1% | sign-off, 32b4740; in CI |
+| scan shift through every chain (our own) | every chain, exact length | pass on the routed lane (8), parser (8) and top (9) | `make scan-shift-all SCAN_NETLIST=6_final`, 32b4740 |
+| control outputs after reset from unknown (our own) | none unknown | none unknown on the routed netlists | `make xreset`, 32b4740 |
+| port registers in the plan's clock window (our own) | 155 to 185 ps SS after the partition's pin | lane 241.0 to 259.0 ps, parser 213.2 to 223.1 ps (open) | `make port-arrival-LEVEL`, 32b4740 |
+| cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 18,022, 12,150, 15,120 at synthesis | sign-off, 32b4740 |
+| power (workload, TT) | recorded | lane 38.83 mW, parser 4.29 mW, top 167.15 mW | sign-off, 32b4740 |
+
+Skew within a partition is the spread of the partition's own register
+arrivals on its timing view in the tap report (lane 207.3 to 233.7 ps at
+u_lane3, parser 195.1 to 206.7 ps) and of the top's own registers.
 
 The lane routes with its macro columns facing each other in pairs and its
 queues in the band between the macro rows, at 117.342 x 111.24 um
 (runs/lane_routability.rst). The top's core_clk H-tree is the script
-`flow/camden_ba/htree.tcl` (runs/top_clock.rst).
+`flow/camden_ba/htree.tcl` (runs/top_clock.rst); the top's grid and ECO stage
+are in runs/top_grid_and_eco.rst.
 
 ## What is where
 
@@ -67,7 +74,7 @@ queues in the band between the macro rows, at 117.342 x 111.24 um
 | `model/` | the Python reference model and its cycle estimate; `tests/cases/` the vectors it generates |
 | `tb/` | the self-checking top-level testbench; `tests/lane/` our own lane and latency tests |
 | `sdc/` | constraints by mode (`func`, `shift`) for each level |
-| `flow/` | the layout stages (floorplan, power grid, scan swap, macro and pin placement, placement, scan stitching, clock trees with the top's H-tree, routing, the lane's ECO, final views and GDS), the tap report and the floorplan check |
+| `flow/` | the layout stages (floorplan, power grid, scan swap, macro and pin placement, placement, scan stitching, clock trees with the top's H-tree, routing, the ECO stage, final views and GDS), the tap report and the floorplan check |
 | `checks/` | our own checks of the targets that sign-off does not measure (utilisation, channels, SLVT, hold buffers) and flat timing |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools: the make include, the synthesis script, the equivalence job, and a README with versions and which tool runs each step |
 | `signoff/` | the sign-off configuration of each level with its limits, and `signoff/pending` |
@@ -84,16 +91,17 @@ a folder elsewhere.
   through global placement with scan; `make check-floorplan` holds the placed
   lane to its floorplan and scan targets.
 - `make gds-ba_lane`, `make gds-ba_parser` and `make gds-camden_ba` take a
-  level through its clock tree, routing (and the lane's ECO stage) to GDS;
-  the top's GDS merges the partitions'. `make abstract-LEVEL` writes a
-  partition's LEF and its Liberty views, one corner a session.
+  level through its clock tree, routing and the ECO stage on the routed
+  database to GDS; the top's GDS merges the partitions'. `make abstract-LEVEL`
+  writes a partition's LEF and its Liberty views, one corner a session.
+- `make bench` builds the top-level testbench and runs every bench run of
+  `design.json`, on `rtl/` or (`tests/run_bench.sh -r DIR`) a modified copy.
 - `make tap-report` reports the top's taps and neighbour hold slacks at SS and
-  FF, `make flat-timing` times the routed levels flat, and `make targets` runs
-  our own target checks. `make signoff` rebuilds every level to GDS, runs the
-  sign-off command on each and then our checks, and prints what passed and
-  what is pending. From a clean checkout of b0bf5f5 it gave the lane OPEN
-  (electrical pending), the parser PASS and the top FAIL, with the same
-  figures as the runs in the table (runs/first_full_pass.rst).
+  FF, `make flat-timing` times the routed levels flat, `make targets` runs
+  our own target checks and `make port-arrival-LEVEL` holds a partition's port
+  registers to the plan's clock window. `make signoff` rebuilds every level to
+  GDS, runs the sign-off command on each and then our checks, and prints what
+  passed and what is pending (see below for its last run).
 - The test command is `make ci` (what `.ci/run` calls). It runs the model's
   tests, our own lane tests, `signoff run --only lock,design,bench,coverage,mutants`
   on every level, synthesis, layout through global placement, the floorplan
@@ -109,26 +117,31 @@ a folder elsewhere.
 
 Every failing check is listed in `signoff/pending` with its figure.
 
-- The lane fails sign-off on two slew pins, by at most 3.4 ps, which our own
-  extraction reads well under the limit.
-- The top's routing, LVS, DRC, IR and slew rows in `signoff/pending` are
-  stale: on 1519c33 those checks pass when run alone.
-- The lanes' own clock trees are about 110 ps deeper than the parser's, so
-  the skew across partitions is 150.6 ps at SS against 100 ps.
-- The top's pins `egress_ready` and `ingress_valid` still reach clock gate
-  enables, the case that commit 90be267 fixed in the lane. Flat timing
-  meets setup with no margin, on a lane's last scan flop into the top's
-  lock-up latch.
-- The routed parser is at 55.7% utilisation against its band of 51 to 55%,
-  and its port registers sit outside the plan's clock window.
-- RTL freeze is not declared: the top's pin-to-gate paths above call for one
-  more change to the parser's and the hub's slices.
-- The block synthesises to about 98,800 cells at queue depth 8, 14% under the
+- The partitions' port registers are clocked later than the plan's window
+  (155 to 185 ps after the partition's clock pin at SS, 80 to 95 ps at FF):
+  the lane's at 241.0 to 259.0 ps and the parser's at 213.2 to 223.1 ps at SS.
+  The requirement's limits that the window was drawn to protect pass:
+  insertion 417.8 ps, skew across partitions 79.1 ps, every port path in
+  sign-off and in flat timing. The window stays open until the trees meet it
+  or the plan's budget is redrawn from a reason.
+- `ingress_valid` still reaches the clock gates of the parser's ingress slice,
+  the case that 90be267 and 5651fe6 removed elsewhere; it had 98.6 ps to spare
+  in the first full pass, and the slice was left as it is.
+- The DRC deck runs on a drawn subset of each level's windows (147 of 732 at
+  the top), as the sign-off command does.
+- The block synthesises to about 99,400 cells at queue depth 8, 13% under the
   planned 114,000. Nothing was added to make up the difference.
 - The worst ingress-to-bank latency is 11 cycles, exactly the limit; the plan
   allotted 10 with one spare.
-- Three mutants survive because the specification makes their effect
-  invisible at the top's ports (runs/verification.rst).
+- Two mutants survive, one in the parser's draw and one in the top's, because
+  the specification makes their effect invisible at the ports
+  (runs/verification.rst). The lane's reset-synchroniser mutant is caught by
+  `lane_reset_tb` as an extra bench of the lane's sign-off, which does not
+  count at a release; there the lane's own bench catches 19 of 20 in control
+  logic.
+- The parser's bench workload power rose from 3.44 to 4.29 mW with the
+  ungated output register of 5651fe6.
 - The strip is 608.3 um long rather than the architecture's 560 um, because
   the lanes grew to hold their queues at depth 8 and then to 117.3 um for the
-  width of their channels' mouths.
+  width of their channels' mouths. At the utilisation targets the lane would
+  be 119.38 um wide and the strip 616.5 um (runs/signoff_all_levels.rst).
