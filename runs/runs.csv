@@ -88,3 +88,5 @@ signoff_all_levels,2026-12-23,32b4740,camden_ba,signoff,52.4,0.0,10.2,,0,4488.9,
 signoff_all_levels,2026-12-23,32b4740,camden_ba,tap_report,,,,,,,,,make tap-report PASS: spread 3.6 SS 1.7 FF; insertion 417.8 SS; skew across partitions 79.1 SS 59.8 FF
 signoff_all_levels,2026-12-23,32b4740,all,flat_timing,51.9,0.0,9.1,,,,,,make flat-timing PASS func and shift at SS and FF; worst setup egress_ready to u_egress.out_valid
 signoff_all_levels,2026-12-23,32b4740,all,targets,,,,,,,,,make targets PASS; scan-shift-all on 6_final PASS; port-arrival fails at both partitions (pending)
+make_signoff_8e021de,2026-12-23,8e021de,all,signoff,,,,,,,,,make signoff from a clean clone in 36 min: SIGNOFF PASS lane parser top; own checks pass; port-arrival-ba_parser and port-arrival-ba_lane pending; same figures as 32b4740
+ci_8e021de,2026-12-23,8e021de,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in about 18 min

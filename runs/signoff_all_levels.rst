@@ -251,6 +251,39 @@ those passes on this build: insertion 417.8 ps, skew across partitions
 rows stay in ``signoff/pending`` with these figures until the trees reach the
 window or the plan's budget is redrawn from a reason.
 
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran from a fresh clone of commit 8e021de with an empty
+``build/`` (13:06 to 13:42 UTC, 36 minutes at the default thread counts).
+It rebuilt every level to GDS, ran the whole sign-off command on each and
+then our own checks, and gave the same figures as the runs above, to the
+last digit of every recorded figure (the record check passed at each
+level). The last lines of its table::
+
+    ba_lane sign-off verdict    pass
+    ba_parser sign-off verdict  pass
+    camden_ba sign-off verdict  pass
+    utilisation                 pass     own check
+    channels                    pass     own check
+    slvt                        pass     own check
+    hold-buffers                pass     own check
+    latency                     pass     own check
+    xreset                      pass     own check
+    flat-timing                 pass     own check
+    tap-report                  pass     own check
+    port-arrival-ba_parser      pending  own check
+    port-arrival-ba_lane        pending  own check
+    make signoff: OPEN, not signed off, 2 pending
+
+The sign-off command itself printed SIGNOFF PASS at each level (lane 28
+checks passed, parser 27, top 30, the record check included, since the
+figures were there to compare). ``make signoff`` calls the whole result
+OPEN because of the two pending port-arrival rows of our own.
+
+At the same time ``.ci/run`` ran from another fresh clone of 8e021de with an
+empty HOME: 15 passed, 0 failed, in about 18 minutes.
+
 Outlines from the utilisation targets
 -------------------------------------
 
