@@ -21,6 +21,12 @@ count_cells = $(GATESYN) counts $(addprefix --lib ,$(2)) --macro-lib "$(3)" --to
 # Place and route, running an OpenROAD Tcl script: $(PNR_CMD) SCRIPT
 PNR_CMD = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# The tree builder's own options. CTS_GATE_COPIES=1 lets it copy clock gates
+# and size each copy for its registers; the flow leaves it off
+# (runs/port_window.rst).
+CTS_GATE_COPIES ?= 0
+CTS_TOOL_ARGS = $(if $(filter 1,$(CTS_GATE_COPIES)),-clone_clock_gates)
+
 # Static timing of a netlist
 STA_CMD = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
@@ -58,3 +64,4 @@ EQ_WALL_S ?= 3600
 export GATESYN LAYPNR POPPY EQCHECK
 export SYNTH_THREADS PNR_THREADS EQ_THREADS
 export SYNTH_CMD PNR_CMD STA_CMD SIM_CMD EQ_CMD
+export CTS_TOOL_ARGS
