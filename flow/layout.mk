@@ -242,7 +242,7 @@ define finish_level
 # Clock tree and repair
 $(eval $(call input_record,$(BUILD)/$(1)/4_cts.inputs, \
     $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) $(TREE_TIMING) flow/common/cts.tcl, \
-    $(PNR_CMD) $(stage_env)$(if $(CTS_VT_$(1)), CTS_VT=$(CTS_VT_$(1)))))
+    $(PNR_CMD) $(stage_env)$(if $(CTS_VT_$(1)), CTS_VT=$(CTS_VT_$(1)))$(if $(CTS_TOOL_ARGS), $(CTS_TOOL_ARGS))))
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.inputs
 	$(stage_env) CTS_VT=$(CTS_VT_$(1)) $(call run_stage,$(1),cts.tcl,4_cts)
 	grep -E '^cts ' $(BUILD)/$(1)/4_cts.log

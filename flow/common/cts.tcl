@@ -37,6 +37,20 @@ set tree_buffers [lmap size {4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_7
 # 64 registers at a 60 ps slew, with the large buffers allowed, take a level
 # out of the tree. Insertion then comes near the window that the top's tree
 # is balanced to, and the ports lose less of their budget to it.
+# CTS_TOOL_ARGS passes options of the tree builder's own, such as copying
+# and sizing clock gates. Copies need the gates free, and an SLVT tree its
+# buffers, so these are freed for the tree alone and barred again for repair.
+set tool_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : ""}]
+set freed {}
+if {$tree_vt eq "SL"} {
+    lappend freed {*}$tree_buffers
+}
+if {$tool_args ne ""} {
+    lappend freed ICGx*_ASAP7_75t_$tree_vt
+}
+if {[llength $freed]} {
+    unset_dont_use $freed
+}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis \
@@ -44,12 +58,17 @@ clock_tree_synthesis \
     -buf_list $tree_buffers \
     -max_skew $::env(CTS_MAX_SKEW) \
     -max_slew 60 \
-    -sink_clustering_size 64
+    -sink_clustering_size 64 \
+    {*}$tool_args
+if {[llength $freed]} {
+    set_dont_use $freed
+}
 report_cts -out_file $::env(RESULTS)/4_cts_tree.rpt
 
 # A clock gate with only a few registers can be left with no buffer below
 # it, which signoff does not count as a built tree. Such a net gets one.
-foreach net [get_nets -hierarchical *] {
+# Gate copies that the builder sized for their registers are left as built.
+foreach net [expr {$tool_args eq "" ? [get_nets -hierarchical *] : {}}] {
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
     if {$driver eq "" || ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
         continue
