@@ -90,3 +90,7 @@ signoff_all_levels,2026-12-23,32b4740,all,flat_timing,51.9,0.0,9.1,,,,,,make fla
 signoff_all_levels,2026-12-23,32b4740,all,targets,,,,,,,,,make targets PASS; scan-shift-all on 6_final PASS; port-arrival fails at both partitions (pending)
 make_signoff_8e021de,2026-12-23,8e021de,all,signoff,,,,,,,,,make signoff from a clean clone in 36 min: SIGNOFF PASS lane parser top; own checks pass; port-arrival-ba_parser and port-arrival-ba_lane pending; same figures as 32b4740
 ci_8e021de,2026-12-23,8e021de,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in about 18 min
+port_window,2026-12-23,b6e7f07,ba_parser,signoff_only,63.5,0.0,8.4,,0,2413,,51.5,"trial, LVT tree with copied clock gates (CTS_GATE_COPIES=1); port registers 154.4-164.7 SS 86.1-96.6 FF, 713 of 839 in both windows; signoff --only clocks,slack,electrical,equiv,structure PASS; not adopted"
+port_window,2026-12-23,b6e7f07,ba_parser,eco,61.5,0.0,8.3,,0,,,,"trial, SLVT tree with copied clock gates; flow's own slack; port registers 129.8-139.8 SS 77.6-86.6 FF, none in both windows; not adopted"
+port_window,2026-12-23,b6e7f07,ba_lane,signoff_only,51.5,0.0,7.9,,55,3871,,55.9,"trial, SLVT tree with copied clock gates; port registers 204.9-224.8 SS 128.3-140.9 FF; signoff --only clocks,slack,electrical,equiv,structure PASS; 55 router violations after the ECO stage; not adopted"
+port_window,2026-12-23,b6e7f07,all,final,,,,,,,,,"default flow rebuilt lane and parser from the placement of 32b4740 to the same 6_final.def and 6_final.v"

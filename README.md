@@ -10,14 +10,16 @@ AHB-Lite registers and the clock tree, around one parser partition
 
 ![Routed top level, partitions merged](doc/images/camden_ba_routed.png)
 
-**Status: first full pass closed; every level signed off (SIGNOFF PASS).**
-Every level goes from its netlist to routed GDS, and the top's GDS is
-assembled with the partitions' GDS merged in. On one build of commit
-32b4740 the lane, the parser and the top each pass a whole sign-off run
-(runs/signoff_all_levels.rst), and the tap report, flat timing and our own
-target checks pass. One item is open: the plan's clock window for the
-partitions' port registers (see Open items and `signoff/pending`). The RTL is
-frozen at commit 5651fe6 (runs/rtl_freeze.rst).
+**Status: first full pass closed; SIGNOFF PASS at every level, but the design
+is not signed off.** Every level goes from its netlist to routed GDS, and the
+top's GDS is assembled with the partitions' GDS merged in. On one build of
+commit 32b4740 the lane, the parser and the top each pass a whole sign-off
+run (runs/signoff_all_levels.rst), and the tap report, flat timing and our
+own target checks pass. One own check fails at both partitions: the plan's
+clock window for the partitions' port registers, which three different trees
+have missed (runs/port_window.rst). It stands in `signoff/pending` with its
+best figures, and `make signoff` ends `OPEN, not signed off, 2 pending`. The
+RTL is frozen at commit 5651fe6 (runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -51,7 +53,7 @@ partitions' Liberty views except in flat timing.
 | coverage | 90% lines and branches | lane 100% and 99.0%, parser 99.0% and 97.2%, top 99.7% and 99.1% | sign-off, 32b4740; in CI |
 | scan shift through every chain (our own) | every chain, exact length | pass on the routed lane (8), parser (8) and top (9) | `make scan-shift-all SCAN_NETLIST=6_final`, 32b4740 |
 | control outputs after reset from unknown (our own) | none unknown | none unknown on the routed netlists | `make xreset`, 32b4740 |
-| port registers in the plan's clock window (our own) | 155 to 185 ps SS after the partition's pin | lane 241.0 to 259.0 ps, parser 213.2 to 223.1 ps (open) | `make port-arrival-LEVEL`, 32b4740 |
+| port registers in the plan's clock window (our own) | 155 to 185 ps SS, 80 to 95 ps FF after the partition's pin | lane 241.0 to 259.0 ps SS, parser 213.2 to 223.1 ps SS (open; best trial trees: lane 204.9 to 224.8, parser 154.4 to 164.7) | `make port-arrival-LEVEL`, 32b4740; trials b6e7f07 (runs/port_window.rst) |
 | cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 18,022, 12,150, 15,120 at synthesis | sign-off, 32b4740 |
 | power (workload, TT) | recorded | lane 38.83 mW, parser 4.29 mW, top 167.15 mW | sign-off, 32b4740 |
 
@@ -125,10 +127,16 @@ Every failing check is listed in `signoff/pending` with its figure.
 - The partitions' port registers are clocked later than the plan's window
   (155 to 185 ps after the partition's clock pin at SS, 80 to 95 ps at FF):
   the lane's at 241.0 to 259.0 ps and the parser's at 213.2 to 223.1 ps at SS.
-  The requirement's limits that the window was drawn to protect pass:
-  insertion 417.8 ps, skew across partitions 79.1 ps, every port path in
-  sign-off and in flat timing. The window stays open until the trees meet it
-  or the plan's budget is redrawn from a reason.
+  Three different trees have missed it at each partition, the last with the
+  clock gates copied beside their registers (runs/port_window.rst). The two
+  windows can hold together only where a register's FF arrival is at most
+  0.61 of its SS arrival, and the routed trees give 0.51 to 0.65. The lane
+  binds: its fastest trial tree still reaches its port registers at 204.9 to
+  224.8 ps at SS, and the parser cannot run far ahead of it without opening
+  the skew across partitions. The flow keeps the signed-off trees. The
+  requirement's limits that the window was drawn to protect pass: insertion
+  417.8 ps, skew across partitions 79.1 ps, every port path in sign-off and
+  in flat timing.
 - `ingress_valid` still reaches the clock gates of the parser's ingress slice,
   the case that 90be267 and 5651fe6 removed elsewhere; it had 98.6 ps to spare
   in the first full pass, and the slice was left as it is.
