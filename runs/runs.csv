@@ -94,3 +94,5 @@ port_window,2026-12-23,b6e7f07,ba_parser,signoff_only,63.5,0.0,8.4,,0,2413,,51.5
 port_window,2026-12-23,b6e7f07,ba_parser,eco,61.5,0.0,8.3,,0,,,,"trial, SLVT tree with copied clock gates; flow's own slack; port registers 129.8-139.8 SS 77.6-86.6 FF, none in both windows; not adopted"
 port_window,2026-12-23,b6e7f07,ba_lane,signoff_only,51.5,0.0,7.9,,55,3871,,55.9,"trial, SLVT tree with copied clock gates; port registers 204.9-224.8 SS 128.3-140.9 FF; signoff --only clocks,slack,electrical,equiv,structure PASS; 55 router violations after the ECO stage; not adopted"
 port_window,2026-12-23,b6e7f07,all,final,,,,,,,,,"default flow rebuilt lane and parser from the placement of 32b4740 to the same 6_final.def and 6_final.v"
+make_signoff_fdab9f8,2026-12-23,fdab9f8,all,signoff,,,,,,,,,make signoff from a clean clone in 43 min: SIGNOFF PASS lane (28) parser (27) top (30); own checks pass; port-arrival-ba_parser and port-arrival-ba_lane pending; same figures as 32b4740
+ci_fdab9f8,2026-12-23,fdab9f8,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in about 21 min beside make signoff

@@ -103,19 +103,20 @@ a folder elsewhere.
   our own target checks and `make port-arrival-LEVEL` holds a partition's port
   registers to the plan's clock window. `make signoff` rebuilds every level to
   GDS, runs the sign-off command on each and then our checks, and prints what
-  passed and what is pending. From a clean checkout of 8e021de it rebuilt
-  every level in 36 minutes and gave SIGNOFF PASS at the lane, the parser
-  and the top, every own check passing but the port-arrival rows, which are
-  pending: `make signoff: OPEN, not signed off, 2 pending`
-  (runs/signoff_all_levels.rst).
+  passed and what is pending. From a clean checkout of fdab9f8 it rebuilt
+  every level in 43 minutes and gave SIGNOFF PASS at the lane, the parser
+  and the top, with the figures of 32b4740, every own check passing but the
+  port-arrival rows, which are pending: `make signoff: OPEN, not signed off,
+  2 pending` (runs/port_window.rst; the run on 8e021de is in
+  runs/signoff_all_levels.rst).
 - The test command is `make ci` (what `.ci/run` calls). It runs the model's
   tests, our own lane tests, `signoff run --only lock,design,bench,coverage,mutants`
   on every level, synthesis, layout through global placement, the floorplan
   check, the constraint check, equivalence of the placed lane against the RTL,
   the scan shift and reset simulations of the placed netlists, and
   `signoff run --early` on every level's placed layout, and closes with a count
-  of passed and failed steps. From a clean clone of 8e021de with an empty
-  HOME it passed 15 of 15 steps in about 18 minutes.
+  of passed and failed steps. From a clean clone of fdab9f8 with an empty
+  HOME it passed 15 of 15 steps in about 21 minutes, beside a make signoff.
 - `make groute-ba_lane` reports the lane's global route on its own and fails
   on overflow (2,231 tracks at the macros' pin edges); the routing stage lets
   it through and is judged by the detailed route, which closes.
