@@ -22,3 +22,10 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specification's 54% utilisation, from the frozen RTL's routed
+# lane: 6,086 um2 of macros plus 3,859 um2 of cells over 0.54, at the strip's
+# 111.24 um height (119.38 x 111.24 um)
+[[goal]]
+figure = "die_area_um2"
+max = 13280

@@ -22,3 +22,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specification's 52% utilisation, from the frozen RTL's routed
+# parser: 2,448 um2 of cells over 0.52 (80.46 x 58.86 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4736

@@ -59,3 +59,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_pct"
 min = 90
+
+# Outline of the strip with the lanes and the parser at their utilisation
+# outlines and the channels as built (616.5 x 111.24 um)
+[[goal]]
+figure = "die_area_um2"
+max = 68580
