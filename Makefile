@@ -156,10 +156,10 @@ targets:
 	if [ -n "$$failed" ]; then echo "targets: FAIL:$$failed"; exit 1; fi; \
 	echo "targets: PASS"
 
-# Utilisation of the partitions, 1 point under to 3 over the target
+# Utilisation of the routed partitions, within a point of the target
 utilisation:
 	@mkdir -p $(CHECK_OUT); status=0; for level in ba_lane ba_parser; do \
-	    $(call run_check,utilisation,$$level,$(BUILD)/$$level/$(CHECK_STAGE).odb,utilisation_$$level); \
+	    $(call run_check,utilisation,$$level,$(BUILD)/$$level/6_final.odb,utilisation_$$level); \
 	done; exit $$status
 
 # Top channels, from the placed top
@@ -184,7 +184,7 @@ latency:
 	@cd $(LATENCY_OUT) && $(SIM_CMD) -f files.f --top latency_tb --seed 1 > sim.log 2>&1; \
 	result=$$?; worst=$$(sed -n 's/.*worst latency \([0-9]*\) cycles.*/\1/p' sim.log); \
 	if [ $$result -eq 0 ] && [ -n "$$worst" ] && [ $$worst -le $(LATENCY_LIMIT) ] && [ "$$(grep -E '^(PASS|FAIL)' sim.log | tail -1)" = PASS ]; then \
-	    echo "latency: PASS, worst $$worst cycles from ingress beat to bank write, limit $(LATENCY_LIMIT)"; \
+	    echo "latency: PASS, worst $$worst cycles from ingress beat to bank write, limit $(LATENCY_LIMIT), RTL simulation of tests/lane/latency_tb.sv"; \
 	else \
 	    grep -m 3 FAIL sim.log; echo "latency: FAIL, worst $${worst:-unknown} cycles, limit $(LATENCY_LIMIT), see $(LATENCY_OUT)/sim.log"; exit 1; \
 	fi

@@ -4,7 +4,7 @@ set level $::env(CHECK_LEVEL)
 set database $::env(CHECK_DB)
 set targets {ba_lane 54 ba_parser 52}
 set below 1.0
-set above 3.0
+set above 1.0
 
 if {![dict exists $targets $level]} {
     puts "utilisation $level: FAIL, no target for this level"
@@ -35,7 +35,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilisation [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 
-set figures [format "%.1f%% (%.0f um2 of cells over %.0f um2 of core less %.0f um2 of macros), target %s%% (%.0f to %.0f), %s" \
+set figures [format "%.1f%% (%.0f um2 of cells over %.0f um2 of core less %.0f um2 of macros), target %s%% (%.1f to %.1f), %s" \
     $utilisation $cell_area $core_area $macro_area $target [expr {$target - $below}] [expr {$target + $above}] [file tail $database]]
 if {$utilisation < $target - $below || $utilisation > $target + $above} {
     puts "utilisation $level: FAIL, $figures"

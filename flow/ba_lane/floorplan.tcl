@@ -8,7 +8,7 @@ set sram_width 16.72
 set sram_height 42.0
 set middle_channel 9.0
 set east_channel 12.0
-set pin_channel 29.0
+set pin_channel 31.0
 set band 26.0
 
 source $::env(FLOW_DIR)/common/macro_utils.tcl

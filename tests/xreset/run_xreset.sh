@@ -43,8 +43,11 @@ python3 "$root/tests/scan/cell_aliases.py" --models "$cells"/asap7sc7p5t_*.v --n
 status=$?
 grep -vE '^\s*$' "$out/sim.log" | tail -n 40
 echo "reset simulation: exit $status, $((SECONDS - started)) s"
-if [ $status -ne 0 ] || ! grep -q '^reset from unknown state: every control output known' "$out/sim.log"; then
-    echo "reset simulation: FAIL, see $out/sim.log"
+unknown=$(grep -c ' FAIL: unknown' "$out/sim.log")
+controls=$((unknown + $(grep -c ' ok: known from' "$out/sim.log")))
+figures="$unknown of $controls control outputs unknown after release, limit 0, netlists $stage.v of camden_ba, ba_parser and ba_lane"
+if [ $status -ne 0 ] || [ $controls -eq 0 ] || ! grep -q '^reset from unknown state: every control output known' "$out/sim.log"; then
+    echo "reset simulation: FAIL, $figures, see $out/sim.log"
     exit 1
 fi
-echo "reset simulation: PASS"
+echo "reset simulation: PASS, $figures"
