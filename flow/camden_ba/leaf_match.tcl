@@ -3,10 +3,13 @@
 source $::env(FLOW_DIR)/camden_ba/taps.tcl
 
 # The hub's and the AHB region's leaf trees are built apart, and their
-# registers can come tens of ps apart. Each root may take the pin's own net
-# or the next stage's net on its side, in one of several sizes; the choice
-# that brings the two groups' mean arrivals closest at the worse corner is
-# kept. Every 20th register of each group stands for the group.
+# registers can come tens of ps apart, or far from the partitions' registers.
+# Each root may take the pin's own net or the next stage's net on its side, in
+# one of several sizes. The choice kept is the one that brings both groups'
+# mean arrivals closest to the partitions' mean register arrival (tap plus
+# the timing view's own insertion) at the worse corner, since the top's
+# registers and the partitions' together make the skew across partitions.
+# Every 20th register of each group stands for the group.
 set root_choices [dict create \
     htree_root_hub [list core_clk htree_leg_u_parser_net] \
     htree_root_ahb_core [list core_clk htree_trunk_west_net]]
@@ -23,18 +26,35 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     dict lappend samples [expr {$module in $ahb_modules ? "htree_root_ahb_core" : "htree_root_hub"}] $pin
 }
 
+# Partitions' mean register arrival at each corner
+proc partition_target {scene} {
+    set sum 0.0
+    set count 0
+    dict for {name pin} [tap_pins] {
+        set design [get_property [get_cells $name] ref_name]
+        set view [lsearch -inline -glob $::env(BLOCK_VIEWS) */$design]
+        set own [view_insertion $view $scene [get_property $pin slew_max]]
+        if {$own eq ""} {
+            error "leaf match: the timing view of $name carries no tree at $scene"
+        }
+        lassign $own least most
+        set sum [expr {$sum + [tcl::mathop::+ {*}[rise_arrival $pin $scene]] / 2 + ($least + $most) / 2}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
 proc leaf_gap {samples} {
     set worst 0.0
     foreach scene [sta::scenes] {
-        set means {}
+        set target [partition_target [$scene name]]
         dict for {root pins} $samples {
             set sum 0.0
             foreach pin $pins {
                 set sum [expr {$sum + [tcl::mathop::+ {*}[rise_arrival $pin [$scene name]]] / 2}]
             }
-            lappend means [expr {$sum / [llength $pins]}]
+            set worst [expr {max($worst, abs($sum / [llength $pins] - $target))}]
         }
-        set worst [expr {max($worst, abs([lindex $means 0] - [lindex $means 1]))}]
     }
     return $worst
 }
@@ -46,7 +66,7 @@ proc hang_root {root net_name} {
     estimate_parasitics -placement
 }
 
-puts [format "leaf match: groups %.1f ps apart before" [leaf_gap $samples]]
+puts [format "leaf match: groups up to %.1f ps from the partitions' registers before" [leaf_gap $samples]]
 set best [leaf_gap $samples]
 set kept [dict create]
 dict for {root nets} $root_choices {
@@ -81,4 +101,4 @@ foreach root [dict keys $root_choices] {
     replace_cell $inst $size
     puts [format "leaf match: %s on %s as %s" $root [dict get $kept $root] $size]
 }
-puts [format "leaf match: groups %.1f ps apart after" [leaf_gap $samples]]
+puts [format "leaf match: groups up to %.1f ps from the partitions' registers after" [leaf_gap $samples]]
