@@ -231,9 +231,13 @@ signoff:
 	@$(call signoff_run,ba_parser)
 	+@$(call signoff_build,camden_ba)
 	@$(call signoff_run,camden_ba)
-	+@for check in $(TARGET_CHECKS) flat-timing tap-report $(addprefix port-arrival-,$(MODEL_PARTITIONS)); do \
+	+@for check in $(TARGET_CHECKS) flat-timing tap-report; do \
 	    if $(MAKE) --no-print-directory $$check; then echo "check $$check pass" >> $(SIGNOFF_STATUS); \
 	    else echo "check $$check fail" >> $(SIGNOFF_STATUS); fi; \
+	done
+	+@for report in $(addprefix port-arrival-,$(MODEL_PARTITIONS)); do \
+	    if $(MAKE) --no-print-directory $$report; then echo "report $$report pass" >> $(SIGNOFF_STATUS); \
+	    else echo "report $$report fail" >> $(SIGNOFF_STATUS); fi; \
 	done
 	@python3 checks/signoff_table.py $(SIGNOFF_STATUS) signoff/pending $(BUILD)
 

@@ -115,7 +115,8 @@ if {!$development && $unannotated + $partial > 0} {
 proc flat_top_arrival {clock} {
     set name [get_name [get_clocks $clock]]
     set own {}
-    dict for {corner pins} [::clock_arrival::sinks $name] {
+    set ::flat_sinks($name) [::clock_arrival::sinks $name]
+    dict for {corner pins} $::flat_sinks($name) {
         dict for {pin time} $pins {
             if {![regexp {^u_(lane[0-9]+|parser)/} [get_full_name $pin]]} {
                 dict set own $pin $time
@@ -150,6 +151,70 @@ if {$development} {
 } else {
     read_sdc $flat_sdc
     set_propagated_clock [all_clocks]
+}
+
+# Clock arrival from the core_clk pin, for the integration notes: each
+# level's registers, and the block's boundary registers. A report only, with
+# no limit of its own, since sign-off and the tap report hold these figures.
+proc arrival_line {group pins} {
+    set times {}
+    dict for {scene arrivals} $::flat_sinks(core_clk) {
+        foreach pin $pins {
+            if {[dict exists $arrivals $pin]} {
+                lappend times [dict get $arrivals $pin]
+            }
+        }
+    }
+    if {[llength $times] == 0} {
+        error "flat timing: no core_clk arrival at the $group registers"
+    }
+    set mean [expr {[::tcl::mathop::+ {*}$times] / double([llength $times])}]
+    return [format "%-28s %6d %8.1f %8.1f %8.1f" $group [llength $times] \
+        [::tcl::mathfunc::min {*}$times] $mean [::tcl::mathfunc::max {*}$times]]
+}
+
+# The walk goes by timing paths, since the router's fanout search stops at
+# the partitions' boundaries in a hierarchical link
+proc boundary_clock_pins {side args} {
+    set clock_pins {}
+    foreach path [find_timing_paths {*}$args -group_path_count 5000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path $side]]
+        set cell [string range $name 0 [string last / $name]-1]
+        if {[dict exists $::register_clock_pins $cell]} {
+            lappend clock_pins [dict get $::register_clock_pins $cell]
+        }
+    }
+    return [lsort -unique $clock_pins]
+}
+
+if {$mode eq "func" && !$development} {
+    set level_pins {}
+    dict for {scene arrivals} $::flat_sinks(core_clk) {
+        foreach pin [dict keys $arrivals] {
+            set name [get_full_name $pin]
+            set group [expr {[regexp {^(u_lane[0-9]+|u_parser)/} $name -> instance] ? $instance : "top"}]
+            dict lappend level_pins $group $pin
+            dict set ::register_clock_pins [string range $name 0 [string last / $name]-1] $pin
+        }
+    }
+    set ingress_inputs [get_ports {ingress_valid ingress_data[*] ingress_last}]
+    set egress_outputs [get_ports {egress_valid egress_data[*] egress_feature[*] egress_kind[*] egress_last egress_error egress_batch_last}]
+    set boundary [list \
+        "ingress input registers" [boundary_clock_pins endpoint -from $ingress_inputs] \
+        "ingress_ready register" [boundary_clock_pins startpoint -to [get_ports ingress_ready]] \
+        "egress registers" [boundary_clock_pins startpoint -to $egress_outputs]]
+    set lines [list "core_clk arrival from the core_clk pin at $corner, ps, midway between early and late" \
+        [format "%-28s %6s %8s %8s %8s" registers count least mean most]]
+    foreach group {top u_parser u_lane0 u_lane1 u_lane2 u_lane3} {
+        lappend lines [arrival_line $group [dict get $level_pins $group]]
+    }
+    foreach {group pins} $boundary {
+        lappend lines [arrival_line $group $pins]
+    }
+    set channel [open [file rootname $report]_arrival.txt w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
 }
 
 # Worst paths

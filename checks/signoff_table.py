@@ -53,6 +53,8 @@ def main():
                 rows.append((name, "pass", "own check"))
             else:
                 rows.append((name, "pending" if key in pending else "FAIL", "own check"))
+        elif kind == "report":
+            rows.append((name, "ran" if result == "pass" else "FAIL", "report" if result == "pass" else "report could not run"))
 
     width = max(len(row[0]) for row in rows)
     for item, result, detail in rows:

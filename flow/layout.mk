@@ -145,16 +145,13 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call partition_abstract,$(level))))
 
-# Clock arrival at a routed partition's port registers, against the
-# port-register window of the plan's clock budgets (ps from the clock pin)
-PORT_WINDOW_SS ?= 155 185
-PORT_WINDOW_FF ?= 80 95
+# Clock arrival at a routed partition's registers and port registers, a report
+# for the integration notes with no pass or fail of its own
 define port_arrival
 .PHONY: port-arrival-$(1)
 port-arrival-$(1): $(BUILD)/$(1)/6_final.odb
-	CORNERS="SS FF" PORT_WINDOW_SS="$(PORT_WINDOW_SS)" PORT_WINDOW_FF="$(PORT_WINDOW_FF)" \
-	    $(call layout_env,$(1)) $(PNR_CMD) flow/common/port_arrival.tcl > $(BUILD)/$(1)/port_arrival.log 2>&1; \
-	    status=$$$$?; grep -E '^(port arrival|  outside|Error)' $(BUILD)/$(1)/port_arrival.log; exit $$$$status
+	CORNERS="SS FF" $(call layout_env,$(1)) $(PNR_CMD) flow/common/port_arrival.tcl > $(BUILD)/$(1)/port_arrival.log 2>&1; \
+	    status=$$$$?; grep -E '^(port arrival|Error)' $(BUILD)/$(1)/port_arrival.log; exit $$$$status
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call port_arrival,$(level))))

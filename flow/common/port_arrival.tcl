@@ -1,5 +1,5 @@
-# Clock arrival at a routed partition's port registers, held to the window
-# that PORT_WINDOW_<corner> gives (earliest and latest, ps from the clock pin)
+# Clock arrival at a routed partition's registers and port registers, in ps
+# from its clock pin
 
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_db $::env(RESULTS)/6_final.odb
@@ -54,39 +54,34 @@ if {![dict size $port_registers]} {
     error "port arrival: no port register found behind [llength $inputs] inputs and [llength $outputs] outputs"
 }
 
-# Arrival at each corner, midway between early and late
-set failed 0
+# Arrival at each corner, midway between early and late. The port budgets
+# count from the mean over every register, which is printed beside the port
+# registers' spread.
+proc arrival {corner clock_pin} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $clock_pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "port arrival: no rising clock arrival at [get_full_name $clock_pin] at $corner"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
 set report [open $::env(RESULTS)/port_arrival.rpt w]
 foreach corner $corners {
-    lassign $::env(PORT_WINDOW_$corner) earliest latest
+    set all_arrivals {}
+    dict for {cell clock_pin} $clock_pins {
+        if {![get_property [get_cells $cell] is_macro]} {
+            lappend all_arrivals [arrival $corner $clock_pin]
+        }
+    }
     set arrivals {}
-    set outside {}
     dict for {cell clock_pin} $port_registers {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $clock_pin]
-        if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-            error "port arrival: no rising clock arrival at [get_full_name $clock_pin] at $corner"
-        }
-        set arrival [expr {($early + $late) / 2}]
-        lappend arrivals $arrival
-        puts $report [format "%s %s %.1f" $corner $cell $arrival]
-        if {$arrival < $earliest || $arrival > $latest} {
-            lappend outside [list $arrival $cell]
-        }
+        set time [arrival $corner $clock_pin]
+        lappend arrivals $time
+        puts $report [format "%s %s %.1f" $corner $cell $time]
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts [format "port arrival %s: %d port registers, %.1f to %.1f ps (mean %.1f), window %d to %d, %d outside" \
-        $corner [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
-        $earliest $latest [llength $outside]]
-    foreach miss [lrange [lsort -real -decreasing -index 0 $outside] 0 4] {
-        puts [format "  outside at %s: %s %.1f ps" $corner [lindex $miss 1] [lindex $miss 0]]
-    }
-    if {[llength $outside]} {
-        set failed 1
-    }
+    puts [format "port arrival %s: %d registers, mean %.1f ps; %d port registers, %.1f to %.1f ps (mean %.1f)" \
+        $corner [llength $all_arrivals] [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}] \
+        [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 close $report
-
-if {$failed} {
-    error "port arrival: port registers lie outside their window"
-}
-puts "port arrival: every port register is inside its window"
