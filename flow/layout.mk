@@ -121,8 +121,16 @@ $(foreach level,ba_lane camden_ba,$(eval $(BUILD)/$(level)/6_final.png: $(BUILD)
 $(DOC_IMAGES):
 	@mkdir -p $(@D)
 	$(IMAGE_CONVERT) $< -strip -resize '2000x>' -colors 16 -define png:compression-level=9 $@
+
+# The README's picture of the assembled top, drawn from the top's GDS, with
+# the H-tree's wires and the partitions' names taken from its DEF
+doc/images/camden_ba_gds.png: $(BUILD)/camden_ba/6_final.gds $(BUILD)/camden_ba/6_final.def flow/common/gds_picture.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/common/gds_picture.py -rd gds_file=$< -rd def_file=$(BUILD)/camden_ba/6_final.def \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd macro_lefs="$(MACRO_LEFS)" -rd png_file=$@ -rd width=2000
+
 .PHONY: doc-images
-doc-images: $(DOC_IMAGES)
+doc-images: $(DOC_IMAGES) doc/images/camden_ba_gds.png
 
 # Partition abstracts for the top, from the routed database where the
 # partition has one and from the placed one until then. Each corner's model
