@@ -8,7 +8,17 @@ feature-major, key-jagged sub-batches of 32 samples. It is built in ASAP7 at a
 AHB-Lite registers and the clock tree, around one parser partition
 (`ba_parser`) and four lane partitions (`ba_lane`), with 40 SRAM macros.
 
-![Routed top level, partitions merged](doc/images/camden_ba_routed.png)
+![Assembled top level from its GDS](doc/images/camden_ba_gds.png)
+
+The picture is drawn from the assembled GDS (`build/camden_ba/6_final.gds`
+of the routed build of 32b4740) by `make doc/images/camden_ba_gds.png`. It
+shows the partitions' outlines (lanes blue, parser orange), the lanes' 40
+macros at their LEF size, the top's own cells in the channels (grey), the
+top's own wires on M6 (green) and M7 (purple), and the M8 and M9 straps as
+grey outlines. The partitions' own metal is not drawn. The H-tree's M6 and M7
+wires are drawn in red at 0.6 um, and they and the partitions' names and
+orientations are taken from the top's DEF. No green crosses u_lane3 because
+the top runs no wires over the east end lane (runs/layout_picture.rst).
 
 **Status: first full pass closed; SIGNOFF PASS at every level, but the design
 is not signed off.** Every level goes from its netlist to routed GDS, and the
@@ -84,10 +94,10 @@ are in runs/top_grid_and_eco.rst.
 
 ## Building and testing
 
-The project needs the tools listed in `tools/README.rst`, OpenROAD (for
-pictures), KLayout (the GDS merge), Verilator, Python 3 with pytest, and the
-`signoff` command, which is the project's sign-off. `build/` may be a link to
-a folder elsewhere.
+The project needs the tools listed in `tools/README.rst`, OpenROAD (for the
+pictures drawn from DEF), KLayout (the GDS merge and the README's picture),
+Verilator, Python 3 with pytest, and the `signoff` command, which is the
+project's sign-off. `build/` may be a link to a folder elsewhere.
 
 - `make synth` synthesises every level; `make layout` takes every level
   through global placement with scan; `make check-floorplan` holds the placed
