@@ -96,3 +96,4 @@ port_window,2026-12-23,b6e7f07,ba_lane,signoff_only,51.5,0.0,7.9,,55,3871,,55.9,
 port_window,2026-12-23,b6e7f07,all,final,,,,,,,,,"default flow rebuilt lane and parser from the placement of 32b4740 to the same 6_final.def and 6_final.v"
 make_signoff_fdab9f8,2026-12-23,fdab9f8,all,signoff,,,,,,,,,make signoff from a clean clone in 43 min: SIGNOFF PASS lane (28) parser (27) top (30); own checks pass; port-arrival-ba_parser and port-arrival-ba_lane pending; same figures as 32b4740
 ci_fdab9f8,2026-12-23,fdab9f8,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in about 21 min beside make signoff
+layout_picture,2026-12-23,32b4740,camden_ba,final,,,,,,,,,"README picture redrawn from 6_final.gds at 3b84046 (2000 x 377 px, 226 kB); u_lane3 looked unlike the other lanes because the top runs no M6 over it (0.2% against 11.3-18.6%); DEF and GDS placements and orientations agree; no fault, nothing rebuilt"
