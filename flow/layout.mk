@@ -357,3 +357,6 @@ tap-report: $(TAP_DB)
 	    CORNER=$$corner TAP_DB=$(TAP_DB) $(top_env) $(PNR_CMD) flow/camden_ba/tap_report.tcl > $$report.log 2>&1 || status=1; \
 	    if [ -f $$report.txt ]; then cat $$report.txt; else tail -20 $$report.log; status=1; fi; \
 	done; exit $$status
+
+# Hand-off views
+include flow/handoff.mk

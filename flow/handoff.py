@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Gather the hand-off views into one folder and write its manifest."""
+
+import csv
+import hashlib
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+SOURCE_LINE = re.compile(r"^\s*source\s+(\S+)\s*$")
+
+
+def fail(message):
+    print(f"handoff: FAIL, {message}")
+    sys.exit(1)
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
+    if head.returncode != 0:
+        fail(f"no commit to name: {head.stderr.strip()}")
+    changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True, check=True)
+    return head.stdout.strip() + ("-dirty" if changes.stdout.strip() else "")
+
+
+def self_contained_sdc(source, target, label):
+    # Every sourced file is copied in place of its source line, so that the
+    # hand-off SDC reads without the project or the sign-off installation.
+    lines = [f"# {source} of {label}, with each sourced file inlined by make handoff\n"]
+    for line in Path(source).read_text().splitlines(keepends=True):
+        match = SOURCE_LINE.match(line)
+        if not match:
+            lines.append(line)
+            continue
+        included = Path(match.group(1))
+        if not included.is_file():
+            fail(f"{source} sources {included}, which does not exist")
+        text = included.read_text()
+        if any(SOURCE_LINE.match(inner) for inner in text.splitlines()):
+            fail(f"{included} sources another file, which the hand-off does not follow")
+        lines.append(f"# inlined from {included}\n")
+        lines.append(text if text.endswith("\n") else text + "\n")
+        lines.append(f"# end of {included}\n")
+    target.write_text("".join(lines))
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main():
+    if len(sys.argv) < 3:
+        fail("usage: handoff.py OUT FILE=SOURCE=TARGET ...")
+    out = Path(sys.argv[1])
+    entries = [item.split("=") for item in sys.argv[2:]]
+    for entry in entries:
+        if len(entry) != 3:
+            fail(f"entry {'='.join(entry)} is not FILE=SOURCE=TARGET")
+
+    missing = [f"{source} (from {target})" for name, source, target in entries
+               if not Path(source).is_file() or Path(source).stat().st_size == 0]
+    if missing:
+        fail("missing or empty input: " + ", ".join(missing))
+
+    label = commit()
+    if out.exists():
+        shutil.rmtree(out)
+    rows = []
+    for name, source, target in entries:
+        path = out / name
+        path.parent.mkdir(parents=True, exist_ok=True)
+        if name.endswith(".sdc"):
+            self_contained_sdc(source, path, label)
+        else:
+            shutil.copyfile(source, path)
+        rows.append([name, target, source, label, sha256(path)])
+
+    with open(out / "MANIFEST.csv", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["file", "written_by", "from", "commit", "sha256"])
+        writer.writerows(rows)
+    print(f"handoff: {len(rows)} files in {out}, commit {label}")
+
+
+if __name__ == "__main__":
+    main()
