@@ -30,8 +30,8 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_spef,$(level))))
 
 # Contents, as FILE=SOURCE=TARGET
-# The SDCs are the project's own, partition budgets included, with what
-# they source inlined.
+# The SDCs are the project's own, partition budgets included, each with
+# the files that it sources copied beside it.
 HANDOFF_MODES := func shift
 handoff_level = $(1)/$(1).v=$(BUILD)/$(1)/6_final.v=final-$(1) \
     $(foreach corner,$(SPEF_CORNERS),$(1)/$(1)_$(corner).spef=$(BUILD)/$(1)/spef/$(1)_$(corner).spef=spef-$(1)) \

@@ -27,9 +27,12 @@ def commit():
 
 
 def self_contained_sdc(source, target, label):
-    # Every sourced file is copied in place of its source line, so that the
-    # hand-off SDC reads without the project or the sign-off installation.
-    lines = [f"# {source} of {label}, with each sourced file inlined by make handoff\n"]
+    # Every sourced file is copied beside the SDC and sourced from there, so
+    # that the hand-off SDC reads without the project or the sign-off
+    # installation. It is not inlined, because a sourced file may end early
+    # with a return.
+    copied = []
+    lines = [f"# {source} of {label}, with its sourced files beside it, written by make handoff\n"]
     for line in Path(source).read_text().splitlines(keepends=True):
         match = SOURCE_LINE.match(line)
         if not match:
@@ -38,13 +41,17 @@ def self_contained_sdc(source, target, label):
         included = Path(match.group(1))
         if not included.is_file():
             fail(f"{source} sources {included}, which does not exist")
-        text = included.read_text()
-        if any(SOURCE_LINE.match(inner) for inner in text.splitlines()):
+        if any(SOURCE_LINE.match(inner) for inner in included.read_text().splitlines()):
             fail(f"{included} sources another file, which the hand-off does not follow")
-        lines.append(f"# inlined from {included}\n")
-        lines.append(text if text.endswith("\n") else text + "\n")
-        lines.append(f"# end of {included}\n")
+        beside = target.parent / included.name
+        if beside.exists() and beside.read_bytes() != included.read_bytes():
+            fail(f"two different files named {included.name} are sourced beside {target}")
+        shutil.copyfile(included, beside)
+        copied.append((beside, included))
+        lines.append(f"# was: {line.strip()}\n")
+        lines.append(f"source [file join [file dirname [info script]] {included.name}]\n")
     target.write_text("".join(lines))
+    return copied
 
 
 def sha256(path):
@@ -77,7 +84,10 @@ def main():
         path = out / name
         path.parent.mkdir(parents=True, exist_ok=True)
         if name.endswith(".sdc"):
-            self_contained_sdc(source, path, label)
+            for beside, included in self_contained_sdc(source, path, label):
+                row = [str(beside.relative_to(out)), "handoff", str(included), label, sha256(beside)]
+                if row not in rows:
+                    rows.append(row)
         else:
             shutil.copyfile(source, path)
         rows.append([name, target, source, label, sha256(path)])
