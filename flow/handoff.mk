@@ -51,8 +51,12 @@ HANDOFF_ENTRIES := camden_ba/camden_ba.gds=$(BUILD)/camden_ba/6_final.gds=gds-ca
     $(foreach script,$(HANDOFF_TREE),camden_ba/clock/$(script)=$(script)=handoff) \
     $(foreach report,$(HANDOFF_TAPS),camden_ba/$(notdir $(report))=$(report)=tap-report)
 
-# The tap report runs on every hand-off, so that a missed limit stops it.
+# The old folder goes first, so that a failed hand-off leaves none that
+# could pass for the current one. The tap report runs on every hand-off, so
+# that a missed limit stops it.
 handoff_sources = $(filter-out $(HANDOFF_TAPS),$(foreach entry,$(HANDOFF_ENTRIES),$(word 2,$(subst =, ,$(entry)))))
-.PHONY: handoff
-handoff: $(handoff_sources) tap-report flow/handoff.py
+.PHONY: handoff handoff-start
+handoff-start:
+	@rm -rf $(HANDOFF)
+handoff: handoff-start $(handoff_sources) tap-report flow/handoff.py
 	@python3 flow/handoff.py $(HANDOFF) $(HANDOFF_ENTRIES)

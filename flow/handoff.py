@@ -32,7 +32,9 @@ def self_contained_sdc(source, target, label):
     # installation. It is not inlined, because a sourced file may end early
     # with a return.
     copied = []
-    lines = [f"# {source} of {label}, with its sourced files beside it, written by make handoff\n"]
+    lines = [f"# {source} of {label}, with its sourced files beside it, written by make handoff\n",
+             "# Port budgets count from the registers' mean clock arrival only where\n",
+             "# clock_tree_built is 1 when this file is read, and from the clock's edge before.\n"]
     for line in Path(source).read_text().splitlines(keepends=True):
         match = SOURCE_LINE.match(line)
         if not match:
