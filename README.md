@@ -76,7 +76,7 @@ are in runs/top_grid_and_eco.rst.
 | `model/` | the Python reference model and its cycle estimate; `tests/cases/` the vectors it generates |
 | `tb/` | the self-checking top-level testbench; `tests/lane/` our own lane and latency tests |
 | `sdc/` | constraints by mode (`func`, `shift`) for each level |
-| `flow/` | the layout stages (floorplan, power grid, scan swap, macro and pin placement, placement, scan stitching, clock trees with the top's H-tree, routing, the ECO stage, final views and GDS), the tap report and the floorplan check |
+| `flow/` | the layout stages (floorplan, power grid, scan swap, macro and pin placement, placement, scan stitching, clock trees with the top's H-tree, routing, the ECO stage, final views and GDS), the tap report, the floorplan check and the hand-off |
 | `checks/` | our own checks of the targets that sign-off does not measure (utilisation, channels, SLVT, hold buffers) and flat timing |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools: the make include, the synthesis script, the equivalence job, and a README with versions and which tool runs each step |
 | `signoff/` | the sign-off configuration of each level with its limits, and `signoff/pending` |
@@ -96,6 +96,11 @@ a folder elsewhere.
   level through its clock tree, routing and the ECO stage on the routed
   database to GDS; the top's GDS merges the partitions'. `make abstract-LEVEL`
   writes a partition's LEF and its Liberty views, one corner a session.
+- `make handoff` gathers the hand-off views of every level in `build/handoff/`
+  (GDS, the partitions' LEF and Liberty views, the final netlists, SPEF at
+  SS, TT and FF, self-contained SDCs of both modes, the top's tree scripts
+  and tap report), building whatever is missing, and lists each file in
+  `MANIFEST.csv` with the target that wrote it and the commit.
 - `make bench` builds the top-level testbench and runs every bench run of
   `design.json`, on `rtl/` or (`tests/run_bench.sh -r DIR`) a modified copy.
 - `make tap-report` reports the top's taps and neighbour hold slacks at SS and
