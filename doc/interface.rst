@@ -443,8 +443,17 @@ Partition ports
 Both partitions use ``core_clk``, ``core_rst_n`` (the top's pin, released by
 each partition's own synchroniser), ``scan_en``, ``test_mode``,
 ``scan_in[7:0]`` and ``scan_out[7:0]``. Every other port is registered inside
-the partition next to its pin, and every ready output is gated by the
-partition's asynchronously asserted reset.
+the partition next to its pin.
+
+Every ready and valid output of a partition (the parser's ``ingress_ready``
+and ``tag_valid``, a lane's ``scatter_ready`` and ``drain_valid``) is gated by
+the partition's asynchronously asserted reset. These outputs are low from the
+moment ``core_rst_n`` falls, so no transfer completes at a partition port
+while the partition is in reset. A partition leaves reset on the second
+``core_clk`` edge after ``core_rst_n`` rises, as the top's logic does. Its
+valid and ready outputs stay low until that edge, and since a partition is
+empty after reset, its ready outputs rise just after it. The first transfer
+into a partition can then complete on the third edge, as at ingress.
 
 ba_parser
 ~~~~~~~~~
