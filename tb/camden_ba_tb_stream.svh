@@ -226,8 +226,6 @@ always @(negedge core_clk) begin : ingress_driver
     end
     ingress_advance = 1'b0;
 
-    check_partition_ports();
-
     if (core_rst_n !== 1'b1) begin
         core_edges_since_release = 0;
         core_edges_in_reset++;
