@@ -96,3 +96,7 @@ port_window,2026-12-23,b6e7f07,ba_lane,signoff_only,51.5,0.0,7.9,,55,3871,,55.9,
 port_window,2026-12-23,b6e7f07,all,final,,,,,,,,,"default flow rebuilt lane and parser from the placement of 32b4740 to the same 6_final.def and 6_final.v"
 make_signoff_fdab9f8,2026-12-23,fdab9f8,all,signoff,,,,,,,,,make signoff from a clean clone in 43 min: SIGNOFF PASS lane (28) parser (27) top (30); own checks pass; port-arrival-ba_parser and port-arrival-ba_lane pending; same figures as 32b4740
 ci_fdab9f8,2026-12-23,fdab9f8,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in about 21 min beside make signoff
+lane_reset_check_mutants,2026-12-23,6528223,ba_lane,signoff_only,,,,,,,,,"signoff --only bench,mutants: bench 11 of 11, mutants 30 of 30 and 20 of 20, mutant 109 caught by test=random,seed=1; own bench alone 100% control"
+lane_reset_check_coverage,2026-12-23,6528223,ba_lane,signoff_only,,,,,,,,,"signoff --only coverage: lines 289 of 289, branches 102 of 103, as before"
+lane_reset_check_design,2026-12-23,6528223,all,signoff_only,,,,,,,,,"signoff --only design FAIL at ba_lane, ba_parser and camden_ba: bench/inside, 10 places where the bench reaches inside the design; check taken out in 2ce4b32"
+lane_reset_check_design_after,2026-12-23,2ce4b32,ba_lane,signoff_only,,,,,,,,,"signoff --only design PASS, 14 of 14, with the bench of b6cc72c"

@@ -188,7 +188,65 @@ all eleven runs:
   sign-off run on the build of 32b4740 catches 30 of 30 and 20 of 20
   (runs/signoff_all_levels.rst). The command notes that an extra bench does
   not count at a release, where the lane's own bench alone catches 19 of 20
-  in control logic.
+  in control logic (section Lane reset release and the release bars).
+
+Lane reset release and the release bars
+---------------------------------------
+
+At a release only the design's own bench counts, and for the lane that is the
+top-level bench, where mutant 109 (``rtl/ba_reset_sync.sv:13:
+u_reset_sync.stage1 stuck at 1``) is invisible at the top's ports. The
+interface specification now gives the partition rule that it breaks (section
+Partition ports): every ready and valid output of a partition is low in
+reset and until the second ``core_clk`` edge after ``core_rst_n`` rises, and
+the ready outputs rise just after that edge.
+
+We added a check of that rule to the top-level bench in 6528223. It reads the
+parser's ``ingress_ready`` and ``tag_valid`` and each lane's ``scatter_ready``
+and ``drain_valid`` through the hierarchy, on the falling edge with the edge
+count of the ``ingress_ready`` check. All eleven runs passed on ``rtl/`` in
+Verilator (``tests/run_bench.sh``) and in the four-state simulator. On copies
+of ``rtl/`` it failed every run with the mutation in all four lanes, and
+``core_reset``, ``reset_min`` and ``workload`` with it in ``u_lane3`` alone::
+
+    BENCH FAIL: u_lane3: ready 1, valid 0 before core_clk edge 2 after core_rst_n rose at 40900, so it left reset early
+
+It also failed ``reset_min`` on a lane with ``scatter_ready`` not gated by
+reset (``ready 1, valid 0 while core_rst_n is low``) and on a lane with a
+three-flop synchroniser (``ready 0 after the second core_clk edge``). The lane's
+``signoff run --only bench,mutants`` on 6528223 then caught 30 of 30 and 20
+of 20, mutant 109 by ``test=random,seed=1``, with the note ``control: 100.0%
+by the design's own bench alone, which is what binds at a release``.
+``--only coverage`` gave the same 289 of 289 lines and 102 of 103 branches
+as before. A release run cannot be narrowed (``SIGNOFF ERROR: a release runs
+every check: drop --only``), so that note is the only release figure we have
+for the mutants.
+
+The design check refuses this bench at every level::
+
+    fail bench/inside: 10 places where the bench reaches inside the design: tb/camden_ba_tb_resets.svh:84 dut.u_lane3, ...
+
+The sign-off rules do not let the bench read a partition's ports, and CI runs
+the design check on every landing, so 2ce4b32 takes the check back out. The
+lane's own bench catches 19 of 20 in control logic again, against a bar of
+14, and mutant 109 stays with ``lane_reset_tb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught before (whole lane run, sources of b6cc72c)
+     - Caught with the check (6528223, ``--only bench,mutants``)
+     - Caught now (2ce4b32)
+   * - 109, ``u_reset_sync.stage1`` stuck at 1
+     - ``lane_reset_tb.seed=1`` only
+     - ``test=random,seed=1``
+     - ``lane_reset_tb.seed=1`` only (not run again, the bench is that of b6cc72c)
+
+The parser's and the top's last whole runs have no mutant caught only by an
+extra bench, and neither configuration has one. Their survivors, the
+parser's ``emit_entry`` and the top's copy of ``fabric_rst_n`` above, stay as
+analysed.
 
 Coverage
 --------
@@ -217,5 +275,6 @@ Not run
 -------
 
 Gate-level simulation, scan shift and four-state reset simulation of the
-netlists were not part of these runs. The mutant draws were not repeated
+netlists were not part of these runs. The partition port check of 6528223 was not run on
+netlists. The mutant draws were not repeated
 with ``lane_reset_tb`` as an extra bench.
