@@ -97,3 +97,7 @@ port_window,2026-12-23,b6e7f07,all,final,,,,,,,,,"default flow rebuilt lane and 
 make_signoff_fdab9f8,2026-12-23,fdab9f8,all,signoff,,,,,,,,,make signoff from a clean clone in 43 min: SIGNOFF PASS lane (28) parser (27) top (30); own checks pass; port-arrival-ba_parser and port-arrival-ba_lane pending; same figures as 32b4740
 ci_fdab9f8,2026-12-23,fdab9f8,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in about 21 min beside make signoff
 layout_picture,2026-12-23,32b4740,camden_ba,final,,,,,,,,,"README picture redrawn from 6_final.gds at 3b84046 (2000 x 377 px, 226 kB); u_lane3 looked unlike the other lanes because the top runs no M6 over it (0.2% against 11.3-18.6%); DEF and GDS placements and orientations agree; no fault, nothing rebuilt"
+lane_reset_check_mutants,2026-12-23,6528223,ba_lane,signoff_only,,,,,,,,,"signoff --only bench,mutants: bench 11 of 11, mutants 30 of 30 and 20 of 20, mutant 109 caught by test=random,seed=1; own bench alone 100% control"
+lane_reset_check_coverage,2026-12-23,6528223,ba_lane,signoff_only,,,,,,,,,"signoff --only coverage: lines 289 of 289, branches 102 of 103, as before"
+lane_reset_check_design,2026-12-23,6528223,all,signoff_only,,,,,,,,,"signoff --only design FAIL at ba_lane, ba_parser and camden_ba: bench/inside, 10 places where the bench reaches inside the design; check taken out in 2ce4b32"
+lane_reset_check_design_after,2026-12-23,2ce4b32,ba_lane,signoff_only,,,,,,,,,"signoff --only design PASS, 14 of 14, with the bench of b6cc72c"
