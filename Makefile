@@ -57,7 +57,7 @@ synth: $(addprefix synth-,$(LEVELS))
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
 
 .SECONDEXPANSION:
-$(BUILD)/%/synth.v: $$(RTL_$$*) $$(MODELS_$$*) sdc/%.func.sdc tools/synth.tcl tools/tools.mk
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	@echo "synthesis of $*"
 	@rm -rf $(@D)/stages
 	@mkdir -p $(@D)
@@ -79,8 +79,8 @@ synth-summary: synth
 	} | tee $(BUILD)/synth_summary.txt
 
 # Partition timing models
-$(foreach part,$(MODEL_PARTITIONS),$(eval $(BUILD)/$(part)/model/$(part).lib: $(BUILD)/$(part)/synth.v sdc/$(part).func.sdc sdc/partition_model.tcl ; \
-    @echo "timing model of $(part)"; mkdir -p $$(@D) && MODEL_TOP=$(part) MODEL_NETLIST=$$< MODEL_SDC=sdc/$(part).func.sdc MODEL_OUT=$$@ \
+$(foreach part,$(MODEL_PARTITIONS),$(eval $(BUILD)/$(part)/model/$(part).lib: $(BUILD)/$(part)/model.inputs ; \
+    @echo "timing model of $(part)"; mkdir -p $$(@D) && MODEL_TOP=$(part) MODEL_NETLIST=$(BUILD)/$(part)/synth.v MODEL_SDC=sdc/$(part).func.sdc MODEL_OUT=$$@ \
     MODEL_LIBS="$$(SYNTH_LIBS) $$(SYNTH_MACRO_LIBS)" $$(STA_CMD) sdc/partition_model.tcl > $$(@D)/model.log 2>&1 \
     || { tail -20 $$(@D)/model.log; exit 1; }))
 
@@ -246,4 +246,12 @@ clean-synth:
 
 # Layout stages
 -include flow/layout.mk
+
+# Synthesis and the timing models run again when their inputs' content
+# changes, as the layout stages do
+$(foreach level,$(LEVELS),$(eval $(call input_record,$(BUILD)/$(level)/synth.inputs, \
+    $(RTL_$(level)) $(MODELS_$(level)) sdc/$(level).func.sdc tools/synth.tcl tools/tools.mk, \
+    $(SYNTH_CMD) $(SYNTH_EFFORT) $(VT_FLAVOURS))))
+$(foreach part,$(MODEL_PARTITIONS),$(eval $(call input_record,$(BUILD)/$(part)/model.inputs, \
+    $(BUILD)/$(part)/synth.v sdc/$(part).func.sdc sdc/partition_model.tcl, $(STA_CMD))))
 include tests/tests.mk

@@ -42,7 +42,7 @@ handoff_partition = $(1)/$(1).gds=$(BUILD)/$(1)/6_final.gds=gds-$(1) \
 
 # The tree scripts keep their places under flow/, so that the top's tree
 # stage runs from them with FLOW_DIR set to that folder
-HANDOFF_TREE := $(TOP_TREE) flow/camden_ba/timing.tcl $(FLOW_COMMON) $(TREE_TIMING)
+HANDOFF_TREE := $(TOP_TREE) $(FLOW_COMMON) $(TREE_TIMING)
 HANDOFF_TAPS := $(foreach corner,SS FF,$(BUILD)/camden_ba/tap_report_$(corner).txt)
 
 HANDOFF_ENTRIES := camden_ba/camden_ba.gds=$(BUILD)/camden_ba/6_final.gds=gds-camden_ba \

@@ -268,8 +268,10 @@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v &: $
 	FINAL_SOURCE=$(call final_source,$(1)) $(call run_stage,$(1),finish.tcl,6_final)
 
 # GDS from the final DEF and the cells' own layout
-$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def flow/common/merge_gds.py
-	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$$< -rd gds_file=$$@ \
+$(eval $(call input_record,$(BUILD)/$(1)/6_final_gds.inputs, \
+    $(BUILD)/$(1)/6_final.def flow/common/merge_gds.py, $(KLAYOUT)))
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final_gds.inputs
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(BUILD)/$(1)/6_final.def -rd gds_file=$$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	    -rd layout_files="$(CELL_GDS)" > $(BUILD)/$(1)/6_final_gds.log 2>&1 \
@@ -292,7 +294,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call finish_level,$(level))))
 TOP_VIEWS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block))
 TOP_VIEW_LIBS := $(foreach view,$(TOP_VIEWS),$(foreach corner,$(VIEW_CORNERS),$(view)_$(corner).lib))
 TOP_TREE := flow/camden_ba/cts.tcl flow/camden_ba/htree.tcl flow/camden_ba/taps.tcl flow/camden_ba/leaf_match.tcl \
-    flow/camden_ba/tap_match.tcl flow/camden_ba/views.tcl
+    flow/camden_ba/tap_match.tcl flow/camden_ba/views.tcl flow/camden_ba/timing.tcl
 top_env = $(stage_env) $(call layout_env,camden_ba) BLOCK_LIBS= BLOCK_VIEWS="$(TOP_VIEWS)"
 
 $(eval $(call input_record,$(BUILD)/camden_ba/4_cts.inputs, \
@@ -335,8 +337,10 @@ $(BUILD)/camden_ba/6_final.odb $(BUILD)/camden_ba/6_final.def $(BUILD)/camden_ba
 # KLayout reads relative LEF and layout paths from the DEF's folder, so they
 # are given whole.
 TOP_BLOCK_GDS := $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/6_final.gds)
-$(BUILD)/camden_ba/6_final.gds: $(BUILD)/camden_ba/6_final.def flow/common/merge_gds.py $(TOP_BLOCK_GDS)
-	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$< -rd gds_file=$@ \
+$(eval $(call input_record,$(BUILD)/camden_ba/6_final_gds.inputs, \
+    $(BUILD)/camden_ba/6_final.def flow/common/merge_gds.py $(TOP_BLOCK_GDS) $(BLOCK_LEFS_camden_ba), $(KLAYOUT)))
+$(BUILD)/camden_ba/6_final.gds: $(BUILD)/camden_ba/6_final_gds.inputs
+	$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd def_file=$(BUILD)/camden_ba/6_final.def -rd gds_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(BLOCK_LEFS_camden_ba))" \
 	    -rd layout_files="$(CELL_GDS) $(abspath $(TOP_BLOCK_GDS))" > $(BUILD)/camden_ba/6_final_gds.log 2>&1 \
