@@ -524,16 +524,17 @@ Derived sizes
 Cell areas and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The first outlines were drawn from the estimates (0.12 um2 a cell and 20%
-growth to routing). They now follow the synthesised netlists, with the lane
+The outlines follow the synthesised netlists of the frozen RTL, with the lane
 at ``WRITE_QUEUE_DEPTH = 8``. Utilisation is standard-cell area over the core
-area less the macros, measured after placement with the scan flops in. The
-growth from synthesis to placement is that of the scan flops, which are
-larger than the plain ones, and of placement's buffering and sizing.
-The target applies to the routed partition, as in the architecture's
-estimate, which allowed for growth up to routing. The lane's outline was
-widened after its routing trials (see Lane floorplan), so it is now set by
-its channels rather than by the area, and its routed utilisation is 55.5%.
+area less the macros, and the specification's targets (54% in the lanes, 52%
+in the parser) are measured on the routed partition. We measure there because
+the clock tree, the hold cells and the repairs after the tree are cells that
+the partition must hold, and they are only known once it is routed. The
+architecture's first estimate allowed for the same growth up to routing, and
+the outline goals in the limits are drawn from the routed cell areas. An
+outline is therefore sized from the synthesised area with the growth that
+earlier builds of the same netlist measured, and checked on the routed
+database.
 
 .. list-table::
    :header-rows: 1
@@ -542,72 +543,64 @@ its channels rather than by the area, and its routed utilisation is 55.5%.
      - Lane
      - Parser
    * - cells after synthesis
-     - 17,858
+     - 18,022
      - 12,150
    * - cell area after synthesis
-     - 2,946 um2
+     - 2,969 um2
      - 1,941 um2
-   * - growth to placement (measured)
-     - 21%
-     - 18%
    * - cell area after placement
-     - 3,566 um2
-     - 2,284 um2
-   * - target utilisation
-     - 54%
-     - 52%
-   * - area for cells
-     - 3,566 / 0.54 = 6,604 um2
-     - 1,941 x 1.17 x 1.07 / 0.52 = 4,673 um2
+     - 3,570 um2
+     - 2,262 um2
+   * - cell area after routing
+     - 3,818 um2
+     - 2,448 um2
    * - macros
      - 8 x 16.72 x 42 + 2 x 8.36 x 28 = 6,086 um2
      - none
-   * - core area needed
-     - 12,690 um2
-     - 4,673 um2
    * - core outline
-     - 116.91 x 111.24 um (13,005 um2), set by the channels
+     - 118.908 x 111.24 um (13,227 um2)
      - 80.028 x 58.59 um (4,689 um2)
+   * - die (four sites of margin each side)
+     - 119.34 x 111.24 um (13,275 um2, goal 13,280)
+     - 80.46 x 58.59 um (4,714 um2, goal 4,736)
    * - utilisation after placement
-     - 3,525 / 6,919 = 50.9%
-     - 2,284 / 4,689 = 48.7%
+     - 3,570 / 7,141 = 50.0%
+     - 2,262 / 4,689 = 48.2%
    * - utilisation after routing
-     - 3,837 / 6,919 = 55.5%
-     - 2,434 / 4,689 = 51.9%
+     - 3,818 / 7,141 = 53.5%
+     - 2,448 / 4,689 = 52.2%
+
+The figures are from the build of commit e1dde30 (run record Clock budget
+reference and closure). The parser's outline is drawn from its synthesised
+area. Its height follows 1,941 um2 with the measured growth of 17% to
+placement and 7% more to routing, so 1,941 x 1.17 x 1.07 / 0.52 / 80.028 =
+58.4 um, rounded up to 217 rows (58.59 um). The parser is 80.028 um wide to
+fill the centre column.
 
 The lane's height is set by its two macro rows (2 x 42 um) and the band
 between them. A bank's pins land on tracks only if its origin sits on both
 the 0.27 um rows and the 48 nm M4 tracks, a 2.16 um grid, so the north row
 starts at 69.12 um. That makes the band 27.12 um and the lane 412 rows
-(111.24 um) tall. The area alone would give 12,690 / 111.24 = 114.1 um.
-The lane is 116.91 um wide instead: the four macro columns (4 x 16.72 =
-66.88 um, with two sites between the back-to-back banks 1 and 2) and
-channels of 9, 12 and 29 um. The channels' mouths set the first two, since
-the lane's detailed route closed only with them that wide (run record Lane
-routability). The pin channel also holds the two 64x64 macros.
+(111.24 um) tall. Its width is the four macro columns (4 x 16.72 = 66.88 um,
+with two sites between the back-to-back banks 1 and 2) and channels of 9, 12
+and 31 um, rounded up to the site grid. The mouths of the middle and east
+channels set the first two, since the lane's detailed route closed only with
+them that wide (run record Lane routability). The pin channel takes the rest
+of the area that 54% needs. At 29 um it left the routed lane at 55.8%
+(3,859 um2 over 6,919 um2, build of 32b4740), and at 31 um the same netlist
+routes at 53.5%. Most of the width goes to the pin channel, because the
+logic that must sit east of bank 3's column (see Lane floorplan) is about 65%
+of the lane, and the channel also holds the two 64x64 macros.
 
-Most of the width goes to the pin channel, because the logic that must sit
-east of bank 3's column (see Lane floorplan) is about 65% of the lane. The
-middle channel carries only wiring, and the east channel bank 3's queue.
-
-The parser is 80.028 um wide to fill the centre column. Its height follows its
-synthesised area with the parser's measured growth of 17% to placement and
-7% more to routing (51.9% placed and 55.7% routed in the first full pass), so
-4,673 / 80.028 = 58.4 um, rounded up to 217 rows (58.59 um). Each partition adds four sites
-(0.216 um) of margin on its east and west edges, outside the rows, so its
-supply pins are only its M5 straps. The dies are 117.342 x 111.24 um for the
-lane and 80.46 x 58.59 um for the parser.
-
-The tree, hold repair and routing repair add cells after placement, so
-the final utilisation is higher. We hold the routed partition to its target
-with a band of 1 point under and 3 points over it, so 53 to 57% in the lane
-and 51 to 55% in the parser. The lower side allows for the outline moving in
-whole rows and sites, and the upper side for the cells added after
-placement. Growth past 3 points means that the outline no longer follows the
-netlist and has to be drawn again. The parser's ingress hold cells alone
-(184 um2, see Clock budgets) took its first outline, sized for 52% after
-placement, to 55.7%, so the parser's outline now allows for the growth after
-placement as well.
+The utilisation check (``make utilisation``) reads each partition's routed
+database and accepts the target plus or minus one point, so 53 to 55% in the
+lane and 51 to 53% in the parser. The band covers two effects. The routed
+cell area of one netlist moves by about 1% between layouts of nearly the same
+outline, because the tree, the hold cells and the repairs follow the routes
+(3,859 and 3,818 um2 for the lane at 117.342 and 119.34 um, 0.6 points). The
+outline moves in whole rows and sites, and one parser row is 0.24 points.
+A routed utilisation outside the band means that the outline no longer
+follows the netlist and has to be drawn again.
 
 Strip
 ~~~~~
@@ -625,49 +618,50 @@ Strip
      - 10.2 to 12.1
      - 1.9
    * - ``u_lane0``
-     - 12.1 to 129.4
-     - 117.3
+     - 12.1 to 131.4
+     - 119.3
    * - channel A
-     - 129.4 to 139.1
-     - 9.7
+     - 131.4 to 141.3
+     - 9.8
    * - ``u_lane1``
-     - 139.1 to 256.4
-     - 117.3
+     - 141.3 to 260.6
+     - 119.3
    * - channel B
-     - 256.4 to 268.3
-     - 11.8
+     - 260.6 to 272.6
+     - 12.0
    * - centre column (parser north, hub south)
-     - 268.3 to 348.7
+     - 272.6 to 353.1
      - 80.5
    * - channel C
-     - 348.7 to 360.7
-     - 11.9
+     - 353.1 to 364.7
+     - 11.7
    * - ``u_lane2`` (mirrored)
-     - 360.7 to 478.0
-     - 117.3
+     - 364.7 to 484.1
+     - 119.3
    * - channel D
-     - 478.0 to 487.7
-     - 9.7
+     - 484.1 to 493.9
+     - 9.8
    * - ``u_lane3`` (mirrored)
-     - 487.7 to 605.0
-     - 117.3
+     - 493.9 to 613.2
+     - 119.3
    * - east margin
-     - 605.0 to 608.3
-     - 3.3
+     - 613.2 to 616.3
+     - 3.1
 
 Coordinates are rounded to 0.1 um. The floorplan places every block on the
 0.054 um site grid and rounds each position down, so that no channel grows
-past its width (channels B and C are 11.826 and 11.934 um), and each
-partition's M5 pins on the top's M5 tracks. The strip is 608.3 x 111.24 um,
-an aspect ratio of 5.5. In the centre column the parser
+past its width (channels B and C are 11.988 and 11.664 um), and each
+partition's M5 pins on the top's M5 tracks. The strip is 616.302 x 111.24 um
+(68,557 um2 against the outline goal of 68,580 um2), an aspect ratio of 5.5.
+In the centre column the parser
 occupies y = 50.5 to 109.1 um and the hub y = 0 to 49.5 um, with 1 um between
 them and 2.2 um above the parser for the top's pins. The block's halo and
 the tap cells' halo take 1 um of that, and the two rows left hold the
 ingress port buffers right under their pins. The top's own logic has
 the AHB region (1,110 um2), the hub (about 3,980 um2), the channels
 (45 x 111.24 = 5,006 um2) and the strip above the parser, about 10,270 um2
-in all. On the routed top of commit 32b4740 its cells take 4,489 um2, of
-which 269 um2 are hold cells. Every channel is at most 12 um wide.
+in all. On the routed top of commit e1dde30 its cells take 4,406 um2, of
+which 240 um2 are hold cells. Every channel is at most 12 um wide.
 
 Macros
 ~~~~~~
@@ -811,61 +805,87 @@ neighbours are kept free by a routing blockage along the trunk row.
 Clock budgets
 ~~~~~~~~~~~~~
 
-The requirement allows 595 ps of insertion, 15 ps between taps, 80 ps of
-skew inside a partition and 100 ps across partitions. The ports do not allow
-the full insertion budget to be used. With 400 ps outside the block and 30 ps
-of uncertainty, egress data must leave within
-1,000 - 400 - 30 = 570 ps of the ``core_clk`` pin edge. After about 85 ps of
-clock-to-output and 35 ps to the pin at SS, the egress registers need their
-clock by about 450 ps. ``ingress_ready`` has 450 ps outside, so it must leave
-within 520 ps and its register needs the clock by 400 ps. On the input side,
-``ingress_*`` has a minimum input delay of 0 ps, so every later clock arrival
-at the ingress registers is hold margin that must be made up with delay
-cells.
+The requirement allows 15 ps of spread between the taps, 595 ps of insertion
+to any register, 80 ps of skew inside a partition and 100 ps across
+partitions. These are the clock's only limits. Every port budget of the block
+and of its partitions counts from the mean clock arrival at that level's own
+registers, as the limits and the constraints do, so a level's tree depth is
+never charged to its port paths. The chip balances its own tree to the
+block's insertion delay, and so clocks its registers next to the block's ports
+near the same mean. Interface gives each level's mean arrival and the
+pin-referred arrival of the block's boundary registers, for an integrator who
+references budgets to the ``core_clk`` pin.
 
-A second rule follows from the skew limits. If each tree only met 80 ps on
-its own, one partition could clock its registers from 90 to 170 ps after its
-tap and a neighbour from 150 to 230 ps, and the hop between them would see
-230 - 90 = 140 ps. We therefore give all trees one common window, measured
-from their tap, and a tighter window for the port registers, at both corners.
+An earlier version of this plan also drew a window for the partitions' port
+registers (155 to 185 ps at SS and 80 to 95 ps at FF after the partition's
+pin) from a reading of the block's budgets referred to the pin. That reading
+contradicted the constraints, and the window is withdrawn. Three different
+trees at each partition missed it, because both halves can hold only where a
+register's FF arrival is at most 0.61 of its SS arrival, and the routed trees
+give 0.51 to 0.65 (run record Port registers and the plan's clock window). What it protected is
+measured directly. Sign-off's clock check holds every level's port registers
+near its mean arrival at every corner, the tap report holds spread,
+insertion and skew across partitions at SS and FF, and flat timing holds every
+path across the levels in both modes at both corners.
 
-.. list-table::
+.. list-table:: Clock arrivals of the routed build, ps, midway between early and late
    :header-rows: 1
 
-   * - Window
-     - SS (ps)
-     - FF (ps)
-   * - ``core_clk`` pin to each of the five taps
-     - 200 to 215
-     - 105 to 120
-   * - tap to any register (lane, parser, hub, AHB core registers)
-     - 155 to 225
-     - 80 to 115
-   * - tap to a port register (partition ports, ingress and egress registers)
-     - 155 to 185
-     - 80 to 95
-   * - ``fabric_clk`` pin to any fabric register
-     - at most 120
-     - at most 60
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - taps (the five partition clock pins)
+     - 178.1 to 184.6
+     - 99.3 to 102.7
+     -
+   * - tap spread
+     - 6.6
+     - 3.4
+     - 15
+   * - lane registers after the lane's pin
+     - 209.0 to 230.3
+     - 124.1 to 136.6
+     -
+   * - parser registers after the parser's pin
+     - 195.1 to 206.7
+     - 99.9 to 113.8
+     -
+   * - top's own registers after the ``core_clk`` pin
+     - 333.9 to 376.4
+     - 189.2 to 227.2
+     -
+   * - skew inside the lane, the parser, the top
+     - 21.3, 11.6, 42.5
+     - 12.5, 13.9, 38.0
+     - 80
+   * - insertion to any register
+     - 413.0
+     - 238.8
+     - 595
+   * - skew across partitions
+     - 79.1
+     - 49.6
+     - 100
 
-The checks at SS are:
+The figures are from ``make tap-report`` on the build of commit e1dde30,
+with extracted wires and the partitions' timing views. The skew across
+partitions is the latest register of any level less the earliest, so the
+top's own registers, about 40 ps earlier than the partitions', take most of
+it. The leaf-root match of Clocking keeps them there.
 
-* insertion: 215 + 225 = 440 ps, within 595 ps;
-* skew inside a partition: 225 - 155 = 70 ps, within 80 ps;
-* skew across partitions: (215 + 225) - (200 + 155) = 85 ps, within 100 ps;
-* egress and ``ingress_ready`` registers: 215 + 185 = 400 ps, within the
-  450 ps limit of egress and at the 400 ps limit of ``ingress_ready``;
-* port register to port register across taps: 400 - 355 = 45 ps.
+Hold cells
+~~~~~~~~~~
 
-At FF the skew inside a partition is 35 ps and across partitions
-(120 + 115) - (105 + 80) = 50 ps.
-
-Hold cells are sized from these windows with 5% OCV on the unshared clock
-path, 8 ps hold uncertainty, and at FF a clock-to-output of 33 ps (minimum),
-a hold time of 12 ps and about 36 ps for an ``HB4xp67_ASAP7_75t_R`` delay cell
-(0.102 um2). For a launch at ``a`` and a capture at ``c`` after the shared
-part of the tree, the data path needs at least
-``1.05 c - 0.95 a + 12 + 8`` ps.
+Hold is the budget that the clock arrivals drive. At FF a register-to-register
+hop launched at ``a`` and captured at ``c`` after the shared part of the tree
+needs a data path of at least ``1.05 c - 0.95 a + 12 + 8`` ps, with 5% OCV on
+the unshared clock, a 12 ps hold time and 8 ps of hold uncertainty. A
+clock-to-output of 33 ps and a short wire give about 36 ps, and an
+``HB4xp67_ASAP7_75t_R`` delay cell (0.102 um2) adds about 36 ps. An input port
+with a minimum input delay of 0 launches at its level's mean arrival ``m``,
+so its path needs ``1.05 c - 0.95 m + 20`` ps. The table works the classes
+through with the measured FF arrivals of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -876,30 +896,36 @@ part of the tree, the data path needs at least
      - Cells per bit
      - Bits
      - Area (um2)
-   * - ingress pins to parser input register
-     - 0 (pin), 120 + 95
-     - 246, about 10
-     - 7 x HB4
-     - 258
-     - 184, in the parser
-   * - ``egress_ready`` to hub output register
-     - 0 (pin), 120 + 95
-     - 246, about 10
-     - 7 x HB4
-     - 1
-     - 0.7
-   * - hub and lanes 1 and 2, either way (one channel)
-     - 105 + 80, 120 + 95, sharing 20 ps of drop
-     - 68, 36
+   * - ingress pins to the parser's input registers (parser budget)
+     - parser mean 113.3, up to 113.8
+     - 32, about 10
      - 1 x HB4
-     - 2 x 517 = 1,034
-     - 106, in channels B and C
-   * - parser to hub, lane 0 to AHB core registers (same tap)
-     - 80, 95
-     - 44, 36
+     - 258
+     - 26, in the parser
+   * - ``egress_ready`` to the hub's output register
+     - top mean 215.0, up to 227.2
+     - 54, about 10
+     - 2 x HB4
+     - 1
+     - 0.2
+   * - hub to lanes 1 and 2 (one channel)
+     - from 189.2, up to 239.3, sharing 46 ps of trunk
+     - 87, 36
+     - 2 x HB4
+     - 2 x 360
+     - 147, in channels B and C
+   * - lanes 1 and 2 to the hub
+     - from 223.4, up to 227.2, sharing 46 ps
+     - 42, 36
      - 1 x HB1 (0.058 um2)
+     - 2 x 270
+     - 31
+   * - parser to hub, lane 0 to AHB core registers
+     - from 201.3, up to 227.2, sharing 50 ps of the parser leg
+     - 62, 36
+     - 1 x HB4
      - 322 + 42
-     - 21
+     - 37
    * - hub and lanes 0 and 3, AHB core registers and lanes 1 to 3
      - long wires with repeaters
      - met by wire delay
@@ -907,18 +933,48 @@ part of the tree, the data path needs at least
      -
      -
    * - AHB inputs on ``fabric_clk``
-     - 0 (pin), 60
-     - 83, about 10
-     - 2 x HB4 + 1 x HB1
+     - fabric mean 64.5, up to 65.6
+     - 28, about 10
+     - 1 x HB4
      - 59
-     - 15
+     - 6
 
-The top's hold cells come to about 145 um2 against its limit of 10% of
-2,304 um2 (230 um2), and the parser's 184 um2 against 10% of 2,776 um2
-(278 um2), leaving 94 um2 for hold repairs inside the parser. The 7 delay
-cells on each ingress input cost about 7 x 75 = 525 ps at SS. The ingress
-setup check still passes easily: the data arrives by 450 + 525 + 20 = 995 ps
-and is captured at 1,000 + 0.95 x 355 - 30 - 20 = 1,287 ps.
+The launch and capture times are the extremes of each group, so the table is
+an upper bound for most bits. By this estimate the top needs about 220 um2 of
+hold cells and the parser about 26 um2 on its ingress inputs, where the old
+pin-referred reading asked for seven cells a bit (184 um2). The routed build
+has more in the partitions, because hold repair also pads the fakeram inputs
+(about 50 ps each) and pads paths that meet hold by less than its margin. The hold-buffer check (``make hold-buffers``)
+reads them on the routed databases of commit e1dde30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold cells
+     - Area (um2)
+     - Share of cell area
+     - Limit
+   * - ``ba_lane``
+     - 2,153
+     - 129.6
+     - 3.39%
+     - under 10%
+   * - ``ba_parser``
+     - 1,811
+     - 112.1
+     - 4.58%
+     - under 10%
+   * - ``camden_ba``
+     - 3,943
+     - 240.1
+     - 5.45%
+     - under 10%
+
+The ingress setup check keeps its margin with one delay cell a bit. With 450
+ps outside the block, the data arrives at the parser's input registers
+about 450 + 36 + 20 = 506 ps after the reference edge and is captured at
+1,000 - 30 ps, less the OCV on the capture clock.
 
 IR drop
 ~~~~~~~
@@ -1043,7 +1099,7 @@ a channel would pull its 232-bit entry bus the channel's whole height. Bank
 it is left to wiring.
 
 The logic east of bank 3's column is about 65% of the lane's cell area, so
-the pin channel takes 29 um. The two channels' mouths set their widths (9
+the pin channel takes 31 um. The two channels' mouths set their widths (9
 and 12 um): at 7.5 and 10.5 um the global route overflowed by 3,014 tracks
 and the detailed route stopped at about 1,100 violations. Placement guides
 steer global placement only and are dropped before repair, so that repair
@@ -1061,7 +1117,7 @@ Clocking
 non-default rule of double spacing. The kit's M6 and M7 have no width of
 twice the minimum, so the rule keeps the width and doubles the spacing. The
 script takes the tap positions from the placed partitions, so it follows the
-floorplan when the outlines change. On the strip of commit a831b78 (608.3 um)
+floorplan when the outlines change. On the strip of commit e1dde30 (616.3 um)
 it places:
 
 .. list-table::
@@ -1070,35 +1126,40 @@ it places:
    * - Segment
      - Route
    * - drop
-     - M7 from the pin at (308.5, 111.2) to the trunk centre at
-       (308.5, 101.2)
+     - M7 from the pin at (312.8, 111.2) to the trunk centre at
+       (312.8, 101.2)
    * - trunk
      - M6 at y = 101.2 through one buffer in each channel beside the centre
-       column (x = 262.4 and 354.7) to the branch points at x = 134.3
-       (channel A) and x = 482.8 (channel D)
+       column (x = 266.6 and 358.9) to the branch points at x = 136.4
+       (channel A) and x = 489.0 (channel D)
    * - legs
      - two buffers at each branch point for each of its lanes, then M6 to
-       the lane's centre line (x = 70.8, 197.8, 419.3 and 546.4)
+       the lane's centre line (x = 71.8, 200.9, 424.4 and 553.6)
    * - risers
      - M7 from each leg up to the lane's tap on its north edge
    * - parser leg
      - three buffers from the west channel buffer down to the parser's tap
-       at (308.5, 109.0), sized by the script to land with the lane taps
+       at (312.8, 109.0), sized by the script to land with the lane taps
 
 There are five taps, one per partition, each being the partition's
 ``core_clk`` pin at the centre of its north edge. The script sizes the leg
-buffers until the taps' arrivals agree (14.6 ps of spread at SS after
-routing).
+buffers until the taps' arrivals agree (6.6 ps of spread at SS and 3.4 ps
+at FF after routing, build of e1dde30).
 
 The top's own registers do not hang on the taps. Hung there, behind a leaf
 tree as long as a partition's own, they came 102 ps after the parser's
 registers. The leaf roots of the hub and of the AHB region's core-side
-registers take the clock ahead of the taps instead, from the pin's net or
-the parser leg, each sized so that the top's registers land in the
-partitions' window. The hops between the hub
-and lanes 1 and 2 get hold delay cells in the top's channels where repair
-finds them short. The tap report lists every tap's arrival and every
-neighbour path's hold slack at SS and FF.
+registers take the clock ahead of the taps instead, from the pin's net, the
+west trunk buffer's net or the parser leg. The script tries each source and
+size and keeps the one that brings both groups' mean arrival closest to the
+partitions' mean register arrival (tap arrival plus the timing view's own
+insertion), because the top's registers and the partitions' together make
+the skew across partitions. With the lanes at 119.3 um, matching the two
+groups only to each other hung the AHB root on the pin's net and brought the
+top's registers 40 ps early, 102.0 ps of skew across partitions at SS. The
+hops between the hub and lanes 1 and 2 get hold delay cells in the top's
+channels where repair finds them short. The tap report lists every tap's
+arrival and every neighbour path's hold slack at SS and FF.
 
 ``fabric_clk`` enters on the west edge and has its own small tree in the AHB
 region. It clocks only the AHB slave, the fabric half of the bridge and the
@@ -1151,11 +1212,14 @@ valid and ready output (about 230 of the 320 ps), and the tightest top-side
 path ran from the merge slice to ``u_lane0/drain_ready`` (met with no margin
 in the estimate).
 
-The ingress rows are referred to the parser's mean clock arrival, which the
-windows of Clock budgets place about 380 ps after the ``core_clk`` pin edge at
-SS. The block's own port limits are referred to the pin, so the
-``ingress_ready`` register must also meet the 400 ps clock limit and the
-ingress inputs carry the hold cells sized there. Flat timing checks both.
+The ingress rows count from the parser's mean clock arrival, and the block's
+own ``ingress_*`` limits count from the mean arrival at the top's own
+registers, like every other budget. Both means lie close together after the
+``core_clk`` pin (381.5 ps for the parser's registers against 375.3 ps for
+the top's at SS, flat timing of commit 32b4740), so the 50 ps of top wire
+between the pins covers the difference. Flat timing checks the whole path
+from the block's pins to the parser's registers against the top's budget in
+both modes at SS and FF.
 
 Modes and scan
 --------------
