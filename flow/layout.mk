@@ -167,16 +167,20 @@ check-floorplan: $(BUILD)/$(CHECK_LEVEL)/3_place.odb flow/check_floorplan.tcl
 	$(call layout_env,$(CHECK_LEVEL)) $(PNR_CMD) flow/check_floorplan.tcl
 layout-always:
 
-# Global routing of a placed partition, which fails on overflow. CI does not
-# run it yet.
+# Global routing of a placed partition. The route under the layer
+# adjustments is reported, and the stage fails when the placement needs more
+# than the real tracks away from the macros' pin edges (route_tracks.tcl).
+# CI does not run it yet.
 define route_level
 $(eval $(call input_record,$(BUILD)/$(1)/4_groute.inputs, \
     $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) flow/common/timing.tcl \
-    flow/common/route_settings.tcl flow/common/route_global.tcl, \
+    flow/common/route_settings.tcl flow/common/route_global.tcl flow/common/route_tracks.tcl, \
     $(PNR_CMD)))
 $(BUILD)/$(1)/4_groute.odb: $(BUILD)/$(1)/4_groute.inputs
 	$(call run_stage,$(1),route_global.tcl,4_groute)
 	grep -E '^(worst slack|tns|overflow)' $(BUILD)/$(1)/4_groute.log
+	$(call run_stage,$(1),route_tracks.tcl,4_groute_tracks)
+	grep -E '^(overflow|  [0-9]+ over)' $(BUILD)/$(1)/4_groute_tracks.log
 
 .PHONY: groute-$(1)
 groute-$(1): $(BUILD)/$(1)/4_groute.odb
@@ -202,9 +206,10 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 stage_env = CORNERS="$(REPAIR_CORNERS)" CTS_MAX_SKEW=$(CTS_MAX_SKEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
-# The lane's global route overflows at the macros' pin edges where its
-# detailed route closes (runs/lane_routability.rst), so its routing stage
-# lets the global route through and judges the detailed route.
+# The lane's global route ends a little over the capacity that the layer
+# adjustments leave, within the real tracks (runs/lane_routability.rst), so
+# its routing stage lets the global route through and fails on any
+# violation of the detailed route.
 ROUTE_ALLOW_CONGESTION_ba_lane := 1
 TREE_TIMING := flow/common/timing.tcl flow/common/tree_timing.tcl
 # The lane's tree is built of LVT buffers and gates. Nine in ten of its

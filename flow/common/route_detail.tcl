@@ -10,15 +10,14 @@ source $::env(FLOW_DIR)/common/timing.tcl
 source $::env(FLOW_DIR)/common/tree_timing.tcl
 
 # Global routes
-# Where ROUTE_ALLOW_CONGESTION is set (the lane), the global router's count
-# at the macros' pin edges is known to exceed what the detailed router
-# needs, so its overflow is reported and the detailed route's violations
-# decide instead.
+# Where ROUTE_ALLOW_CONGESTION is set (the lane), the global route may end
+# over the capacity that the layer adjustments leave. Its overflow is then
+# reported, and the stage passes only on a detailed route with no violation,
+# since only the detailed router sees the real tracks at the macros' pins.
+# The global routing stage holds the placed design to the real tracks.
 source $::env(FLOW_DIR)/common/route_settings.tcl
-set congestion {}
-if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
-    set congestion -allow_congestion
-}
+set allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)}]
+set congestion [expr {$allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_report_file $::env(RESULTS)/5_groute_congestion.rpt {*}$congestion
 estimate_parasitics -global_routing
 report_clock_tree "global route"
@@ -52,6 +51,10 @@ if {[file exists $violation_report]} {
     close $channel
 }
 puts "router violations: $violations"
+if {$allow_congestion && $violations > 0} {
+    write_db $::env(RESULTS)/5_route_violations.odb
+    error "the global route was let through with overflow, and the detailed route ends with $violations violations"
+}
 
 # The database is written ahead of extraction, which drops the router's
 # patches

@@ -11,8 +11,8 @@ check_placement
 source $::env(FLOW_DIR)/common/route_settings.tcl
 
 # The route is kept with its overflow, so that the congestion report and the
-# database can be read, and the stage fails below instead. The router writes
-# the report only when some gcell is over capacity, so an old one goes first.
+# database can be read. The router writes the report only when some gcell is
+# over capacity, so an old one goes first.
 set congestion_report $::env(RESULTS)/4_groute_congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
@@ -25,8 +25,11 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_b
     > $::env(RESULTS)/4_groute_timing.rpt
 
 write_def $::env(RESULTS)/4_groute.def
+write_db $::env(RESULTS)/4_groute_unchecked.odb
 
-# Overflow count from the report, one marker for each gcell over capacity
+# Overflow count from the report, one marker for each gcell over capacity.
+# The stage's pass rule is judged in route_tracks.tcl, in a session of its
+# own, because the router keeps its capacities for the whole session.
 set overflow 0
 if {[file exists $congestion_report]} {
     set channel [open $congestion_report]
@@ -38,11 +41,3 @@ if {[file exists $congestion_report]} {
     close $channel
 }
 puts "overflow in the congestion report: $overflow"
-
-# A congested route is kept under another name, so that make runs the stage
-# again and fails again
-if {$overflow > 0} {
-    write_db $::env(RESULTS)/4_groute_overflow.odb
-    error "global routing ends with $overflow tracks of overflow"
-}
-write_db $::env(RESULTS)/4_groute.odb
