@@ -1047,12 +1047,15 @@ the pin channel takes 29 um. The two channels' mouths set their widths (9
 and 12 um): at 7.5 and 10.5 um the global route overflowed by 3,014 tracks
 and the detailed route stopped at about 1,100 violations. Placement guides
 steer global placement only and are dropped before repair, so that repair
-buffers stay beside their logic. The global route still counts tracks over
-at the macros' pin edges (2,231 on the placed lane, 97 at the end of the
-routing stage's repair), where the detailed router finds room, so the lane's
-routing stage lets the global route through and is judged by the detailed
-route, which ends with no violations. The run record Lane
-routability gives the figures.
+buffers stay beside their logic, and timing-driven placement leaves its own
+repairs undone under the guides. The placed lane's global route still ends a
+little over the capacity that the layer adjustments leave, within the real
+tracks but for the macros' pin edges, where the router takes the gcell that
+holds the pins as blocked. The global routing stage fails only on a
+placement that needs more than the real tracks elsewhere. The lane's routing
+stage lets its global route through and is judged by the detailed route,
+which must end with no violation. The run record Lane routability gives the
+figures.
 
 Clocking
 --------

@@ -696,3 +696,165 @@ takes its clock ahead of the registers below it, while the port's budget
 counts from their mean arrival. In 90be267 those two slices take no pin as
 a gate enable (``ba_skid`` with ``VALID_AT_PIN`` or ``READY_AT_PIN``), and the
 lane's routed setup is +24.3 ps.
+
+What the placed lane's overflow was
+-----------------------------------
+
+``make groute-ba_lane`` failed on the placed lane of b6cc72c with 2,231
+tracks over capacity (2,263 in the router's table), which this record had put
+down to the macros' pin edges. It was not the pin edges, and it was not the
+layout that the lane routes. We dumped the router's capacity and usage of
+every gcell and layer after that route (the database's gcell grid) and
+sorted the gcells over capacity by place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Tracks over (M2, M3, M4, M5)
+   * - channel mouths, inside the channel within 4 um of a row's edge
+     - 1,333 (151, 659, 84, 439)
+   * - band
+     - 442 (244, 10, 180, 8)
+   * - a macro's pin edge, the gcell holding the pins
+     - 111 (9, 35, 33, 34)
+   * - one to three gcells out from a pin edge
+     - 188 (2, 115, 2, 69)
+   * - other macro corners and edges
+     - 127 (104, 0, 20, 3)
+   * - over a macro, in the pin channel, in a channel
+     - 62
+
+About 660 buffers stood in the channels' rows, outside every placement
+guide: 460 from timing-driven global placement, which buffers while the
+guides are in force and keeps a buffer that joins no group out of every
+guided box, and 195 of the scan_en tree, which joins no guide either. Each
+one drives logic in the band, so its net runs through a mouth and back.
+Taken out of the placed database (a trial outside the flow, 661 buffers),
+they left 88 tracks over. The tree stage's setup repair re-places and
+removes most of them (218 buffers in the middle channel before it, 87
+after), so by the database that the routing stage reads the overflow was
+already gone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database (commit b6cc72c)
+     - Tracks over, report (router's table)
+   * - placed lane, ``3_place.odb``
+     - 2,231 (2,263)
+   * - after the tree stage's port buffers
+     - 2,215 (2,242)
+   * - after the tree
+     - 2,673 (2,736)
+   * - after the tree stage's setup repair
+     - 89 (90)
+   * - tree stage's database, ``4_cts.odb``
+     - 108 (112)
+
+The same stage script ran on each database, with four threads. The steps
+came from a copy of the tree stage that wrote the database after each step,
+and it ended on the same figures as ``4_cts.odb``.
+
+The placed congestion was real, for that placement. Routed without the layer
+adjustments, the placed lane still needed 66 tracks more than there are, and
+all of them sat at the macros' pin edges. There the router's model is off by
+a gcell. A bank's obstruction covers M1 to M4 over the whole macro, pins
+included, and the router counts the gcell that holds a west-facing bank's
+pins (banks 1 and 3, R0) as blocked on M2 and M4 (15 of 15 and 12 of 12
+tracks), though 0.30 to 0.32 um of it lies outside the macro. The gcell that
+holds an east-facing bank's pins (banks 0 and 2, MY) it counts as open,
+though 0.26 to 0.41 um of it lies inside the obstruction. Each bank has 139
+signal pins on its 42 um edge, one for every six M4 tracks. In the routed
+lane (``6_final.def`` of b6cc72c) the detailed router put M2 wires of 57 of
+bank 1's north macro's 139 nets and M4 wires of 63 in the strip of that pin
+gcell that the global router had taken as full, and it ended with no
+violation.
+
+Fix and pass rule
+-----------------
+
+Where there are guides, the placement stage now tells timing-driven global
+placement to leave its repairs undone, so that the repair after the guides
+are dropped buffers beside the logic, and each scan_en buffer joins the guide
+of most of its loads, level by level from the flops up. This changes the
+layout of the lane only, since the parser has no guides.
+
+The global routing stage keeps its route under the layer adjustments for
+timing and the report. A second session then routes the placement again
+without them, and the stage fails when a gcell ends over capacity away from
+the macros' pin edges (the gcell of each signal pin and two gcells either
+side). The lane's routing stage lets its global route end over the adjusted
+capacity and fails on any violation of the detailed route. So only the
+partitions' global routes may end with overflow, and only within the real
+tracks outside the pin edges. The detailed route decides, because it alone
+sees the real tracks at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement of b6cc72c
+     - Placement of b85108b
+   * - tracks over the adjusted capacity, report (router's table)
+     - 2,231 (2,263)
+     - 101 (104)
+   * - tracks over the real tracks (away from pin edges)
+     - 66 (0)
+     - 0 (0)
+   * - WNS placed (ps)
+     - +71.2
+     - +64.2
+   * - WNS (TNS) at global routing (ps)
+     - -25.4 (-175.1)
+     - -14.0 (-32.6)
+   * - ``make groute-ba_lane``
+     - passes at 9f4c3e0
+     - passes
+   * - tree stage: setup at SS, hold at FF (ps)
+     - +38.1, +5.2
+     - +35.0, +7.5 (trial)
+   * - hold cells after the tree stage
+     - 972
+     - 823 (trial)
+   * - tracks over at the tree stage's database
+     - 108 (112)
+     - 97 (100) (trial)
+
+Each run was ``make -o build/ba_lane/synth.v groute-ba_lane`` on the
+netlist of b6cc72c (the option keeps make from synthesizing the copied
+netlist again), first at 9f4c3e0 and then at b85108b. The placed lane
+reports::
+
+    overflow in the congestion report: 2231
+    overflow on the real tracks: 66, of which away from the macros' pin edges: 0
+
+and with the fix::
+
+    overflow in the congestion report: 101
+    overflow on the real tracks: 0, of which away from the macros' pin edges: 0
+
+``make check-floorplan`` passes on the new placement. The overflow map
+``doc/images/lane_congestion.png`` is now drawn from the run at b85108b.
+Its colours are scaled to the worst gcell, so it shows where the 101 tracks
+lie, not how many.
+
+The check was seen to fail on a bad input. The placed lane of b85108b with
+M2 to M5 blocked from (30, 48) to (40, 62) um, in the band, gave::
+
+    overflow on the real tracks: 4899, of which away from the macros' pin edges: 4876
+    global routing needs 4876 tracks more than there are, away from the macros' pin edges
+
+The routing stage's new failure was seen on a copy of that stage in which
+the detailed route was replaced by a report of one violation, on
+``4_cts.odb`` of b6cc72c.
+
+Not run
+-------
+
+The new placement has not been routed. Its tree stage ran as a trial, but
+the routing stage, the ECO stage and sign-off did not run on it, so the
+lane's signed-off layout is still that of b6cc72c. The routing stage's new
+failure has not run on a real detailed route. The parser was not placed
+again. Its placement script takes the same path as before, because it has no
+guides. CI does not run the global routing stage.

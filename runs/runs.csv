@@ -96,3 +96,11 @@ port_window,2026-12-23,b6e7f07,ba_lane,signoff_only,51.5,0.0,7.9,,55,3871,,55.9,
 port_window,2026-12-23,b6e7f07,all,final,,,,,,,,,"default flow rebuilt lane and parser from the placement of 32b4740 to the same 6_final.def and 6_final.v"
 make_signoff_fdab9f8,2026-12-23,fdab9f8,all,signoff,,,,,,,,,make signoff from a clean clone in 43 min: SIGNOFF PASS lane (28) parser (27) top (30); own checks pass; port-arrival-ba_parser and port-arrival-ba_lane pending; same figures as 32b4740
 ci_fdab9f8,2026-12-23,fdab9f8,all,ci,,,,,,,,,.ci/run from a clean clone with no HOME: 15 passed 0 failed in about 21 min beside make signoff
+lane_groute_rule,2026-12-23,b6cc72c,ba_lane,groute,-25.4,-175.1,,2231,,,,,"placed lane as on main; router's table 2263 (M2 518 M3 823 M4 365 M5 557); 1333 in the channel mouths, 111 in pin-edge gcells; about 660 buffers in the channels' rows outside every guide"
+lane_groute_rule,2026-12-23,b6cc72c,ba_lane,groute,,,,88,,,,,"trial outside the flow: the 661 timing-driven placement and scan_en buffers in the channels' rows removed from 3_place.odb; router's table 91"
+lane_groute_rule,2026-12-23,b6cc72c,ba_lane,groute,,,,108,,,,,"groute stage script on 4_cts.odb: router's table 112; 0 over the real tracks; the tree stage's setup repair takes it from 2673 to 89"
+lane_groute_rule,2026-12-23,9f4c3e0,ba_lane,groute,-25.4,-175.1,,2231,,,,,"make groute-ba_lane passes under the new rule: 66 over the real tracks, all at macro pin edges"
+lane_groute_rule,2026-12-23,b85108b,ba_lane,groute,-14.0,-32.6,,101,,,,,"placement fix (no kept repairs in timing-driven placement under guides; scan_en buffers join their loads' guide); placed WNS 64.2; router's table 104; 0 over the real tracks; make groute-ba_lane passes; check-floorplan passes; not routed"
+lane_groute_rule,2026-12-23,b85108b,ba_lane,cts,35.0,0.0,7.5,97,,,,,"trial: tree stage on the placement of b85108b; 823 hold cells (972); router's table 100 on its database; routing and sign-off not run"
+lane_groute_rule,2026-12-23,b85108b,ba_lane,groute,-38.0,-423.3,,7286,,,,,"bad input: placement of b85108b with M2-M5 blocked in the band (30,48)-(40,62) um; 4899 over the real tracks, 4876 away from pin edges; stage fails as it should"
+lane_groute_rule,2026-12-23,9f4c3e0,ba_lane,route,,,,92,1,,,,"bad input: copy of the routing stage with the detailed route replaced by a report of one violation, on 4_cts.odb of b6cc72c; stage fails as it should; global route 121 then 92 over the adjusted capacity as in the recorded run"
