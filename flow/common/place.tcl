@@ -18,52 +18,14 @@ if {$::env(PLACE_ROUTABILITY)} {
     set routability -routability_driven
 }
 
-# Under guides, timing-driven placement keeps its buffers out of every guided
-# box, and on the lane about 460 of them stood in the channels' rows with
-# their nets through the mouths and back (runs/lane_routability.rst). Where
-# there are guides its repairs are left undone, and the repair below, after
-# the guides are dropped, buffers beside the logic.
-set guided [expr {[llength [[ord::get_db_block] getGroups]] > 0}]
-set keep_repairs [expr {$guided ? {-keep_resize_below_overflow 0} : {}}]
-
 set density $::env(PLACE_DENSITY)
-global_placement -timing_driven {*}$routability {*}$keep_repairs -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
 write_db $::env(RESULTS)/3_1_global_place.odb
 
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 unset_dont_touch [get_nets scan_en]
 source $::env(FLOW_DIR)/common/scan_enable_tree.tcl
-
-# scan_en buffers in guides
-# A buffer outside every guide is pushed into the channels as well, so each
-# one joins the guide of most of its loads, level by level from the flops up.
-set block [ord::get_db_block]
-set tree_buffers [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[string match scan_en_buffer_* [$inst getName]] ? [$inst getName] : [continue]}
-}]]
-foreach name $tree_buffers {
-    set inst [$block findInst $name]
-    array unset votes
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        set group [[$iterm getInst] getGroup]
-        if {[$iterm isInputSignal] && $group ne "NULL"} {
-            incr votes([$group getName])
-        }
-    }
-    set best ""
-    set most 0
-    foreach group [array names votes] {
-        if {$votes($group) > $most} {
-            set best $group
-            set most $votes($group)
-        }
-    }
-    if {$best ne ""} {
-        [$block findGroup $best] addInst $inst
-    }
-}
-
-global_placement -incremental -timing_driven {*}$routability {*}$keep_repairs -density $density -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven {*}$routability -density $density -pad_left 1 -pad_right 1
 
 # Every endpoint, the scan ports included, must be constrained and clocked
 if {![check_setup -unconstrained_endpoints -no_clock]} {
