@@ -172,17 +172,21 @@ check-floorplan: $(BUILD)/$(CHECK_LEVEL)/3_place.odb flow/check_floorplan.tcl
 	$(call layout_env,$(CHECK_LEVEL)) $(PNR_CMD) flow/check_floorplan.tcl
 layout-always:
 
-# Global routing of a placed partition. The route under the layer
-# adjustments is reported, and the stage fails when the placement needs more
-# than the real tracks away from the macros' pin edges (route_tracks.tcl).
-# CI does not run it yet.
+# Global routing of a partition's tree stage database, which is what the
+# routing stage routes. The tree stage's repair places again the buffers that
+# placement leaves in the lane's channels, so the placed lane's 12 tracks over
+# at the middle channel's mouths are gone by then (runs/lane_routability.rst).
+# The route under the layer adjustments is reported, and the stage fails when
+# the design needs more than the real tracks away from the macros' pin edges
+# (route_tracks.tcl). CI does not run it yet.
+GROUTE_SOURCE := 4_cts
 define route_level
 $(eval $(call input_record,$(BUILD)/$(1)/4_groute.inputs, \
-    $(BUILD)/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_COMMON) flow/common/timing.tcl \
+    $(BUILD)/$(1)/$(GROUTE_SOURCE).odb $(SDC_$(1)) $(FLOW_COMMON) flow/common/timing.tcl \
     flow/common/route_settings.tcl flow/common/route_global.tcl flow/common/route_tracks.tcl, \
-    $(PNR_CMD)))
+    $(PNR_CMD) $(GROUTE_SOURCE)))
 $(BUILD)/$(1)/4_groute.odb: $(BUILD)/$(1)/4_groute.inputs
-	$(call run_stage,$(1),route_global.tcl,4_groute)
+	GROUTE_SOURCE=$(GROUTE_SOURCE) $(call run_stage,$(1),route_global.tcl,4_groute)
 	grep -E '^(worst slack|tns|overflow)' $(BUILD)/$(1)/4_groute.log
 	$(call run_stage,$(1),route_tracks.tcl,4_groute_tracks)
 	grep -E '^(overflow|  [0-9]+ over)' $(BUILD)/$(1)/4_groute_tracks.log

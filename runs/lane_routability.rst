@@ -835,9 +835,10 @@ and with the fix::
     overflow on the real tracks: 0, of which away from the macros' pin edges: 0
 
 ``make check-floorplan`` passes on the new placement. The overflow map
-``doc/images/lane_congestion.png`` is now drawn from the run at b85108b.
-Its colours are scaled to the worst gcell, so it shows where the 101 tracks
-lie, not how many.
+``doc/images/lane_congestion.png`` was drawn from the run at b85108b, and is
+now drawn from the global routing stage on the tree stage's database (see
+below). Its colours are scaled to the worst gcell, so it shows where the
+tracks over lie, not how many.
 
 The check was seen to fail on a bad input. The placed lane of b85108b with
 M2 to M5 blocked from (30, 48) to (40, 62) um, in the band, gave::
@@ -849,12 +850,68 @@ The routing stage's new failure was seen on a copy of that stage in which
 the detailed route was replaced by a report of one violation, on
 ``4_cts.odb`` of b6cc72c.
 
+The placement fix routed, and reverted
+--------------------------------------
+
+We took the placement of b85108b through the tree, routing and ECO stages
+on the 119.34 um lane (commit 04b2979). The tree stage was as in the trial,
+but the routed tree spread and the ECO stage could not close setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement of e1dde30
+     - Placement of b85108b
+   * - tree stage: skew at SS, setup at SS, hold at FF (ps)
+     - 22.2, +22.0, +7.1
+     - 30.1, +21.6, +6.6
+   * - routing stage: insertion at SS (ps)
+     - 226.5 to 250.3 (skew 23.8)
+     - 206.3 to 262.2 (skew 55.9)
+   * - routing stage: setup at SS, hold at FF (ps)
+     - +39.3, +8.9
+     - +45.1, -9.8 (TNS -21.6)
+   * - ECO stage: setup at SS, hold at FF (ps)
+     - +38.5, +10.6
+     - -3.4 (TNS -33.8), +12.0
+   * - router violations after the ECO
+     - 0
+     - 0
+
+The ECO's hold repair on the spread tree cost the setup margin. The
+congestion that the fix removes is already gone before routing, because the
+tree stage's setup repair places those buffers again (108 tracks over the
+adjusted capacity in ``4_cts.odb``, none over the real tracks), so the
+routed lane gains nothing from it. 98686f2 reverts the placement change and
+keeps the pass rule of 9f4c3e0. The lane's layout is again that of e1dde30,
+and ``make groute-ba_lane`` passes on it on the real tracks.
+
+The global routing stage on the tree stage's database
+-----------------------------------------------------
+
+On the 119.34 um lane of e1dde30 the placed design no longer met the pass
+rule of 9f4c3e0. ``make groute-ba_lane`` on its ``3_place.odb`` (98686f2)
+reported::
+
+    overflow in the congestion report: 1731
+    overflow on the real tracks: 109, of which away from the macros' pin edges: 12
+      2 over at (21.0900, 68.4000) um
+      2 over at (23.9400, 68.4000) um
+      1 over at (19.3800, 41.0400) um
+
+The 12 tracks are at the middle channel's mouths (x = 16.7 to 25.8 um, at the
+band's edges), where placement's buffers stand. The same two sessions on the
+tree stage's ``4_cts.odb`` of the same build gave 187 tracks over the
+adjusted capacity and none over the real tracks, for the reason found above.
+The global routing stage therefore now reads the tree stage's database
+(``GROUTE_SOURCE := 4_cts`` in ``flow/layout.mk``), which is the one that the
+routing stage routes, and keeps its pass rule. The placed lane's result above
+is the rule seen to fail on a real input.
+
 Not run
 -------
 
-The new placement has not been routed. Its tree stage ran as a trial, but
-the routing stage, the ECO stage and sign-off did not run on it, so the
-lane's signed-off layout is still that of b6cc72c. The routing stage's new
-failure has not run on a real detailed route. The parser was not placed
-again. Its placement script takes the same path as before, because it has no
-guides. CI does not run the global routing stage.
+We did not look further into why the routed tree spread with the placement
+of b85108b. The routing stage's new failure has not run on a real detailed
+route. CI does not run the global routing stage.

@@ -1,7 +1,8 @@
-# Global routing stage: legal placement, global routes, congestion report
+# Global routing stage: legal placement, global routes, congestion report,
+# on the database that GROUTE_SOURCE names
 
 source $::env(FLOW_DIR)/common/libraries.tcl
-read_db $::env(RESULTS)/3_place.odb
+read_db $::env(RESULTS)/$::env(GROUTE_SOURCE).odb
 source $::env(FLOW_DIR)/common/timing.tcl
 
 detailed_placement

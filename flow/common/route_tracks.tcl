@@ -1,14 +1,13 @@
-# Global routing stage, second session: the placed design on the real tracks
+# Global routing stage, second session: the design on the real tracks
 
 source $::env(FLOW_DIR)/common/libraries.tcl
 read_db $::env(RESULTS)/4_groute_unchecked.odb
 
 # Pass rule
-# The placed design may end over the capacity that the layer adjustments
-# leave, because the tree stage and the routing stage change it again, and
-# the routing stage is judged by its detailed route, which must end with no
-# violation. What this stage does not let through is a placement that needs
-# more than the real tracks: routed without the adjustments, no gcell may end
+# The design may end over the capacity that the layer adjustments leave,
+# because the routing stage repairs it again, and the routing stage is judged
+# by its detailed route, which must end with no violation. What this stage
+# does not let through is a design that needs more than the real tracks: routed without the adjustments, no gcell may end
 # over capacity, except at a macro's pin edge. There the router takes the
 # gcell that holds the pins as blocked on M2 and M4 and counts each pin's own
 # wire as overflow, where the detailed router reaches the pins from the
