@@ -47,11 +47,13 @@ set_output_delay {*}$outside -min 0 $tag_outputs
 set_input_delay {*}$outside -max 650 [get_ports tag_ready]
 set_input_delay {*}$outside -min 0 [get_ports tag_ready]
 
-# Scan chains, a quarter of the shift period each way for the tester and the
-# top's wires between partitions
-set_input_delay {*}$outside -max 2500 [get_ports {scan_in[*]}]
+# Scan chains
+# Between partitions a chain runs pin to pin through the top's wires, so one
+# partition's outside is the other's inside. At 6,000 ps each way, two
+# insides of 3,970 ps and 2,000 ps of top wire fit the 10 ns shift period.
+set_input_delay {*}$outside -max 6000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 6000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Reset

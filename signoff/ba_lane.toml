@@ -51,8 +51,8 @@ output_ns = [0.0, 0.65]
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 # Crossings
 [[crossing]]
