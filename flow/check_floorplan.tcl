@@ -16,10 +16,11 @@ set targets {
         channel_most 12.0
     }
 }
-# Placed utilisation may lie this far under the target, since clock tree,
-# hold and routing repair still add cells, and never over it
-set utilisation_below 8.0
-set utilisation_above 1.0
+# The target holds on the routed partition. The tree, hold and routing repair
+# add 3.5 to 4 points after placement, and the routed check allows a point
+# either side, so the placed figure must lie 2 to 6 points under the target.
+set utilisation_below 6.0
+set utilisation_above -2.0
 set least_halo 0.5
 set least_channel 4.0
 set clock_pin_offset 2.0
@@ -85,9 +86,9 @@ set figures [format "cells %.0f um2, core %.0f um2, macros %.0f um2, utilisation
 if {$goal eq ""} {
     pass "utilisation not held at this level ($figures)"
 } elseif {$utilisation > $goal + $utilisation_above || $utilisation < $goal - $utilisation_below} {
-    fail "utilisation $figures, target $goal%"
+    fail "utilisation $figures, target $goal% routed, so [expr {$goal - $utilisation_below}] to [expr {$goal + $utilisation_above}]% placed, [file tail $database]"
 } else {
-    pass "utilisation $figures, target $goal%"
+    pass "utilisation $figures, target $goal% routed, so [expr {$goal - $utilisation_below}] to [expr {$goal + $utilisation_above}]% placed, [file tail $database]"
 }
 
 # Macros: grid, status, upright, keep-outs, pin edge facing a channel
