@@ -138,9 +138,15 @@ Second review
        registers, a 0 ps minimum input delay against capture at up to 595 ps
        needs hold delay on every ingress input.
      - serious
-     - The plan limits the port registers' clock to 400 ps at SS and budgets
-       the ingress hold cells in the parser's area.
-     - sign-off timing of the top and flat timing (setup 0.0 ps at SS)
+     - Closed without the 400 ps limit. Every port budget counts from the
+       mean clock arrival at its level's registers, as the limits and the
+       constraints do, so the egress registers are timed from their own
+       clock. The ingress hold cells come from the flow's hold repair against
+       that reference (53 um2 by estimate, 112.1 um2 of all hold cells in the
+       parser).
+     - sign-off of the top (port paths at SS and FF, clock check of the port
+       registers), flat timing in both modes at SS and FF (setup +27.3 ps,
+       hold +7.1 ps, build of e1dde30)
    * - S4
      - A fabric reset during a register write cleared the bridge's address
        register while the core could still see the request high, so the
@@ -161,10 +167,117 @@ Second review
        registers at 90 to 170 ps after its tap and a neighbour's at 150 to
        230 ps, so 140 ps across partitions.
      - serious
-     - One common tap-to-register window for all trees at both corners, a
-       tighter one for port registers, and hold cells sized from them.
-     - ``make tap-report``: skew across partitions 156.8 ps at SS (open),
-       ``make port-arrival-ba_parser`` (open)
+     - The common window and the port-register window are withdrawn. Skew
+       across partitions is measured directly at both corners, and the top's
+       leaf roots are matched to the partitions' mean register arrival.
+     - ``make tap-report``: skew across partitions 79.1 ps at SS and
+       49.6 ps at FF, limit 100 (build of e1dde30); sign-off's clock check
+       at every level; flat timing
+
+Review of the clock budget reference
+------------------------------------
+
+After the first full pass every port budget was referred to its level's
+mean clock arrival, and the port-register window was withdrawn. The
+requirements and the changed plan went to a reviewer who had no part in the
+change, to hunt failing cases across the corners and the levels'
+boundaries. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The requirements have CI hold the placed design to the utilisation
+       target, but the placed lane is at 50.0% and the parser at 48.2%,
+       four points under 54% and 52%.
+     - serious
+     - The specification's utilisation is measured on the routed partition,
+       as the plan states with its reason. The CI floorplan check now holds
+       the placed figure to 2 to 6 points under the target, from the
+       measured growth of 3.5 to 4 points, instead of 8 under to 1 over.
+     - ``make utilisation`` (lane 53.5%, parser 52.2%), ``make
+       check-floorplan`` in CI, seen to fail on the unplaced lane (47.3%)
+   * - C2
+     - Clocking says the leaf match rejects top registers 40 ps early, while
+       Clock budgets shows them about 40 ps before the partitions', and
+       Partition port budgets argues the ingress case from a mean of an older
+       build.
+     - serious
+     - Clocking now gives what the match reaches (about 70 ps early before,
+       40 ps after). Clock budgets lists each level's mean after the pin from
+       flat timing of the same build, and the ingress paragraph uses them.
+     - ``make tap-report``, flat timing's arrival report
+   * - C3
+     - The hold table is worked at FF in the parser's frame. In the block's
+       frame, launching at the top's mean, the ingress inputs need 49 ps at
+       FF and about 88 ps at SS, more than one delay cell gives.
+     - serious
+     - The table now works the ingress row in both frames and binds it to
+       the block's (two cells a bit, 53 um2). SS and every path across the
+       levels are judged by sign-off and flat timing, which the flow's hold
+       repair meets.
+     - flat timing hold +22.9 ps SS and +7.1 ps FF, sign-off of the top
+   * - C4
+     - The lane floorplan table still draws the 116.9 um core, and 9 + 12 +
+       31 um of channels with the columns do not round to 2,202 sites.
+     - serious
+     - The table gives the 118.9 um pin edge, and the text the rounding: the
+       columns end at 88.054 um and the pin channel is 30.854 um.
+     - ``make check-floorplan``, the lane's floorplan script
+   * - C5
+     - The configuration stage sits in the channel beside each lane, so its
+       hops into lanes 0 and 3 are short, yet the table files them as met
+       by wire delay.
+     - minor
+     - Added as a class (2 x HB4 on 2 x 28 bits, 11 um2, channels A and D).
+       The flow's hold repair places the cells wherever a path needs them.
+     - ``make tap-report`` hold slacks, ``make hold-buffers``
+   * - C6
+     - The scan chains run pin to pin between partitions, and each
+       partition's scan ports took 7,470 ps inside, so two insides need
+       14,940 ps against a 9,970 ps hop.
+     - minor
+     - The partitions' scan budgets in shift are now 6,000 ps outside and
+       3,970 ps inside, so two insides and 2,000 ps of top wire fit.
+     - sign-off of both partitions in ``shift``, flat timing in ``shift``
+   * - C7
+     - ``core_clk`` is placed at x = 303.0 in Floorplan and 312.8 in
+       Clocking, and ``core_rst_n`` on the north edge in Floorplan but on
+       the west edge in Pin counts.
+     - minor
+     - Both sections give (312.8, 111.2) and the north edge, where the built
+       top has the reset (x = 272.7); the parser's reset pin is on its south
+       edge and its path to ``ingress_ready`` has its own one-period bound.
+     - ``make check-floorplan`` on the top (pin sides)
+   * - C8
+     - The top side of a partition hop allows 170 ps for 210 um of wire, but
+       lane 0's and lane 3's pin edges are 222 um from the hub's far side.
+     - minor
+     - Restated as about 180 ps for 222 um, inside the 650 ps.
+     - sign-off of the top, flat timing
+   * - C9
+     - The drop limits are worked at 0.7 V, but the targets hold at 0.63 V.
+     - minor
+     - Restated at 0.63 V (12.6 and 6.3 mV, 36.5 mA of macro current a
+       lane). Sign-off reports the drop as a share of its own supply.
+     - sign-off's ir check at each level
+   * - C10
+     - The hold table's 2 x 360 bits for the hub and lanes 1 and 2 have no
+       source.
+     - minor
+     - The table lists the ports behind each class (2 x 285 and 2 x 283).
+     - ``make hold-buffers``
+   * - C11
+     - The ingress setup sum uses the delay cell's FF delay in an SS check.
+     - minor
+     - Restated with about 60 ps a cell at SS.
+     - sign-off of the top, flat timing
 
 Review of the changed lane floorplan
 ------------------------------------

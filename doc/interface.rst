@@ -437,6 +437,119 @@ bypassing the synchronisers. In functional mode both are low. Chains 0 to 7
 run on ``core_clk`` through the parser, the four lanes and the top's core
 logic. Chain 8 runs on ``fabric_clk`` through the AHB slave.
 
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the registers of the
+level that owns the port. For the block's ports that is the mean arrival of
+``core_clk`` (or ``fabric_clk``) at the top's own registers, measured from the
+block's clock pin. For a partition's ports it is the mean arrival at that
+partition's registers, measured from the partition's ``core_clk`` pin. The
+chip is expected to balance its clock tree to the block's insertion delay, so
+that its registers next to the block's ports are clocked near the same mean.
+Each budget below is the time allowed outside the level, each way, with a
+minimum of 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clock
+     - Budget outside (ps)
+   * - ``camden_ba``
+     - ``ingress_*``
+     - ``core_clk``
+     - 450
+   * - ``camden_ba``
+     - ``egress_*``
+     - ``core_clk``
+     - 400
+   * - ``camden_ba``
+     - ``ahb_*``, ``irq``
+     - ``fabric_clk``
+     - 1,100
+   * - ``camden_ba``
+     - ``scan_in``, ``scan_out`` in ``shift``
+     - both
+     - 2,500
+   * - ``ba_lane``
+     - ``scatter_*``, ``drain_*``, ``cfg_*``, ``status_overflow``
+     - ``core_clk``
+     - 650
+   * - ``ba_parser``
+     - ``tag_*``
+     - ``core_clk``
+     - 650
+   * - ``ba_parser``
+     - ``ingress_*``
+     - ``core_clk``
+     - 500
+   * - both partitions
+     - ``scan_in``, ``scan_out`` in ``func``, and in ``shift``
+     - ``core_clk``
+     - 650, and 6,000
+
+The reference of each budget on the routed build of commit e1dde30, as
+sign-off measures it (the mean over the level's rising-edge registers,
+midway between early and late arrival, in ps from the level's own clock
+pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Mean arrival at SS
+     - Mean arrival at FF
+   * - ``camden_ba``
+     - ``core_clk``
+     - 354.3
+     - 204.8
+   * - ``camden_ba``
+     - ``fabric_clk``
+     - 115.7
+     - 64.5
+   * - ``ba_parser``
+     - ``core_clk`` (from its own pin)
+     - 217.5
+     - 113.3
+   * - ``ba_lane``
+     - ``core_clk`` (from its own pin)
+     - 237.1
+     - 137.4
+
+An integrator who references the budgets to the ``core_clk`` pin instead adds
+the latency of the block's boundary registers. On the same build, from flat
+timing with every level's extracted parasitics, they are clocked at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - SS (ps after the ``core_clk`` pin)
+     - FF (ps after the ``core_clk`` pin)
+   * - ingress input registers (in the parser)
+     - 516
+     - 375.9 to 385.0 (mean 380.5)
+     - 203.3 to 213.3 (mean 206.3)
+   * - ``ingress_ready`` register (in the parser)
+     - 1
+     - 377.6
+     - 213.2
+   * - egress registers (in the hub)
+     - 258
+     - 341.1 to 358.1 (mean 353.4)
+     - 195.9 to 228.8 (mean 208.7)
+
+For example, the egress budget gives the chip's path from the pin to its
+register 400 ps, so ``egress_data`` must reach the pin within
+1,000 - 400 - 30 = 570 ps of the top's mean arrival, about 354 + 570 = 924 ps
+after the ``core_clk`` pin edge at SS. The figures are those of the flat timing run's arrival report
+(``build/checks_flat/func_SS_arrival.txt``) and of each level's sign-off
+report, which ``make signoff`` writes.
+
 Partition ports
 ---------------
 

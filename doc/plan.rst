@@ -581,9 +581,11 @@ The lane's height is set by its two macro rows (2 x 42 um) and the band
 between them. A bank's pins land on tracks only if its origin sits on both
 the 0.27 um rows and the 48 nm M4 tracks, a 2.16 um grid, so the north row
 starts at 69.12 um. That makes the band 27.12 um and the lane 412 rows
-(111.24 um) tall. Its width is the four macro columns (4 x 16.72 = 66.88 um,
-with two sites between the back-to-back banks 1 and 2) and channels of 9, 12
-and 31 um, rounded up to the site grid. The mouths of the middle and east
+(111.24 um) tall. Its width is the four macro columns (4 x 16.72 = 66.88 um)
+and channels of 9, 12 and 31 um, 118.88 um rounded up to 2,202 sites
+(118.908 um). Each column's origin is rounded up to the site grid and banks
+1 and 2 keep two sites between them, so the columns end at x = 88.054 and
+the pin channel is 30.854 um wide. The mouths of the middle and east
 channels set the first two, since the lane's detailed route closed only with
 them that wide (run record Lane routability). The pin channel takes the rest
 of the area that 54% needs. At 29 um it left the routed lane at 55.8%
@@ -732,8 +734,8 @@ M4 and M5 have a pitch of 48 nm.
      - 1,676 (838)
      - 41%
    * - top, north edge over the centre column
-     - ``ingress_*`` 259, ``core_clk``
-     - 260
+     - ``ingress_*`` 259, ``core_clk``, ``core_rst_n``
+     - 261
      - M5
      - 1,676 (838)
      - 31%
@@ -744,9 +746,9 @@ M4 and M5 have a pitch of 48 nm.
      - 1,676 (838)
      - 32%
    * - top, west edge (111.24 um)
-     - AHB 93, ``irq``, ``fabric_clk``, two resets, ``scan_en``,
+     - AHB 93, ``irq``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``,
        ``test_mode``, scan 18
-     - 117
+     - 116
      - M4
      - 2,317 (1,158)
      - 10%
@@ -855,6 +857,10 @@ path across the levels in both modes at both corners.
      - 333.9 to 376.4
      - 189.2 to 227.2
      -
+   * - mean after the ``core_clk`` pin: top, parser, lanes
+     - 354.4, 381.2, 392.4 to 403.4
+     - 204.8, 207.2, 227.6 to 235.8
+     -
    * - skew inside the lane, the parser, the top
      - 21.3, 11.6, 42.5
      - 12.5, 13.9, 38.0
@@ -869,10 +875,12 @@ path across the levels in both modes at both corners.
      - 100
 
 The figures are from ``make tap-report`` on the build of commit e1dde30,
-with extracted wires and the partitions' timing views. The skew across
-partitions is the latest register of any level less the earliest, so the
-top's own registers, about 40 ps earlier than the partitions', take most of
-it. The leaf-root match of Clocking keeps them there.
+with extracted wires and the partitions' timing views, and the means from
+flat timing of the same build with every level's extracted parasitics. The
+skew across partitions is the latest register of any level less the
+earliest. The top's own registers come about 40 ps before the lanes' and
+27 ps before the parser's at SS, so they set its lower end. That is as close
+as the leaf-root sources and sizes of Clocking bring them.
 
 Hold cells
 ~~~~~~~~~~
@@ -896,15 +904,21 @@ through with the measured FF arrivals of the table above.
      - Cells per bit
      - Bits
      - Area (um2)
-   * - ingress pins to the parser's input registers (parser budget)
+   * - ingress pins to the parser's input registers, parser's budget
      - parser mean 113.3, up to 113.8
      - 32, about 10
      - 1 x HB4
      - 258
      - 26, in the parser
+   * - the same paths, block's budget
+     - top mean 204.8, up to 213.3
+     - 49, about 10
+     - 2 x HB4
+     - 258
+     - 53, in the parser
    * - ``egress_ready`` to the hub's output register
-     - top mean 215.0, up to 227.2
-     - 54, about 10
+     - top mean 204.8, up to 228.8
+     - 66, about 10
      - 2 x HB4
      - 1
      - 0.2
@@ -912,20 +926,26 @@ through with the measured FF arrivals of the table above.
      - from 189.2, up to 239.3, sharing 46 ps of trunk
      - 87, 36
      - 2 x HB4
-     - 2 x 360
-     - 147, in channels B and C
+     - 2 x 285 (scatter 249, ``drain_ready``, configuration 28, scan 7)
+     - 116, in channels B and C
    * - lanes 1 and 2 to the hub
      - from 223.4, up to 227.2, sharing 46 ps
      - 42, 36
      - 1 x HB1 (0.058 um2)
-     - 2 x 270
-     - 31
+     - 2 x 283 (drain 266, ``scatter_ready``, ``status_overflow`` 16)
+     - 33
    * - parser to hub, lane 0 to AHB core registers
      - from 201.3, up to 227.2, sharing 50 ps of the parser leg
      - 62, 36
      - 1 x HB4
      - 322 + 42
      - 37
+   * - configuration stage to lanes 0 and 3, in the same channel
+     - from 189.2, up to 239.3, sharing 46 ps
+     - 87, 36
+     - 2 x HB4
+     - 2 x 28
+     - 11, in channels A and D
    * - hub and lanes 0 and 3, AHB core registers and lanes 1 to 3
      - long wires with repeaters
      - met by wire delay
@@ -940,9 +960,15 @@ through with the measured FF arrivals of the table above.
      - 6
 
 The launch and capture times are the extremes of each group, so the table is
-an upper bound for most bits. By this estimate the top needs about 220 um2 of
-hold cells and the parser about 26 um2 on its ingress inputs, where the old
-pin-referred reading asked for seven cells a bit (184 um2). The routed build
+an upper bound for most bits. By this estimate the top needs about 200 um2 of
+hold cells and the parser about 53 um2 on its ingress inputs, where the old
+pin-referred reading asked for seven cells a bit (184 um2). The ingress
+inputs are bound by the block's budget, because the top's mean arrival lies
+before the parser's. At SS the same paths need
+1.05 x 385.0 - 0.95 x 354.4 + 20 = 88 ps, which two delay cells of about
+60 ps each at SS cover. The table is worked at FF only. Hold at SS, and every
+path across the levels at both corners, is judged by sign-off and flat
+timing (hold +22.9 ps at SS and +7.1 ps at FF on the build of e1dde30). The routed build
 has more in the partitions, because hold repair also pads the fakeram inputs
 (about 50 ps each) and pads paths that meet hold by less than its margin. The hold-buffer check (``make hold-buffers``)
 reads them on the routed databases of commit e1dde30:
@@ -971,20 +997,22 @@ reads them on the routed databases of commit e1dde30:
      - 5.45%
      - under 10%
 
-The ingress setup check keeps its margin with one delay cell a bit. With 450
-ps outside the block, the data arrives at the parser's input registers
-about 450 + 36 + 20 = 506 ps after the reference edge and is captured at
-1,000 - 30 ps, less the OCV on the capture clock.
+The ingress setup check keeps its margin with two delay cells a bit. With
+450 ps outside the block, the data arrives at the parser's input registers
+about 450 + 2 x 60 + 20 = 590 ps after the reference edge at SS, and is
+captured 1,000 - 30 ps after it, plus the 27 ps by which the parser's mean
+follows the top's, less the OCV on the capture clock.
 
 IR drop
 ~~~~~~~
 
 The static drop limit of 3% per rail is split between the levels, since
-their drops add. Each partition's own grid may drop 2% (14 mV at 0.7 V),
-measured from its M5 supply pins. The top's grid may drop 1% (7 mV), measured
+their drops add. Each partition's own grid may drop 2% (12.6 mV at the slow
+corner's 0.63 V), measured from its M5 supply pins. The top's grid may drop
+1% (6.3 mV), measured
 from the M9 straps to the partitions' M5 pins. The analysis takes each
 256x64 macro at 2.5 mW and each 64x64 macro at 1.5 mW, so 23 mW per lane
-(about 33 mA at 0.7 V) on top of the logic, whose power comes from the
+(about 36.5 mA at 0.63 V) on top of the logic, whose power comes from the
 workload run's activity.
 
 The top's grid has M9 straps (1.6 um, VDD and VSS every 10 um) and M8
@@ -1010,22 +1038,25 @@ under Strip. Records enter at the north edge of the centre column and go
 straight down into the parser, the hub sits over the egress pins at the
 south edge, and the AHB-Lite pins, the test pins, ``fabric_clk`` and
 ``fabric_rst_n`` are on the west edge. ``core_rst_n`` enters at the north edge
-among the ingress pins, because it gates ``ingress_ready`` in the parser
-within that port's budget. ``core_clk`` enters at (303.0, 111.2), the centre of the
-centre column's north edge.
+among the ingress pins (at x = 272.7), because it gates ``ingress_ready`` in
+the parser. The parser's own ``core_rst_n`` pin is on its south edge with its
+other control pins, and the path from the block's pin through the parser to
+``ingress_ready`` is held by its own bound of one period, not by the port
+budget. ``core_clk`` enters at (312.8, 111.2), the centre of the centre
+column's north edge.
 
 Lanes 0 and 1 are placed as drawn (R0), with their pins on the east edge.
 Lanes 2 and 3 are the same abstract mirrored about the y axis (MY), with
 their pins on the west edge, so every lane faces the centre column. Each
 lane's pins face a top channel (A, B, C or D), where the top places the
-lane's repeaters, the configuration registers and, in channels B and C, the
-hold delay cells of the short hops.
+lane's repeaters, the configuration registers and the hold delay cells of
+the short hops (most of them in channels B and C).
 
 Lane floorplan
 ~~~~~~~~~~~~~~
 
 The coordinates are those of ``u_lane0``'s core as drawn, rounded to 0.1 um,
-with the pin edge at x = 116.9.
+with the pin edge at x = 118.9.
 
 .. list-table::
    :header-rows: 1
@@ -1060,7 +1091,7 @@ with the pin edge at x = 116.9.
      - as column 1
      - ``u_bank_b0_3``, ``u_bank_b1_3``, R0, pins west
    * - pin channel
-     - 88.1 to 116.9
+     - 88.1 to 118.9
      - 0 to 111.2
      - ``u_lengths_b0`` (y 82.1 to 110.1) and ``u_lengths_b1`` (y 0 to
        28.0) at x 88.1 to 96.4, MY with pins facing east; every partition
@@ -1158,8 +1189,11 @@ size and keeps the one that brings both groups' mean arrival closest to the
 partitions' mean register arrival (tap arrival plus the timing view's own
 insertion), because the top's registers and the partitions' together make
 the skew across partitions. With the lanes at 119.3 um, matching the two
-groups only to each other hung the AHB root on the pin's net and brought the
-top's registers 40 ps early, 102.0 ps of skew across partitions at SS. The
+groups only to each other hung the AHB root on the pin's net, and the top's
+registers came about 70 ps before the lanes' (102.0 ps of skew across
+partitions at SS). Matched to the partitions, they come about 40 ps before
+the lanes' and 27 ps before the parser's (79.1 ps across partitions), which
+is the closest that the sources and sizes reach. The
 hops between the hub and lanes 1 and 2 get hold delay cells in the top's
 channels where repair finds them short. The tap report lists every tap's
 arrival and every neighbour path's hold slack at SS and FF.
@@ -1177,7 +1211,7 @@ has 1,000 - 30 = 970 ps, which we split between the partition and the top.
 The partition side needs about 120 ps (60 ps clock-to-output, the reset gate
 on valid and ready and a pin buffer, or on inputs a pin buffer, the slice's
 enable logic and 30 ps setup) and gets 320 ps. The top side needs about
-320 ps with 5% derate (60 ps clock-to-output, about 170 ps for up to 210 um of
+320 ps with 5% derate (60 ps clock-to-output, about 180 ps for up to 222 um of
 repeated M6 from lane 0's or lane 3's pin edge to the far side of the hub,
 60 ps of scatter or merge logic, and setup) and gets 650 ps, which also covers
 the tap spread and the skew across partitions.
@@ -1204,12 +1238,17 @@ the tap spread and the skew across partitions.
      - 650, 0
      - 320
    * - ``scan_in``, ``scan_out`` in ``shift`` (10 ns period)
-     - 2,500 each way
-     - 7,470
+     - 6,000 each way
+     - 3,970
 
 The budgets count from the partition's mean clock arrival at its registers,
 so a partition's own tree depth is not charged to the top. In ``shift`` the
-functional ports keep their ``func`` numbers. The first synthesis met every
+functional ports keep their ``func`` numbers. The scan ports are the one
+place where a partition's port meets another partition's port with no top
+register between them, since the chains run from the parser through the four
+lanes. One partition's outside is then the other's inside, so each side gets
+6,000 ps outside and 3,970 ps inside, and two insides and up to 2,000 ps of
+top wire fit the 9,970 ps hop. The first synthesis met every
 lane port with margin. The tightest partition-side path was the reset-gated
 valid and ready output (about 230 of the 320 ps), and the tightest top-side
 path ran from the merge slice to ``u_lane0/drain_ready`` (met with no margin
