@@ -109,3 +109,10 @@ lane_groute_rule,2026-12-23,b85108b,ba_lane,groute,-14.0,-32.6,,101,,,,,"placeme
 lane_groute_rule,2026-12-23,b85108b,ba_lane,cts,35.0,0.0,7.5,97,,,,,"trial: tree stage on the placement of b85108b; 823 hold cells (972); router's table 100 on its database; routing and sign-off not run"
 lane_groute_rule,2026-12-23,b85108b,ba_lane,groute,-38.0,-423.3,,7286,,,,,"bad input: placement of b85108b with M2-M5 blocked in the band (30,48)-(40,62) um; 4899 over the real tracks, 4876 away from pin edges; stage fails as it should"
 lane_groute_rule,2026-12-23,9f4c3e0,ba_lane,route,,,,92,1,,,,"bad input: copy of the routing stage with the detailed route replaced by a report of one violation, on 4_cts.odb of b6cc72c; stage fails as it should; global route 121 then 92 over the adjusted capacity as in the recorded run"
+closure_lane_width,2026-12-23,190fdcb,ba_lane,final,38.5,0.0,10.6,,0,3818,,53.5,"pin channel 29 to 31 um, die 119.34 x 111.24 (13,275 um2); flow's own slack after the ECO; utilisation check seen to fail on the lane of fdab9f8 (55.8%)"
+closure_top_old_match,2026-12-23,190fdcb,camden_ba,final,-0.0,0.0,8.0,,0,,,,"first top on the 119.34 um lanes: tap report SS FAIL, skew across partitions 102.0 ps; top's registers 311.1-352.5 ps"
+closure_leaf_match,2026-12-23,e1dde30,camden_ba,final,25.1,0.0,7.5,,0,4406,,,"leaf roots matched to the partitions' register arrival: skew across 79.1 SS, 49.6 FF; tap report PASS"
+closure_signoff_e1dde30,2026-12-23,e1dde30,all,signoff,,,,,,,,,"whole sign-off: lane PASS 29, parser PASS 28, top FAIL on record only (setup 52.4 to 28.0 ps)"
+closure_place_fix,2026-12-23,04b2979,ba_lane,eco,-3.4,-33.8,12.0,,0,,,,"placement fix of b85108b routed: tree skew 55.9 ps at SS after routing, FF hold -9.8 before the ECO; reverted in 6fccda0"
+closure_groute_cts,2026-12-23,85716c7,ba_lane,groute,6.5,0.0,,187,,,,,"global routing stage on 4_cts.odb: 0 over the real tracks; on 3_place.odb of the same build 12 over away from pin edges (fails)"
+closure_record,2026-12-23,32e4a20,all,signoff,,,,,,,,,"whole sign-off --record on the build of e1dde30 with the shift budgets of 385924e: lane PASS 28 (+40.3/+10.3), parser PASS 27 (+41.7/+8.2), top PASS 29 (+28.0/+7.1); flat timing, targets and tap report PASS"

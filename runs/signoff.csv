@@ -1,19 +1,19 @@
 name,figure,value
 ba_lane,bench_cycles,6837
 ba_lane,bench_throughput_pct,96
-ba_lane,cell_area_um2,3858.87
-ba_lane,core_area_um2,13005.1
-ba_lane,die_area_um2,13053.1
+ba_lane,cell_area_um2,3818.37
+ba_lane,core_area_um2,13227.3
+ba_lane,die_area_um2,13275.4
 ba_lane,excepted_endpoints,2582
 ba_lane,exceptions,8
-ba_lane,hold_slack_ns,0.009676
+ba_lane,hold_slack_ns,0.010334
 ba_lane,max_delays_ns,11
 ba_lane,period_ns,1
-ba_lane,power_mw,38.8338
-ba_lane,setup_slack_ns,0.040495
+ba_lane,power_mw,38.7899
+ba_lane,setup_slack_ns,0.040294
 ba_lane,synth_cells,18022
 ba_lane,timed_endpoints,24739
-ba_lane,wire_length_um,233408
+ba_lane,wire_length_um,230940
 ba_parser,bench_cycles,6837
 ba_parser,bench_throughput_pct,96
 ba_parser,cell_area_um2,2448.42
@@ -31,16 +31,16 @@ ba_parser,timed_endpoints,16007
 ba_parser,wire_length_um,89995.8
 camden_ba,bench_cycles,6837
 camden_ba,bench_throughput_pct,96
-camden_ba,cell_area_um2,4488.88
-camden_ba,core_area_um2,54164.8
-camden_ba,die_area_um2,67668.4
+camden_ba,cell_area_um2,4406.34
+camden_ba,core_area_um2,54855.6
+camden_ba,die_area_um2,68557.4
 camden_ba,excepted_endpoints,6874
 camden_ba,exceptions,18
-camden_ba,hold_slack_ns,0.010233
+camden_ba,hold_slack_ns,0.007142
 camden_ba,max_delays_ns,15.5
 camden_ba,period_ns,1
-camden_ba,power_mw,167.152
-camden_ba,setup_slack_ns,0.052415
+camden_ba,power_mw,166.642
+camden_ba,setup_slack_ns,0.028018
 camden_ba,synth_cells,15120
 camden_ba,timed_endpoints,29306
-camden_ba,wire_length_um,484662
+camden_ba,wire_length_um,482180
