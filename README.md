@@ -24,7 +24,8 @@ the top runs no wires over the east end lane (runs/layout_picture.rst).
 outline goals, every own check passing and `signoff/pending` empty.** The
 figures below are from the routed build of e1dde30 with the constraints of
 385924e, signed off with `--record` at c25da41 (runs/closure.rst). The
-make signoff and `signoff run --release` from a clean checkout of the release commit follow in runs/release_1_0.rst.
+runs from a clean checkout of the release commit (`make signoff`,
+`signoff run --release`, `make handoff` and CI) are in runs/release_1_0.rst.
 The RTL is frozen at commit 5651fe6 (runs/rtl_freeze.rst).
 
 ## Targets and results
