@@ -1,0 +1,723 @@
+Camden-BA integration notes
+===========================
+
+Camden-BA is the input batch assembler that sits between the host-interface
+block and the embedding-lookup cluster. It is an ASAP7 block of 616.302 x
+111.24 um with a 1.0 GHz core clock (``core_clk``) and a 400 MHz AHB-Lite
+clock (``fabric_clk``). The top level ``camden_ba`` holds the hub, the
+AHB-Lite registers and the clock tree around five hardened partitions, one
+parser (``u_parser``, cell ``ba_parser``) and four lanes (``u_lane0`` to
+``u_lane3``, cell ``ba_lane``).
+
+Unless a table says otherwise, every figure here comes from the routed build
+of commit 32e4a20 and the runs made on it, which are the sign-off of each
+level (``build/signoff_LEVEL/report.json``), the tap report
+(``build/camden_ba/tap_report_SS.txt`` and ``_FF.txt``), flat timing
+(``build/checks_flat/``), the partitions' port arrival reports
+(``build/LEVEL/port_arrival.log``) and the layout itself
+(``build/camden_ba/6_final.def``). Each table names its file. Port behaviour
+is defined in the interface specification (Camden-BA interface), and the
+reasons behind the floorplan, grid and tree are in the plan (Camden-BA plan).
+
+Outline and neighbours
+----------------------
+
+The die is 616.302 x 111.24 um. The core is inset by four sites (0.216 um) on
+the west and east edges and runs the full height, so it spans x = 0.216 to
+616.086 um. The strip lies with its long side east to west. The
+host-interface block abuts the north edge, where records enter, and the
+lookup cluster abuts the south edge, where sub-batches leave. The AHB-Lite
+port, ``fabric_clk``, ``fabric_rst_n`` and the test pins are on the west
+edge, and the east edge has no pins.
+
+The partitions are placed as follows (``6_final.def``, COMPONENTS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - x (um)
+     - y (um)
+     - Orientation
+   * - ``u_lane0``
+     - ``ba_lane``
+     - 12.096 to 131.436
+     - 0 to 111.24
+     - R0
+   * - ``u_lane1``
+     - ``ba_lane``
+     - 141.264 to 260.604
+     - 0 to 111.24
+     - R0
+   * - ``u_parser``
+     - ``ba_parser``
+     - 272.592 to 353.052
+     - 50.49 to 109.08
+     - R0
+   * - ``u_lane2``
+     - ``ba_lane``
+     - 364.716 to 484.056
+     - 0 to 111.24
+     - MY
+   * - ``u_lane3``
+     - ``ba_lane``
+     - 493.884 to 613.224
+     - 0 to 111.24
+     - MY
+
+Lanes 2 and 3 are mirrored so that every lane's pin edge faces the centre
+column. The hub sits under the parser, over the egress pins.
+
+Pin map
+~~~~~~~
+
+The counts were taken from the PINS section of
+``build/camden_ba/6_final.def``. Layers are as drawn. North pins lie at
+y = 111.198 um, south pins at y = 0.042 um and west pins at x = 0.042 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``ingress_valid``, ``ingress_data[255:0]``, ``ingress_last``,
+       ``ingress_ready``
+     - north
+     - M5
+     - 259
+     - x = 280.812 to 341.964
+   * - ``core_rst_n``
+     - north
+     - M5
+     - 1
+     - x = 272.652
+   * - ``core_clk``
+     - north
+     - M5
+     - 1
+     - x = 312.828
+   * - ``egress_*`` (268 out) and ``egress_ready``
+     - south
+     - M5
+     - 269
+     - x = 279.180 to 347.244
+   * - AHB-Lite (``ahb_*``, 59 in and 34 out)
+     - west
+     - M4
+     - 93
+     - y = 2.124 to 109.164
+   * - ``irq``
+     - west
+     - M4
+     - 1
+     - y = 4.428
+   * - ``fabric_clk``
+     - west
+     - M4
+     - 1
+     - y = 8.652
+   * - ``fabric_rst_n``
+     - west
+     - M4
+     - 1
+     - y = 4.812
+   * - ``scan_en``, ``test_mode``
+     - west
+     - M4
+     - 2
+     - y = 46.572 and 54.348
+   * - ``scan_in[8:0]``
+     - west
+     - M4
+     - 9
+     - y = 50.220 to 108.300
+   * - ``scan_out[8:0]``
+     - west
+     - M4
+     - 9
+     - y = 2.028 to 99.660
+
+That makes 261 pins on the north edge, 269 on the south edge and 116 on the
+west edge, 646 signal pins in all, plus the two supply pins described
+below. The pin names and widths match the interface specification, section
+Top-level ports.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. Its pins are the top's M9 straps,
+which run the full height of the die (``flow/camden_ba/power.tcl``, checked
+against the PINS and SPECIALNETS sections of ``6_final.def``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres (x, um)
+   * - VSS
+     - M9, vertical
+     - 62
+     - 1.6
+     - 10.0
+     - 4.216 to 614.216
+   * - VDD
+     - M9, vertical
+     - 61
+     - 1.6
+     - 10.0
+     - 7.416 to 607.416
+
+The chip's grid must land on these straps at the same pitch and offset.
+VSS also carries one M8 pin shape along the south edge, where the south M8
+strap meets the die boundary.
+
+Under M9 the top has horizontal M8 pairs, each a VSS and a VDD strap of
+0.6 um with 0.5 um between them (VSS below). There are 13 pairs: one along
+each long edge (VSS at y = 0.3 and 109.54 um) and eleven every 10 um
+between them (VSS at y = 5.07 to 105.07 um), one of which crosses the lanes
+at their mid-height (55.07 and 56.17 um). The M8 straps drop to the top's
+own M5 straps and to every partition M5 strap that they cross. The top
+routes its signals on M2 to M7, so M8 and M9 carry power only.
+
+The static IR drop limit of 3% per rail is shared between the levels, since
+their drops add. Each partition may drop 2% from its own M5 supply pins, and
+the top 1% from the M9 straps to the partitions' M5 pins. The figures below
+are sign-off's static analysis with ideal supplies at the pins
+(``ir_drop_pct`` and the ``ir`` check's items of each level's
+``report.json``, sign-off of the build of commit 32e4a20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Supply pins
+     - VDD
+     - VSS
+   * - ``ba_lane``
+     - 2%
+     - M5 straps
+     - 0.369% (2.58 mV)
+     - 0.349% (2.44 mV)
+   * - ``ba_parser``
+     - 2%
+     - M5 straps
+     - 1.042% (7.29 mV)
+     - 0.183% (1.28 mV)
+   * - ``camden_ba``
+     - 1%
+     - M9 straps
+     - 0.774% (5.42 mV)
+     - 0.726% (5.08 mV)
+
+Sign-off states the drop as a share of the nominal 0.7 V. Against the 0.63 V
+of the slow corner the limits are 12.6 mV in a partition and 6.3 mV in the
+top, and every figure is inside them. The worst VDD drops of the top and the
+parser add to 12.7 mV, under the 18.9 mV that 3% allows at 0.63 V. The top's
+worst VDD point is over ``u_lane3`` at its mid-height (555.8, 55.6).
+
+On the bench workload at TT the block draws 166.64 mW (sign-off's ``power_mw``
+of ``camden_ba``, which counts each lane at the 38.79 mW and the parser at
+the 4.29 mW of their own runs). The SRAMs' power is what their Liberty views
+state, 33.63 mW in each lane on the workload (``macro_power_mw`` of
+``ba_lane``), where the plan's IR drop section takes 23 mW. The power and IR
+figures are therefore estimates.
+
+Clocks
+------
+
+``core_clk`` enters on M5 at the middle of the north edge, at
+(312.828, 111.198), above the centre column. It drives an H-tree on M6 and
+M7 that ends in one tap per partition, the partition's own ``core_clk`` pin
+at the middle of its north edge. The top's own registers hang on two leaf
+roots that take the clock ahead of the taps. ``fabric_clk`` enters on M4 at
+the west edge (y = 8.652 um) and has a small tree of its own in the AHB
+region. The two clocks are asynchronous. The plan, section Clocking,
+describes the tree.
+
+The tap report times the tree on the routed top with extracted wires and
+the partitions' timing views (``build/camden_ba/tap_report_SS.txt`` and
+``tap_report_FF.txt``, tap report of the build of commit 32e4a20). Arrivals
+are midway between early and late, in ps after the ``core_clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - taps (the five partition clock pins)
+     - 178.1 to 184.6
+     - 99.3 to 102.7
+     -
+   * - tap arrival spread
+     - 6.6
+     - 3.4
+     - 15
+   * - insertion delay to any register
+     - 413.0
+     - 238.8
+     - 595
+   * - skew across partitions
+     - 79.1
+     - 49.6
+     - 100
+   * - worst neighbour hold slack (top to parser)
+     - +36.7
+     - +7.6
+     - 0
+
+Latency assumed by the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the registers of
+the level that owns the port (interface specification, section Port
+timing). For the block's own ports that is the mean arrival at the top's
+registers, measured from the block's clock pin. The chip is expected to
+balance its tree to that latency, so that its registers next to the block's
+ports are clocked near the same mean. Sign-off measures the means as
+``clock_arrival_CLOCK_func_CORNER_ns`` (``report.json`` of each level,
+sign-off of the build of commit 32e4a20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock, measured from
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``camden_ba``
+     - ``core_clk``, the block's pin
+     - 354.3
+     - 258.1
+     - 204.8
+   * - ``camden_ba``
+     - ``fabric_clk``, the block's pin
+     - 115.7
+     - 82.5
+     - 64.5
+   * - ``ba_parser``
+     - ``core_clk``, the parser's own pin
+     - 217.5
+     - 150.1
+     - 113.3
+   * - ``ba_lane``
+     - ``core_clk``, the lane's own pin
+     - 237.1
+     - 172.6
+     - 137.4
+
+The block's port budgets therefore assume a ``core_clk`` latency of
+354.3 ps at SS and 204.8 ps at FF, and a ``fabric_clk`` latency of 115.7 ps
+and 64.5 ps. As an example, the ingress budget gives the host-interface
+block 450 ps from its register to the pin, and a minimum of 0 ps. With its
+register clocked 354.3 ps after the ``core_clk`` pin edge at SS,
+``ingress_data`` must reach the pin by 804.3 ps after that edge, and must
+not change before 354.3 ps after it. The egress example is worked in the
+interface specification, section Port timing.
+
+Boundary registers referred to the pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An integrator who references the budgets to the ``core_clk`` pin instead
+needs the latency of the block's boundary registers. Flat timing reads every
+level's routed netlist with its extracted parasitics and reports them in
+ps after the ``core_clk`` pin (``build/checks_flat/func_SS_arrival.txt`` and
+``func_FF_arrival.txt``, flat timing of the build of commit 32e4a20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - SS (ps)
+     - FF (ps)
+   * - ingress input registers (in the parser)
+     - 516
+     - 375.9 to 385.0 (mean 380.5)
+     - 203.3 to 213.3 (mean 206.3)
+   * - ``ingress_ready`` register (in the parser)
+     - 1
+     - 377.6
+     - 213.2
+   * - egress registers (in the hub)
+     - 258
+     - 341.1 to 358.1 (mean 353.4)
+     - 195.9 to 228.8 (mean 208.7)
+   * - all of the top's own registers
+     - 6,302
+     - 339.2 to 384.8 (mean 354.4)
+     - 191.4 to 241.7 (mean 204.8)
+
+The same run passed in both modes at both corners, with setup at +27.3 ps
+(func SS) and hold at +7.1 ps (func FF) as its worst slacks
+(``build/checks_flat/func_SS.log`` and ``func_FF.log``).
+
+The partitions' own port registers, in ps after the partition's clock pin,
+are reported by ``make port-arrival-LEVEL`` (``build/LEVEL/port_arrival.log``,
+build of commit 32e4a20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Port registers
+     - SS (ps)
+     - FF (ps)
+   * - ``ba_parser``
+     - 839
+     - 213.2 to 223.1 (mean 217.0)
+     - 110.0 to 121.8 (mean 114.9)
+   * - ``ba_lane``
+     - 810
+     - 227.1 to 249.6 (mean 234.5)
+     - 129.0 to 141.3 (mean 135.0)
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchroniser in each domain that uses them. What each reset clears,
+and what is seen at the ports in the first cycles after it, is stated in the
+interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Domain
+     - Minimum length
+   * - ``core_rst_n``
+     - north edge, M5, x = 272.652 um
+     - ``core_clk``
+     - 20 ``core_clk`` cycles and 8 ``fabric_clk`` cycles
+   * - ``fabric_rst_n``
+     - west edge, M4, y = 4.812 um
+     - ``fabric_clk``
+     - 20 ``core_clk`` cycles and 8 ``fabric_clk`` cycles
+
+Both clocks must run while either reset is held. At the nominal clocks the
+minimum is 20 ns. ``core_rst_n`` enters among the ingress pins because it
+gates ``ingress_ready`` and ``egress_valid`` directly, and that path is
+constrained to one ``core_clk`` period from the pin. The assertion of
+either reset must reach the ``core_clk`` registers within 2 ns and the
+``fabric_clk`` registers within 2.5 ns of the pin (``sdc/camden_ba.func.sdc``).
+The resets have no hold requirement, because their release is synchronised.
+
+Scan and test mode
+------------------
+
+Scan is full, with one chain set per clock domain. Chains 0 to 7 run on
+``core_clk``. Chain ``c`` enters at ``scan_in[c]``, passes the parser, lanes
+0 to 3 and the top's core-domain flops, and leaves at ``scan_out[c]``, with a
+lock-up latch at each of the five steps between partitions and the top.
+Chain 8 runs on ``fabric_clk`` through the AHB slave and the fabric half of
+the register bridge. The SRAMs are not in the chains. The lengths below were
+counted from the scan stage's logs of each level (``build/LEVEL/3_place.log``,
+build of commit 32e4a20), whose segment lengths add up as shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Parser
+     - Each lane
+     - Top
+     - Flops
+     - Lock-up latches
+   * - 0
+     - ``core_clk``
+     - 478
+     - 703
+     - 788
+     - 4,078
+     - 5
+   * - 1
+     - ``core_clk``
+     - 479
+     - 704
+     - 788
+     - 4,083
+     - 5
+   * - 2
+     - ``core_clk``
+     - 479
+     - 703
+     - 788
+     - 4,079
+     - 5
+   * - 3
+     - ``core_clk``
+     - 479
+     - 704
+     - 788
+     - 4,083
+     - 5
+   * - 4
+     - ``core_clk``
+     - 478
+     - 704
+     - 787
+     - 4,081
+     - 5
+   * - 5
+     - ``core_clk``
+     - 479
+     - 703
+     - 787
+     - 4,078
+     - 5
+   * - 6
+     - ``core_clk``
+     - 479
+     - 704
+     - 787
+     - 4,082
+     - 5
+   * - 7
+     - ``core_clk``
+     - 479
+     - 704
+     - 787
+     - 4,082
+     - 5
+   * - 8
+     - ``fabric_clk``
+     -
+     -
+     - 99
+     - 99
+     -
+
+The chains hold 32,745 scan flops. The modes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``core_clk``
+     - ``fabric_clk``
+     - Scan port budget (ps, each way)
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 GHz
+     - 400 MHz, asynchronous
+     - 450 (chains 0 to 7), 1,100 (chain 8)
+   * - ``shift``
+     - 1
+     - 1
+     - 100 MHz
+     - 100 MHz
+     - 2,500
+
+In ``shift`` the clock gates are open, so every flop is clocked, and the
+functional ports keep their ``func`` budgets. ``test_mode`` hands each reset
+pin straight to the registers, past the synchronisers, so the tester must
+hold both resets still while it shifts. Both pins must be tied low in
+functional use.
+
+Partition abstracts and timing models
+-------------------------------------
+
+The top reads each partition through an abstract and three timing models,
+written by ``make abstract-ba_lane`` and ``make abstract-ba_parser`` from the
+partition's routed database (``build/LEVEL/views/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``ba_lane``
+     - ``ba_parser``
+   * - LEF outline
+     - 119.34 x 111.24 um
+     - 80.46 x 58.59 um
+   * - LEF signal pins
+     - 580 on M4 at the east edge as drawn, ``core_clk`` on M5 at the north
+       edge
+     - 260 on M5 at the north edge, 341 on M5 at the south edge
+   * - LEF supply pins
+     - VDD and VSS, 22 full-height M5 straps each
+     - VDD and VSS, 15 full-height M5 straps each
+   * - LEF obstructions
+     - M1 to M5 and the device layers, cut back to the outline
+     - as the lane
+   * - Liberty
+     - ``ba_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``ba_parser_SS.lib``, ``_TT.lib``, ``_FF.lib``
+
+The three corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C), as the models' nominal conditions state. Each model is timed on the
+extracted wires and the built clock tree, so its clock pin carries the
+partition's own insertion, and its port arcs follow the partition's own
+constraints. Each corner is written in a session of its own, because with
+several corners loaded the fast model took the slow corner's
+clock-to-output and hid hold misses at the top. The partitions' budgets
+count from their own registers' mean arrival after their own clock pin
+(see Latency assumed by the port budgets).
+
+The SRAMs (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical
+timing view only, which serves every corner. The lane's constraints give
+them a 10% derate each way (0.90 early, 1.10 late) against the 5% of every
+other cell. Every path through an SRAM, in the lane's sign-off, in its SS
+and FF models and in flat timing, is therefore an estimate.
+
+Regenerating the core_clk tree
+------------------------------
+
+The H-tree is not drawn by hand. ``flow/camden_ba/htree.tcl`` reads the
+placed top: the ``core_clk`` pin's position, and each partition's bounding
+box, halo and ``core_clk`` pin. From these it places one trunk buffer in
+each channel beside the parser, a branch point midway between the taps of
+each side's two lanes, and the parser's leg under the parser. It stops with
+an error when a buffer point falls over a partition or a side does not hold
+exactly two lanes. The top's tree stage (``flow/camden_ba/cts.tcl``) sources
+it, builds the leaf trees, then runs ``leaf_match.tcl``, which picks where
+each leaf root takes the clock, and ``tap_match.tcl``, which sizes the leg
+buffers for the least tap spread.
+
+After a change to the strip's floorplan (``flow/camden_ba/floorplan.tcl``,
+``pins.tcl``) or to a partition's outline, the following must run again.
+Each stage reruns when the content of one of its inputs changes, so the
+first target below rebuilds every stage in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+   * - partition abstracts, when a partition changed
+     - ``make abstract-ba_lane abstract-ba_parser``
+   * - floorplan, grid, placement, tree stage (H-tree, leaf trees, tap match,
+       repair), routing, ECO, final views and merged GDS
+     - ``make gds-camden_ba`` (the stages alone: ``floorplan-camden_ba``,
+       ``power-camden_ba``, ``place-camden_ba``, ``cts-camden_ba``,
+       ``route-camden_ba``, ``eco-camden_ba``, ``final-camden_ba``)
+   * - tap report at SS and FF
+     - ``make tap-report``
+   * - sign-off of the top
+     - ``signoff run signoff/camden_ba.toml --out build/signoff_camden_ba``
+   * - flat timing, which reads the parasitics of each level's sign-off run
+     - ``make flat-timing``
+   * - all of the above for every level, with our own checks
+     - ``make signoff``
+
+Flat timing must follow the top's sign-off, since it reads the SPEF from
+``build/signoff_camden_ba/parasitics``. The tree stage's log
+(``build/camden_ba/4_cts.log``) prints the trunk, branch points and tap
+positions that the script found, and the matched tap arrivals.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of every level into ``build/handoff/``
+(``flow/handoff.mk``). It first removes the old folder, builds whatever is
+missing, runs the tap report so that a missed limit stops it, and writes
+``MANIFEST.csv`` with each file's source, the target that wrote it, the
+commit and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``camden_ba/``
+     - ``camden_ba.gds`` (the assembled GDS with the partitions merged in),
+       ``camden_ba.v``, SPEF at SS, TT and FF, the ``func`` and ``shift``
+       SDCs, ``tap_report_SS.txt`` and ``tap_report_FF.txt``
+   * - ``camden_ba/clock/``
+     - the tree scripts in their places under ``flow/`` (the top's tree
+       stage, ``htree.tcl``, ``taps.tcl``, ``leaf_match.tcl``,
+       ``tap_match.tcl``, ``views.tcl``, ``timing.tcl`` and the common
+       scripts that they source)
+   * - ``ba_lane/``, ``ba_parser/``
+     - the partition's GDS, LEF, Liberty at SS, TT and FF, final netlist,
+       SPEF at SS, TT and FF, ``func`` and ``shift`` SDCs
+
+Each SDC has the files that it sources copied beside it, so it reads without
+the project. Its port budgets count from the registers' mean clock arrival
+only when ``clock_tree_built`` is set to 1 before it is read, and from the
+clock's edge otherwise. No hand-off folder was written on the build of
+commit 32e4a20.
+
+Open items and limitations
+--------------------------
+
+On the build of commit 32e4a20 each level gives SIGNOFF PASS (lane 28
+checks passed, parser 27, top 29, ``build/signoff_LEVEL/report.json``), and
+flat timing, the tap report and our own target checks pass. The README lists
+these open items, with the figures of the build of commit 32b4740. Where
+this build gives a different figure, the last column has it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (README, Open items)
+     - README figure (build of 32b4740)
+     - Build of 32e4a20
+   * - The partitions' port registers are clocked later than the plan's
+       window of 155 to 185 ps (SS) and 80 to 95 ps (FF) after the
+       partition's pin.
+     - lane 241.0 to 259.0 ps, parser 213.2 to 223.1 ps at SS
+     - lane 227.1 to 249.6 ps, parser 213.2 to 223.1 ps at SS
+       (``port_arrival.log``). The plan has since withdrawn the window
+       (Clock budgets), and no row stands in ``signoff/pending``.
+   * - ``ingress_valid`` still reaches the clock gates of the parser's
+       ingress slice.
+     - 98.6 ps to spare in the first full pass
+     - not measured on its own
+   * - The DRC deck runs on a drawn subset of each level's windows.
+     - 147 of 732 windows at the top
+     - top 149 of 744, lane 36 of 144, parser 36 of 54
+   * - The block synthesises under the planned 114,000 cells, and nothing
+       was added to make up the difference.
+     - about 99,400 cells, 13% under
+     - 4 x 18,022 + 12,150 + 15,120 = 99,358 cells
+   * - The worst ingress beat to bank write latency is exactly the limit.
+     - 11 cycles, limit 11
+     - 11 cycles (``make latency``)
+   * - Two mutants survive, because the specification makes their effect
+       invisible at the ports. The lane's reset synchroniser mutant is
+       caught only by an extra bench.
+     - one in the parser, one in the top
+     - parser ``rtl/ba_parser_framing.sv`` line 114, top
+       ``rtl/ba_sync.sv`` line 15, lane's own bench 19 of 20 control
+       mutants
+   * - The parser's workload power rose with its ungated output register.
+     - 3.44 to 4.29 mW
+     - 4.29 mW
+   * - The strip is longer than the architecture's 560 um.
+     - 608.3 um, 616.5 um at the utilisation targets
+     - 616.302 um, lanes 119.34 um wide
+
+The documents also record these limitations:
+
+* Paths through the SRAMs rest on typical-only SRAM views with a 10%
+  derate, so they are estimates. The SRAMs' power comes from the same
+  views, so the power and IR figures are estimates as well.
+* Power comes from a zero-delay simulation of the bench workload, so glitch
+  power is left out.
+* ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device, and at the top it traces the
+  partitions to their pins only.
+* Equivalence is proved with ``scan_en`` and ``test_mode`` at 0, and the
+  scan outputs are not compared. Scan shift is checked by our own simulation
+  through every chain (``make scan-shift-all``), which was not part of the
+  runs on this build. Capture is not simulated.
+* The top is timed on the partitions' timing models everywhere except in
+  flat timing.

@@ -81,7 +81,7 @@ are in runs/top_grid_and_eco.rst.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan (specification, pipelines, derived sizes, floorplan, clocking), the interface specification (ports, formats, registers, resets), the design review table |
+| `doc/` | the plan (specification, pipelines, derived sizes, floorplan, clocking), the interface specification (ports, formats, registers, resets), the design review table, the integration notes for the chip team (outline, pins, power, clocks, test, views) |
 | `rtl/` | the SystemVerilog RTL, one module per file; `models/` our simulation models of the two memory macros and the clock-gate cell |
 | `model/` | the Python reference model and its cycle estimate; `tests/cases/` the vectors it generates |
 | `tb/` | the self-checking top-level testbench; `tests/lane/` our own lane and latency tests |
