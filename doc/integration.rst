@@ -652,64 +652,52 @@ commit and its SHA-256.
 Each SDC has the files that it sources copied beside it, so it reads without
 the project. Its port budgets count from the registers' mean clock arrival
 only when ``clock_tree_built`` is set to 1 before it is read, and from the
-clock's edge otherwise. No hand-off folder was written on the build of
-commit 32e4a20.
+clock's edge otherwise. The run record Release 1.0 gives the manifest of the
+hand-off folder written from a clean checkout.
 
 Open items and limitations
 --------------------------
 
-On the build of commit 32e4a20 each level gives SIGNOFF PASS (lane 28
-checks passed, parser 27, top 29, ``build/signoff_LEVEL/report.json``), and
-flat timing, the tap report and our own target checks pass. The README lists
-these open items, with the figures of the build of commit 32b4740. Where
-this build gives a different figure, the last column has it.
+On the build of commit 32e4a20 each level gives SIGNOFF PASS with its
+outline goal (lane 28 checks passed, parser 27, top 29,
+``build/signoff_LEVEL/report.json``), flat timing, the tap report and our
+own target checks pass, and ``signoff/pending`` is empty. These items are
+recorded as in the README:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (README, Open items)
-     - README figure (build of 32b4740)
-     - Build of 32e4a20
-   * - The partitions' port registers are clocked later than the plan's
-       window of 155 to 185 ps (SS) and 80 to 95 ps (FF) after the
-       partition's pin.
-     - lane 241.0 to 259.0 ps, parser 213.2 to 223.1 ps at SS
-     - lane 227.1 to 249.6 ps, parser 213.2 to 223.1 ps at SS
-       (``port_arrival.log``). The plan has since withdrawn the window
-       (Clock budgets), and no row stands in ``signoff/pending``.
+   * - Item
+     - Figure (build of 32e4a20)
+   * - At a release the lane's own bench misses one control mutant, the lane
+       reset synchroniser's first stage stuck at 1, whose early release is
+       invisible at the block's ports. ``lane_reset_tb`` catches it.
+     - lane's own bench 19 of 20 control mutants (bar 14)
+   * - Two mutants survive in the parser's and the top's draws, because the
+       specification makes their effect invisible at the ports.
+     - parser ``rtl/ba_parser_framing.sv`` line 114, top ``rtl/ba_sync.sv``
+       line 15
    * - ``ingress_valid`` still reaches the clock gates of the parser's
        ingress slice.
-     - 98.6 ps to spare in the first full pass
-     - not measured on its own
+     - 98.6 ps to spare in the first full pass, not measured on its own
+       since
    * - The DRC deck runs on a drawn subset of each level's windows.
-     - 147 of 732 windows at the top
      - top 149 of 744, lane 36 of 144, parser 36 of 54
-   * - The block synthesises under the planned 114,000 cells, and nothing
-       was added to make up the difference.
-     - about 99,400 cells, 13% under
+   * - The block synthesises under the first estimate of 114,000 cells, and
+       nothing was added to make up the difference.
      - 4 x 18,022 + 12,150 + 15,120 = 99,358 cells
    * - The worst ingress beat to bank write latency is exactly the limit.
-     - 11 cycles, limit 11
-     - 11 cycles (``make latency``)
-   * - Two mutants survive, because the specification makes their effect
-       invisible at the ports. The lane's reset synchroniser mutant is
-       caught only by an extra bench.
-     - one in the parser, one in the top
-     - parser ``rtl/ba_parser_framing.sv`` line 114, top
-       ``rtl/ba_sync.sv`` line 15, lane's own bench 19 of 20 control
-       mutants
-   * - The parser's workload power rose with its ungated output register.
-     - 3.44 to 4.29 mW
-     - 4.29 mW
-   * - The strip is longer than the architecture's 560 um.
-     - 608.3 um, 616.5 um at the utilisation targets
+     - 11 cycles, limit 11 (``make latency``)
+   * - The strip is longer than the architecture's first 560 um.
      - 616.302 um, lanes 119.34 um wide
 
 The documents also record these limitations:
 
 * Paths through the SRAMs rest on typical-only SRAM views with a 10%
   derate, so they are estimates. The SRAMs' power comes from the same
-  views, so the power and IR figures are estimates as well.
+  views (33.6 mW a lane in the workload, above the 23 mW that the
+  requirement's 2.5 and 1.5 mW a macro give), so the power and IR figures
+  are estimates, on the high side for the macros.
 * Power comes from a zero-delay simulation of the bench workload, so glitch
   power is left out.
 * ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to the
@@ -717,7 +705,7 @@ The documents also record these limitations:
   partitions to their pins only.
 * Equivalence is proved with ``scan_en`` and ``test_mode`` at 0, and the
   scan outputs are not compared. Scan shift is checked by our own simulation
-  through every chain (``make scan-shift-all``), which was not part of the
-  runs on this build. Capture is not simulated.
+  through every chain (``make scan-shift-all SCAN_NETLIST=6_final``), which
+  passed on the routed netlists of this build. Capture is not simulated.
 * The top is timed on the partitions' timing models everywhere except in
   flat timing.

@@ -1013,7 +1013,10 @@ corner's 0.63 V), measured from its M5 supply pins. The top's grid may drop
 from the M9 straps to the partitions' M5 pins. The analysis takes each
 256x64 macro at 2.5 mW and each 64x64 macro at 1.5 mW, so 23 mW per lane
 (about 36.5 mA at 0.63 V) on top of the logic, whose power comes from the
-workload run's activity.
+workload run's activity. Sign-off takes the macros' power from their Liberty views
+with the workload's activity instead, 33.6 mW a lane on the build of
+32e4a20, so its drop figures lie above what the requirement's macro power
+would give.
 
 The top's grid has M9 straps (1.6 um, VDD and VSS every 10 um) and M8
 pairs (0.6 um straps, VSS under VDD with 0.5 um between them), joined to the

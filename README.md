@@ -23,7 +23,7 @@ the top runs no wires over the east end lane (runs/layout_picture.rst).
 **Status: release candidate for 1.0. SIGNOFF PASS at every level with the
 outline goals, every own check passing and `signoff/pending` empty.** The
 figures below are from the routed build of e1dde30 with the constraints of
-385924e, signed off with `--record` at c25da41 (runs/closure.rst). The
+385924e, signed off with `--record` on 32e4a20 (runs/closure.rst). The
 runs from a clean checkout of the release commit (`make signoff`,
 `signoff run --release`, `make handoff` and CI) are in runs/release_1_0.rst.
 The RTL is frozen at commit 5651fe6 (runs/rtl_freeze.rst).
@@ -39,30 +39,30 @@ Port timing).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, 28 checks | `signoff run --record`, c25da41 |
+| sign-off, lane | SIGNOFF PASS | PASS, 28 checks | `signoff run --record`, 32e4a20 |
 | sign-off, parser | SIGNOFF PASS | PASS, 27 checks | same |
 | sign-off, top | SIGNOFF PASS | PASS, 29 checks | same |
 | outline (die area) | lane 13,280, parser 4,736, top 68,580 um2 | 13,275, 4,714, 68,557 um2 | same |
 | core clock 1.0 GHz, setup | no negative slack | lane +40.3 ps, parser +41.7 ps, top +28.0 ps | same |
 | hold, under OCV | no negative slack | lane +10.3 ps, parser +8.2 ps, top +7.1 ps | same |
-| flat timing across the levels | no negative slack | setup +27.3 ps (func SS), hold +7.1 ps (FF), both modes | `make flat-timing`, c25da41 |
-| tap arrival spread | 15 ps | 6.6 ps SS, 3.4 ps FF | `make tap-report`, c25da41 |
+| flat timing across the levels | no negative slack | setup +27.3 ps (func SS), hold +7.1 ps (FF), both modes | `make flat-timing`, 32e4a20 |
+| tap arrival spread | 15 ps | 6.6 ps SS, 3.4 ps FF | `make tap-report`, 32e4a20 |
 | insertion delay | 595 ps | 413.0 ps SS | same |
 | skew within a partition | 80 ps | lane 21.3 ps, parser 11.6 ps, top 42.5 ps (SS) | same |
 | skew across partitions | 100 ps | 79.1 ps SS, 49.6 ps FF | same |
-| static IR drop | 2% in a partition, 1% in the top | lane 0.37%, parser 1.04%, top 0.77% | sign-off, c25da41 |
-| hold buffers | under 10% of cell area | lane 3.39%, parser 4.58%, top 5.45% | `make hold-buffers`, c25da41 |
-| utilisation, routed (our own) | 54% lanes, 52% parser, one point either side | lane 53.5%, parser 52.2% | `make utilisation`, c25da41 |
-| top channels (our own) | at most 12 um | 11.988 um | `make channels`, c25da41 |
-| SLVT share of cells (our own) | at most 35% | 0% at every level | `make slvt`, c25da41 |
-| ingress beat to bank write (our own) | at most 11 cycles | 11 cycles worst | `make latency`, c25da41 |
+| static IR drop | 2% in a partition, 1% in the top | lane 0.37%, parser 1.04%, top 0.77% | sign-off, 32e4a20 |
+| hold buffers | under 10% of cell area | lane 3.39%, parser 4.58%, top 5.45% | `make hold-buffers`, 32e4a20 |
+| utilisation, routed (our own) | 54% lanes, 52% parser, one point either side | lane 53.5%, parser 52.2% | `make utilisation`, 32e4a20 |
+| top channels (our own) | at most 12 um | 11.988 um | `make channels`, 32e4a20 |
+| SLVT share of cells (our own) | at most 35% | 0% at every level | `make slvt`, 32e4a20 |
+| ingress beat to bank write (our own) | at most 11 cycles | 11 cycles worst | `make latency`, 32e4a20 |
 | sustained ingress rate | at least 90% | 96% (`FIGURE throughput_pct 96`) | bench workload, every sign-off run |
-| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 (own bench alone 20/20 and 19/20), parser 29/30 and 20/20, top 29/30 and 20/20 | sign-off, c25da41 |
-| coverage | 90% lines and branches | lane 100% and 99.0%, parser 99.0% and 97.2%, top 99.7% and 99.1% | sign-off, c25da41; in CI |
-| scan shift through every chain (our own) | every chain, exact length | pass on the routed lane (8), parser (8) and top (9) | `make scan-shift-all SCAN_NETLIST=6_final`, 32b4740 |
-| control outputs after reset from unknown (our own) | none unknown | 0 of 10 unknown on the routed netlists | `make xreset`, c25da41 |
-| cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 18,022, 12,150, 15,120 at synthesis | sign-off, c25da41 |
-| power (workload, TT) | recorded | lane 38.79 mW, parser 4.29 mW, top 166.64 mW | sign-off, c25da41 |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 (own bench alone 20/20 and 19/20), parser 29/30 and 20/20, top 29/30 and 20/20 | sign-off, 32e4a20 |
+| coverage | 90% lines and branches | lane 100% and 99.0%, parser 99.0% and 97.2%, top 99.7% and 99.1% | sign-off, 32e4a20; in CI |
+| scan shift through every chain (our own) | every chain, exact length | pass on the routed lane (8), parser (8) and top (9) | `make scan-shift-all SCAN_NETLIST=6_final`, 32e4a20 |
+| control outputs after reset from unknown (our own) | none unknown | 0 of 10 unknown on the routed netlists | `make xreset`, 32e4a20 |
+| cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 18,022, 12,150, 15,120 at synthesis | sign-off, 32e4a20 |
+| power (workload, TT) | recorded | lane 38.79 mW, parser 4.29 mW, top 166.64 mW | sign-off, 32e4a20 |
 
 The lane is 119.34 x 111.24 um, its pin channel widened to 31 um so that it
 routes at its utilisation target, and the strip is 616.3 x 111.24 um
