@@ -116,3 +116,7 @@ closure_signoff_e1dde30,2026-12-23,e1dde30,all,signoff,,,,,,,,,"whole sign-off: 
 closure_place_fix,2026-12-23,04b2979,ba_lane,eco,-3.4,-33.8,12.0,,0,,,,"placement fix of b85108b routed: tree skew 55.9 ps at SS after routing, FF hold -9.8 before the ECO; reverted in 6fccda0"
 closure_groute_cts,2026-12-23,85716c7,ba_lane,groute,6.5,0.0,,187,,,,,"global routing stage on 4_cts.odb: 0 over the real tracks; on 3_place.odb of the same build 12 over away from pin edges (fails)"
 closure_record,2026-12-23,32e4a20,all,signoff,,,,,,,,,"whole sign-off --record on the build of e1dde30 with the shift budgets of 385924e: lane PASS 28 (+40.3/+10.3), parser PASS 27 (+41.7/+8.2), top PASS 29 (+28.0/+7.1); flat timing, targets and tap report PASS"
+release_1_0_make_signoff,2026-12-23,d162c2a,all,signoff,,,,,,,,,"make signoff from a clean clone in 37 min: SIGNOFF PASS lane (28) parser (27) top (29), own checks pass, make signoff: PASS at every level; figures equal to 32e4a20"
+release_1_0_release,2026-12-23,d162c2a,all,signoff,,,,,,,,,"signoff run --release at every level from the same clone: SIGNOFF PASS lane parser top; lane survivor 109 (control) printed"
+release_1_0_handoff,2026-12-23,d162c2a,all,handoff,,,,,,,,,"make handoff from the same clone: 45 files and MANIFEST.csv in 19 s"
+release_1_0_ci,2026-12-23,d162c2a,all,ci,,,,,,,,,".ci/run from a clean clone with no HOME: 15 passed 0 failed in 19 min beside make signoff"

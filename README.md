@@ -20,12 +20,14 @@ wires are drawn in red at 0.6 um, and they and the partitions' names and
 orientations are taken from the top's DEF. No green crosses u_lane3 because
 the top runs no wires over the east end lane (runs/layout_picture.rst).
 
-**Status: release candidate for 1.0. SIGNOFF PASS at every level with the
-outline goals, every own check passing and `signoff/pending` empty.** The
-figures below are from the routed build of e1dde30 with the constraints of
-385924e, signed off with `--record` on 32e4a20 (runs/closure.rst). The
-runs from a clean checkout of the release commit (`make signoff`,
-`signoff run --release`, `make handoff` and CI) are in runs/release_1_0.rst.
+**Status: release 1.0, commit d162c2a (tag `v1.0`), signed off.** From a
+clean checkout of d162c2a, `make signoff` gave SIGNOFF PASS at every level
+with its outline goal and every own check passing (`make signoff: PASS at
+every level, own checks passed`), `signoff run --release` passed at every
+level, `make handoff` built the hand-off views and CI passed 15 of 15
+(runs/release_1_0.rst). `signoff/pending` is empty. The figures below are
+those of that run, which equal the ones signed off with `--record` on
+32e4a20 (runs/closure.rst). Integration notes are in doc/integration.rst.
 The RTL is frozen at commit 5651fe6 (runs/rtl_freeze.rst).
 
 ## Targets and results
@@ -112,15 +114,16 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   checks and `make port-arrival-LEVEL` reports a partition's register and
   port-register arrivals. `make signoff` rebuilds every level to GDS, runs
   the sign-off command on each and then our checks, and prints what passed
-  and what is pending (runs/release_1_0.rst).
+  and what is pending. From a clean checkout of d162c2a it took 37 minutes
+  (runs/release_1_0.rst).
 - The test command is `make ci` (what `.ci/run` calls). It runs the model's
   tests, our own lane tests, `signoff run --only lock,design,bench,coverage,mutants`
   on every level, synthesis, layout through global placement, the floorplan
   check, the constraint check, equivalence of the placed lane against the RTL,
   the scan shift and reset simulations of the placed netlists, and
   `signoff run --early` on every level's placed layout, and closes with a count
-  of passed and failed steps. From a clean clone of fdab9f8 with an empty
-  HOME it passed 15 of 15 steps in about 21 minutes, beside a make signoff.
+  of passed and failed steps. From a clean clone of d162c2a with an empty
+  HOME it passed 15 of 15 steps in 19 minutes, beside a make signoff.
 - `make groute-LEVEL` global-routes a partition's tree-stage database and
   fails when it needs more than the real tracks away from the macros' pin
   edges; the routing stage is judged by its detailed route, which must end
