@@ -564,7 +564,7 @@ overflow, on two layouts outside the flow:
      - 2,151 (layer reserves of 5%)
      - 212,411 after the first pass, 150,456 when the router stopped
    * - run g's arrangement at 128.4 x 117.7 um, channels 9 and 12 um, pin
-     channel 40 um, band 32 um
+       channel 40 um, band 32 um
      - about 40%
      - 1,983
      - 137,233, 103,641, 88,933 after three passes (stopped)
