@@ -217,6 +217,7 @@ SIGNOFF_BUILD_ba_lane   := gds-ba_lane
 SIGNOFF_BUILD_ba_parser := gds-ba_parser
 SIGNOFF_BUILD_camden_ba := $(foreach part,$(MODEL_PARTITIONS),abstract-$(part)) gds-camden_ba
 SIGNOFF_STATUS := $(BUILD)/checks_signoff/status.txt
+SIGNOFF_CHECKS := $(TARGET_CHECKS) scan-shift-final flat-timing tap-report
 # Only the status lines go to the status file; the builds' and checks' own
 # output stays on the console.
 signoff_build = if $(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(1)); then echo "build $(1) pass" >> $(SIGNOFF_STATUS); \
@@ -231,7 +232,7 @@ signoff:
 	@$(call signoff_run,ba_parser)
 	+@$(call signoff_build,camden_ba)
 	@$(call signoff_run,camden_ba)
-	+@for check in $(TARGET_CHECKS) flat-timing tap-report; do \
+	+@for check in $(SIGNOFF_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then echo "check $$check pass" >> $(SIGNOFF_STATUS); \
 	    else echo "check $$check fail" >> $(SIGNOFF_STATUS); fi; \
 	done

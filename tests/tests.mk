@@ -19,6 +19,11 @@ placed_netlists = $(foreach level,$(if $(filter camden_ba,$(1)),camden_ba ba_par
 scan-shift: scan-shift-$(LEVEL)
 scan-shift-all: $(addprefix scan-shift-,$(SCAN_LEVELS))
 
+# Every level's routed netlist, as make signoff runs it
+.PHONY: scan-shift-final
+scan-shift-final:
+	@$(MAKE) --no-print-directory -k scan-shift-all SCAN_NETLIST=6_final
+
 # SCAN_NETLIST=6_final shifts through the routed netlists, which it does
 # not build
 SCAN_NETLIST ?= 3_place

@@ -150,6 +150,7 @@ if {$unassigned > 0} {
 # Chains
 set lockup_count 0
 set chain_report {}
+set chain_order {}
 dict for {clock chains} $scan_chains {
     set ordered [serpentine_order [dict get $flops_by_clock $clock] $serpentine_band $scan_sweep]
     set count [llength $ordered]
@@ -222,6 +223,9 @@ dict for {clock chains} $scan_chains {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend chain_report [list $chain $clock [llength $members] [[lindex $members end] getName]]
+        foreach inst $members {
+            lappend chain_order "$::env(DESIGN) $chain [string map {\\ {}} [$inst getName]]"
+        }
     }
 }
 
@@ -240,6 +244,12 @@ if {[info exists scan_lockup_pins]} {
     }
 }
 puts "scan: $lockup_count lock-up latches"
+
+# Each chain's flops from scan_in to scan_out, which the scan shift
+# simulation holds the netlists to
+set channel [open $::env(RESULTS)/scan_chains.txt w]
+puts $channel [join $chain_order \n]
+close $channel
 
 foreach item $chain_report {
     lassign $item chain clock length last

@@ -22,12 +22,18 @@ esac
 # Every level's netlist of one stage: 3_place (placed) or 6_final (routed)
 stage=${NETLIST_STAGE:-3_place}
 files=()
+orders=()
 for part in "${levels[@]}"; do
     if [ ! -s "$netlists/$part/$stage.v" ]; then
         echo "run_scan_shift: no netlist $netlists/$part/$stage.v"
         exit 1
     fi
+    if [ ! -s "$netlists/$part/scan_chains.txt" ]; then
+        echo "run_scan_shift: no chain order $netlists/$part/scan_chains.txt from the scan stage"
+        exit 1
+    fi
     files+=("$netlists/$part/$stage.v")
+    orders+=(--order "$netlists/$part/scan_chains.txt")
 done
 echo "run_scan_shift: netlists ${files[*]}"
 
@@ -41,7 +47,7 @@ netlist_options=()
 for file in "${files[@]}"; do
     netlist_options+=(--netlist "$file")
 done
-python3 "$root/tests/scan/trace_chains.py" --top "$level" "${netlist_options[@]}" \
+python3 "$root/tests/scan/trace_chains.py" --top "$level" "${netlist_options[@]}" "${orders[@]}" \
     --models "$cells"/asap7sc7p5t_*.v "$root"/models/fakeram_256x64.sv "$root"/models/fakeregfile_64x64.sv \
     --out "$out" || exit 1
 python3 "$root/tests/scan/cell_aliases.py" --models "$cells"/asap7sc7p5t_*.v --netlist "${files[@]}" \

@@ -131,9 +131,10 @@ def cell_outputs(model_files):
 
 
 class Tracer:
-    def __init__(self, modules, outputs):
+    def __init__(self, modules, outputs, orders):
         self.modules = modules
         self.outputs = outputs
+        self.orders = orders
         self.drivers = {}
         self.connections = {}
         for module in modules.values():
@@ -183,6 +184,7 @@ class Tracer:
             visited = set()
         segments = []
         flops = inverters = latches = 0
+        members = []
         net = f"scan_out[{chain}]"
         seen = set()
         while net != f"scan_in[{chain}]":
@@ -199,6 +201,7 @@ class Tracer:
                 if path + instance in visited:
                     raise ValueError(f"{module} chain {chain}: {path + instance} is on two chains")
                 visited.add(path + instance)
+                members.append(instance)
                 flops += 1
                 inverters += 1
                 net = self.pin_net(module, instance, "SI")
@@ -225,7 +228,22 @@ class Tracer:
                                  f"drives {net}, which is no scan link")
         segments.append((module, flops, inverters, latches))
         segments.reverse()
+        members.reverse()
+        self.check_order(module, chain, members)
         return segments
+
+    def check_order(self, module, chain, members):
+        """The chain's flops in the order that the layout's scan stage stitched them"""
+        if module not in self.orders:
+            raise ValueError(f"{module}: no chain order from the scan stage was given")
+        expected = self.orders[module].get(chain, [])
+        for position, (found, wanted) in enumerate(zip(members, expected)):
+            if found != wanted:
+                raise ValueError(f"{module} chain {chain}: flop {position} from scan_in is {found}, "
+                                 f"and the scan stage put {wanted} there")
+        if len(members) != len(expected):
+            raise ValueError(f"{module} chain {chain}: {len(members)} flops, "
+                             f"and the scan stage stitched {len(expected)}")
 
 
 def dut_instance(module):
@@ -249,13 +267,22 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--order", action="append", required=True,
+                        help="scan_chains.txt of a level: module, chain and flop, from scan_in on")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     modules = {}
     for path in arguments.netlist:
         modules.update(read_netlist(path))
-    tracer = Tracer(modules, cell_outputs(arguments.models))
+    orders = {}
+    for path in arguments.order:
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            fields = line.split()
+            if len(fields) != 3 or not fields[1].isdigit():
+                raise SystemExit(f"scan trace: {path} line {number} is not 'module chain flop': {line!r}")
+            orders.setdefault(fields[0], {}).setdefault(int(fields[1]), []).append(fields[2])
+    tracer = Tracer(modules, cell_outputs(arguments.models), orders)
     top = modules[arguments.top]
     msb, lsb = top.widths["scan_out"]
     chain_count = msb - lsb + 1
