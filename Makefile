@@ -162,6 +162,12 @@ utilisation:
 	    $(call run_check,utilisation,$$level,$(BUILD)/$$level/6_final.odb,utilisation_$$level); \
 	done; exit $$status
 
+# Every pin shape of the partitions' abstracts inside the outline
+ABSTRACT_LEFS := $(foreach part,$(MODEL_PARTITIONS),$(BUILD)/$(part)/views/$(part).lef)
+.PHONY: abstract-pins
+abstract-pins: $(ABSTRACT_LEFS)
+	@status=0; for lef in $^; do tclsh checks/abstract_pins.tcl $$lef || status=1; done; exit $$status
+
 # Top channels, from the placed top
 channels:
 	@mkdir -p $(CHECK_OUT); status=0; \
@@ -217,7 +223,7 @@ SIGNOFF_BUILD_ba_lane   := gds-ba_lane
 SIGNOFF_BUILD_ba_parser := gds-ba_parser
 SIGNOFF_BUILD_camden_ba := $(foreach part,$(MODEL_PARTITIONS),abstract-$(part)) gds-camden_ba
 SIGNOFF_STATUS := $(BUILD)/checks_signoff/status.txt
-SIGNOFF_CHECKS := $(TARGET_CHECKS) scan-shift-final flat-timing tap-report
+SIGNOFF_CHECKS := $(TARGET_CHECKS) abstract-pins scan-shift-final flat-timing tap-report
 # Only the status lines go to the status file; the builds' and checks' own
 # output stays on the console.
 signoff_build = if $(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(1)); then echo "build $(1) pass" >> $(SIGNOFF_STATUS); \

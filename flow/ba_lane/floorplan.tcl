@@ -31,6 +31,18 @@ initialize_floorplan \
     -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# The rows on the north and south edges go. A rail on the die's edge takes
+# vias to the M5 straps that reach 19 nm past the outline, and the straps are
+# the lane's supply pins. The macros stand on those edges, so the core keeps
+# them and only the channels lose a row at each end.
+set die [[ord::get_db_block] getDieArea]
+foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+        odb::dbRow_destroy $row
+    }
+}
+
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 source $::env(FLOW_DIR)/ba_lane/macros.tcl

@@ -22,16 +22,22 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {$cell_area * $placement_growth * $routed_growth / $utilisation}]
-set core_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-puts [format "parser: %.0f um2 of cells, core %.3f x %.2f um (%d rows)" $cell_area $core_width $core_height $core_rows]
+set die_rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set die_height [expr {$die_rows * $row_height}]
 
 # The rails stop 4 sites short of the side edges, so that the supply pins are
-# only the M5 straps
+# only the M5 straps. The core also keeps one row clear of the north and south
+# edges: a rail on the die's edge takes vias to the M5 straps that reach 19 nm
+# past the outline, and the straps are the partition's supply pins. The die
+# keeps the height that the area gives, so those two rows come out of the core.
 set margin_x [expr {4 * $site_width}]
+set margin_y $row_height
+set core_rows [expr {$die_rows - 2}]
+puts [format "parser: %.0f um2 of cells, die %.3f x %.2f um, core %d rows" \
+    $cell_area [expr {$core_width + 2 * $margin_x}] $die_height $core_rows]
 initialize_floorplan \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] $core_height] \
-    -core_area [list $margin_x 0 [expr {$core_width + $margin_x}] $core_height] \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$die_height - $margin_y}]] \
     -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
