@@ -168,6 +168,24 @@ ABSTRACT_LEFS := $(foreach part,$(MODEL_PARTITIONS),$(BUILD)/$(part)/views/$(par
 abstract-pins: $(ABSTRACT_LEFS)
 	@status=0; for lef in $^; do tclsh checks/abstract_pins.tcl $$lef || status=1; done; exit $$status
 
+# Logic cells of every level as placed and as routed, a report for the
+# records with no pass or fail of its own
+.PHONY: cell-counts
+cell-counts:
+	@mkdir -p $(CHECK_OUT); status=0; for level in $(LEVELS); do for stage in 3_place 6_final; do \
+	    $(call check_env,$$level,$(BUILD)/$$level/$$stage.odb) $(PNR_CMD) checks/cell_counts.tcl \
+	        > $(CHECK_OUT)/cells_$${level}_$$stage.log 2>&1 || status=1; \
+	    grep -E '^cells' $(CHECK_OUT)/cells_$${level}_$$stage.log || { tail -3 $(CHECK_OUT)/cells_$${level}_$$stage.log; status=1; }; \
+	done; done; exit $$status
+
+# ingress_valid into the parser's ingress clock gates at SS, with the
+# parser's sign-off parasitics: a report
+.PHONY: ingress-gates
+ingress-gates:
+	@mkdir -p $(CHECK_OUT); FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) GATES_NETLIST=$(BUILD)/ba_parser/6_final.v \
+	    GATES_SPEF=$(BUILD)/signoff_ba_parser/parasitics/SS.spef $(STA_CMD) checks/ingress_gates.tcl \
+	    > $(CHECK_OUT)/ingress_gates.log 2>&1; status=$$?; grep -E '^ingress gates' $(CHECK_OUT)/ingress_gates.log; exit $$status
+
 # Top channels, from the placed top
 channels:
 	@mkdir -p $(CHECK_OUT); status=0; \
@@ -242,7 +260,7 @@ signoff:
 	    if $(MAKE) --no-print-directory $$check; then echo "check $$check pass" >> $(SIGNOFF_STATUS); \
 	    else echo "check $$check fail" >> $(SIGNOFF_STATUS); fi; \
 	done
-	+@for report in $(addprefix port-arrival-,$(MODEL_PARTITIONS)); do \
+	+@for report in $(addprefix port-arrival-,$(MODEL_PARTITIONS)) cell-counts ingress-gates; do \
 	    if $(MAKE) --no-print-directory $$report; then echo "report $$report pass" >> $(SIGNOFF_STATUS); \
 	    else echo "report $$report fail" >> $(SIGNOFF_STATUS); fi; \
 	done

@@ -211,6 +211,18 @@ if {$mode eq "func" && !$development} {
     foreach {group pins} $boundary {
         lappend lines [arrival_line $group $pins]
     }
+    # ingress_valid still enables the parser's ingress clock gates
+    set gate_paths [find_timing_paths -from [get_ports ingress_valid] -to [get_pins u_parser/*/ENA] \
+        -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $gate_paths] == 0} {
+        puts "$label: FAIL, no path from ingress_valid to the parser's clock gates"
+        exit 1
+    }
+    foreach path $gate_paths {
+        lappend lines [format "ingress_valid to %s: setup slack %.1f ps" \
+            [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+
     set channel [open [file rootname $report]_arrival.txt w]
     puts $channel [join $lines \n]
     close $channel
