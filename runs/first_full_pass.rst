@@ -46,7 +46,7 @@ Lines from the reports::
             fail rule/V6.S.1-2-3: 5 of 'Min. spacing between V6 : 45nm' at (268.78, 102.54) in camden_ba, ...
     FAIL  levels       0 of 2 items passed, 0 s
             fail ba_parser: no run of its own has judged this GDS; see 'signoff help levels'
-            fail ba_lane: /var/cache/camden/build/signoff_ba_lane/report.json says FAIL
+            fail ba_lane: build/signoff_ba_lane/report.json says FAIL
     SIGNOFF FAIL camden_ba (not signed off): 21 passed; failed: equiv, rtl, routing, ir, drc, lvs, electrical, levels
 
 The parser had been laid out again from the changed ``ba_skid`` when the top

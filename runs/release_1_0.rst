@@ -18,7 +18,7 @@ Commands
      - Time
      - Verdict
    * - ``make signoff``
-     - ``/work/citest/ms``
+     - a fresh clone
      - 37 min
      - ``make signoff: PASS at every level, own checks passed``
    * - ``signoff run signoff/LEVEL.toml --release --out build/release_LEVEL``
@@ -30,13 +30,13 @@ Commands
      - 19 s
      - ``handoff: 45 files in build/handoff``
    * - ``.ci/run`` with an empty ``HOME`` and ``CI=true``
-     - ``/work/citest/main``, beside ``make signoff``
+     - a second fresh clone, beside ``make signoff``
      - 19 min
      - ``15 passed, 0 failed``
 
-The clones sit where no ``../shared`` folder exists, so sign-off's lock
-check had nothing to compare there and reports N/A at every level. In the
-working checkout, where the locked limits are, ``signoff lock`` passes (0 of
+The clones sat where the locked limits are not found, so sign-off's lock
+check had nothing to compare there and reported N/A at every level. In the
+working checkout, where the locked limits are, ``signoff lock`` passed (0 of
 3 locked files missing or changed).
 
 Verdict lines of ``make signoff``::
