@@ -260,7 +260,7 @@ signoff:
 	    if $(MAKE) --no-print-directory $$check; then echo "check $$check pass" >> $(SIGNOFF_STATUS); \
 	    else echo "check $$check fail" >> $(SIGNOFF_STATUS); fi; \
 	done
-	+@for report in $(addprefix port-arrival-,$(MODEL_PARTITIONS)) cell-counts ingress-gates; do \
+	+@for report in $(addprefix port-arrival-,$(MODEL_PARTITIONS)) cell-counts ingress-gates spef-compare; do \
 	    if $(MAKE) --no-print-directory $$report; then echo "report $$report pass" >> $(SIGNOFF_STATUS); \
 	    else echo "report $$report fail" >> $(SIGNOFF_STATUS); fi; \
 	done

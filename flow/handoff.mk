@@ -29,6 +29,15 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_spef,$(level))))
 
+# Capacitance of the hand-off SPEF against sign-off's own extraction, on
+# the nets that both hold, at SS: a report
+.PHONY: spef-compare
+spef-compare: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/spef/$(level)_SS.spef)
+	@status=0; for level in $(LAYOUT_LEVELS); do \
+	    python3 checks/spef_compare.py "$$level SS" $(BUILD)/$$level/spef/$${level}_SS.spef \
+	        $(BUILD)/signoff_$$level/parasitics/SS.spef || status=1; \
+	done; exit $$status
+
 # Contents, as FILE=SOURCE=TARGET
 # The SDCs are the project's own, partition budgets included, each with
 # the files that it sources copied beside it.
