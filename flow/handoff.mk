@@ -29,10 +29,45 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_spef,$(level))))
 
+# Plain SDCs
+# Each mode's SDC is read at one corner a session on the level's final
+# netlist and SPEF, and written back with every port budget's reference pin
+# turned into numbers. The top reads the partitions' views of that corner.
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS_camden_ba := $(TOP_VIEWS)
+handoff_view_libs = $(foreach view,$(HANDOFF_VIEWS_$(1)),$(foreach corner,$(SPEF_CORNERS),$(view)_$(corner).lib))
+handoff_sdc_files = $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/handoff_sdc/$(1).$(2)_$(corner).sdc)
+# $(1) level, $(2) corner as a shell word
+handoff_session_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) CORNER=$(2) \
+    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(foreach view,$(HANDOFF_VIEWS_$(1)),$(view)_$(2).lib)" \
+    HANDOFF_NETLIST=$(BUILD)/$(1)/6_final.v HANDOFF_SPEF=$(BUILD)/$(1)/spef/$(1)_$(2).spef
+
+define level_handoff_sdc
+$(eval $(call input_record,$(BUILD)/$(1)/handoff_sdc/$(2).inputs, \
+    $(BUILD)/$(1)/6_final.v $(call spef_files,$(1)) $(call handoff_view_libs,$(1)) $(BLOCK_LEFS_$(1)) \
+    sdc/$(1).$(2).sdc flow/handoff_sdc.tcl $(FLOW_COMMON), \
+    $(STA_CMD) $(SPEF_CORNERS)))
+$(call handoff_sdc_files,$(1),$(2)) &: $(BUILD)/$(1)/handoff_sdc/$(2).inputs
+	@rm -f $(call handoff_sdc_files,$(1),$(2))
+	@netlist=$$$$(sha256sum < $(BUILD)/$(1)/6_final.v | cut -c1-16); \
+	for corner in $(SPEF_CORNERS); do \
+	    sdc=$(BUILD)/$(1)/handoff_sdc/$(1).$(2)_$$$$corner.sdc; log=$$$${sdc%.sdc}.log; \
+	    spef=$$$$(sha256sum < $(BUILD)/$(1)/spef/$(1)_$$$$corner.spef | cut -c1-16); \
+	    HANDOFF_BUILD="$(1)/6_final.v sha256 $$$$netlist..., $(1)_$$$$corner.spef sha256 $$$$spef..." \
+	    SDC=sdc/$(1).$(2).sdc HANDOFF_SDC=$$$$sdc $(call handoff_session_env,$(1),$$$$corner) \
+	        $(STA_CMD) flow/handoff_sdc.tcl > $$$$log 2>&1 || { tail -20 $$$$log; rm -f $(call handoff_sdc_files,$(1),$(2)); exit 1; }; \
+	    tail -1 $$$$log; \
+	done
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call level_handoff_sdc,$(level),$(mode)))))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_files,$(level),$(mode))))
+
 # Contents, as FILE=SOURCE=TARGET
 # The SDCs are the project's own, partition budgets included, each with
 # the files that it sources copied beside it.
-HANDOFF_MODES := func shift
 handoff_level = $(1)/$(1).v=$(BUILD)/$(1)/6_final.v=final-$(1) \
     $(foreach corner,$(SPEF_CORNERS),$(1)/$(1)_$(corner).spef=$(BUILD)/$(1)/spef/$(1)_$(corner).spef=spef-$(1)) \
     $(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc=sdc/$(1).$(mode).sdc=handoff)
