@@ -65,6 +65,33 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call l
 .PHONY: handoff-sdc
 handoff-sdc: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_files,$(level),$(mode))))
 
+# Timing under both SDCs
+# Every level and mode is timed at SS and FF, once under the project's SDC
+# and once under the hand-off SDC, in sessions loaded alike. The table is
+# kept only when every worst slack agrees.
+HANDOFF_TIMING_CORNERS := SS FF
+HANDOFF_TIMING := $(BUILD)/handoff_sdc_timing
+handoff_timing_sdcs = $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+    $(BUILD)/$(level)/handoff_sdc/$(level).$(mode)_$(corner).sdc)))
+$(eval $(call input_record,$(HANDOFF_TIMING)/timing.inputs, \
+    $(handoff_timing_sdcs) $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/6_final.v $(call spef_files,$(level)) \
+    $(call handoff_view_libs,$(level)) sdc/$(level).func.sdc sdc/$(level).shift.sdc) $(BLOCK_LEFS_camden_ba) \
+    flow/handoff_timing.tcl flow/handoff_compare.py $(FLOW_COMMON), \
+    $(STA_CMD) $(HANDOFF_TIMING_CORNERS)))
+$(HANDOFF_TIMING)/table.txt: $(HANDOFF_TIMING)/timing.inputs
+	@rm -f $@ $(HANDOFF_TIMING)/*.log
+	@$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+	    for kind in project handoff; do \
+	        if [ $$kind = project ]; then sdc=sdc/$(level).$(mode).sdc; else sdc=$(BUILD)/$(level)/handoff_sdc/$(level).$(mode)_$(corner).sdc; fi; \
+	        TIMING_SDC=$$sdc $(call handoff_session_env,$(level),$(corner)) $(STA_CMD) flow/handoff_timing.tcl \
+	            > $(HANDOFF_TIMING)/$(level).$(mode)_$(corner).$$kind.log 2>&1 || true; \
+	    done;)))
+	@python3 flow/handoff_compare.py $(HANDOFF_TIMING) $@.new "$(LAYOUT_LEVELS)" "$(HANDOFF_MODES)" "$(HANDOFF_TIMING_CORNERS)"
+	@mv $@.new $@
+
+.PHONY: handoff-sdc-timing
+handoff-sdc-timing: $(HANDOFF_TIMING)/table.txt
+
 # Contents, as FILE=SOURCE=TARGET
 # The SDCs are the project's own, partition budgets included, each with
 # the files that it sources copied beside it.
