@@ -93,11 +93,12 @@ $(HANDOFF_TIMING)/table.txt: $(HANDOFF_TIMING)/timing.inputs
 handoff-sdc-timing: $(HANDOFF_TIMING)/table.txt
 
 # Contents, as FILE=SOURCE=TARGET
-# The SDCs are the project's own, partition budgets included, each with
-# the files that it sources copied beside it.
+# Each level has its own plain SDC for every mode and corner, and the
+# timing table that compares them with the project's.
 handoff_level = $(1)/$(1).v=$(BUILD)/$(1)/6_final.v=final-$(1) \
     $(foreach corner,$(SPEF_CORNERS),$(1)/$(1)_$(corner).spef=$(BUILD)/$(1)/spef/$(1)_$(corner).spef=spef-$(1)) \
-    $(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc=sdc/$(1).$(mode).sdc=handoff)
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SPEF_CORNERS), \
+        $(1)/$(1).$(mode)_$(corner).sdc=$(BUILD)/$(1)/handoff_sdc/$(1).$(mode)_$(corner).sdc=handoff-sdc))
 handoff_partition = $(1)/$(1).gds=$(BUILD)/$(1)/6_final.gds=gds-$(1) \
     $(1)/$(1).lef=$(BUILD)/$(1)/views/$(1).lef=abstract-$(1) \
     $(foreach corner,$(VIEW_CORNERS),$(1)/$(1)_$(corner).lib=$(BUILD)/$(1)/views/$(1)_$(corner).lib=abstract-$(1))
@@ -111,14 +112,17 @@ HANDOFF_ENTRIES := camden_ba/camden_ba.gds=$(BUILD)/camden_ba/6_final.gds=gds-ca
     $(foreach partition,$(PARTITIONS),$(call handoff_partition,$(partition))) \
     $(foreach level,$(LAYOUT_LEVELS),$(call handoff_level,$(level))) \
     $(foreach script,$(HANDOFF_TREE),camden_ba/clock/$(script)=$(script)=handoff) \
-    $(foreach report,$(HANDOFF_TAPS),camden_ba/$(notdir $(report))=$(report)=tap-report)
+    $(foreach report,$(HANDOFF_TAPS),camden_ba/$(notdir $(report))=$(report)=tap-report) \
+    sdc_timing.txt=$(HANDOFF_TIMING)/table.txt=handoff-sdc-timing
 
 # The old folder goes first, so that a failed hand-off leaves none that
 # could pass for the current one. The tap report runs on every hand-off, so
-# that a missed limit stops it.
+# that a missed limit stops it. The SDC timing table is one of the sources,
+# so a failed comparison stops it too.
 handoff_sources = $(filter-out $(HANDOFF_TAPS),$(foreach entry,$(HANDOFF_ENTRIES),$(word 2,$(subst =, ,$(entry)))))
 .PHONY: handoff handoff-start
 handoff-start:
 	@rm -rf $(HANDOFF)
 handoff: handoff-start $(handoff_sources) tap-report flow/handoff.py
+	@cat $(HANDOFF_TIMING)/table.txt
 	@python3 flow/handoff.py $(HANDOFF) $(HANDOFF_ENTRIES)

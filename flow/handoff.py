@@ -9,7 +9,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-SOURCE_LINE = re.compile(r"^\s*source\s+(\S+)\s*$")
+SIGNOFF_INSTALLATION = Path("/opt/signoff")
+# Words that tie an SDC to a Tcl session or to the sign-off installation
+UNPLAIN_SDC = re.compile(r"^\s*(source|proc|if|set\s)|-reference_pin|at_mean_arrival|/opt/signoff", re.MULTILINE)
 
 
 def fail(message):
@@ -26,34 +28,15 @@ def commit():
     return head.stdout.strip() + ("-dirty" if changes.stdout.strip() else "")
 
 
-def self_contained_sdc(source, target, label):
-    # Every sourced file is copied beside the SDC and sourced from there, so
-    # that the hand-off SDC reads without the project or the sign-off
-    # installation. It is not inlined, because a sourced file may end early
-    # with a return.
-    copied = []
-    lines = [f"# {source} of {label}, with its sourced files beside it, written by make handoff\n",
-             "# Port budgets count from the registers' mean clock arrival only where\n",
-             "# clock_tree_built is 1 when this file is read, and from the clock's edge before.\n"]
-    for line in Path(source).read_text().splitlines(keepends=True):
-        match = SOURCE_LINE.match(line)
-        if not match:
-            lines.append(line)
-            continue
-        included = Path(match.group(1))
-        if not included.is_file():
-            fail(f"{source} sources {included}, which does not exist")
-        if any(SOURCE_LINE.match(inner) for inner in included.read_text().splitlines()):
-            fail(f"{included} sources another file, which the hand-off does not follow")
-        beside = target.parent / included.name
-        if beside.exists() and beside.read_bytes() != included.read_bytes():
-            fail(f"two different files named {included.name} are sourced beside {target}")
-        shutil.copyfile(included, beside)
-        copied.append((beside, included))
-        lines.append(f"# was: {line.strip()}\n")
-        lines.append(f"source [file join [file dirname [info script]] {included.name}]\n")
-    target.write_text("".join(lines))
-    return copied
+def check_source(name, source):
+    # The bundle holds only the project's own files and build outputs, and
+    # every SDC in it reads without the project or the sign-off installation.
+    if Path(source).resolve().is_relative_to(SIGNOFF_INSTALLATION):
+        fail(f"{name} would come from the sign-off installation ({source})")
+    if name.endswith(".sdc"):
+        match = UNPLAIN_SDC.search(Path(source).read_text())
+        if match:
+            fail(f"{source} is not plain SDC: it holds '{match.group(0).strip()}'")
 
 
 def sha256(path):
@@ -85,13 +68,8 @@ def main():
     for name, source, target in entries:
         path = out / name
         path.parent.mkdir(parents=True, exist_ok=True)
-        if name.endswith(".sdc"):
-            for beside, included in self_contained_sdc(source, path, label):
-                row = [str(beside.relative_to(out)), "handoff", str(included), label, sha256(beside)]
-                if row not in rows:
-                    rows.append(row)
-        else:
-            shutil.copyfile(source, path)
+        check_source(name, source)
+        shutil.copyfile(source, path)
         rows.append([name, target, source, label, sha256(path)])
 
     with open(out / "MANIFEST.csv", "w", newline="") as handle:
