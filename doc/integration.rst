@@ -638,8 +638,9 @@ commit and its SHA-256.
      - Contents
    * - ``camden_ba/``
      - ``camden_ba.gds`` (the assembled GDS with the partitions merged in),
-       ``camden_ba.v``, SPEF at SS, TT and FF, the ``func`` and ``shift``
-       SDCs, ``tap_report_SS.txt`` and ``tap_report_FF.txt``
+       ``camden_ba.v``, SPEF at SS, TT and FF, SDCs of ``func`` and
+       ``shift`` at SS, TT and FF, ``tap_report_SS.txt`` and
+       ``tap_report_FF.txt``
    * - ``camden_ba/clock/``
      - the tree scripts in their places under ``flow/`` (the top's tree
        stage, ``htree.tcl``, ``taps.tcl``, ``leaf_match.tcl``,
@@ -647,13 +648,214 @@ commit and its SHA-256.
        scripts that they source)
    * - ``ba_lane/``, ``ba_parser/``
      - the partition's GDS, LEF, Liberty at SS, TT and FF, final netlist,
-       SPEF at SS, TT and FF, ``func`` and ``shift`` SDCs
+       SPEF at SS, TT and FF, SDCs of ``func`` and ``shift`` at SS, TT and FF
+   * - top folder
+     - ``MANIFEST.csv`` and ``sdc_timing.txt``, the comparison described
+       below
 
-Each SDC has the files that it sources copied beside it, so it reads without
-the project. Its port budgets count from the registers' mean clock arrival
-only when ``clock_tree_built`` is set to 1 before it is read, and from the
-clock's edge otherwise. The run record Release 1.0 gives the manifest of the
-hand-off folder written from a clean checkout.
+The run record Release 1.0 gives the manifest of the hand-off folder
+written from a clean checkout.
+
+Hand-off SDCs
+~~~~~~~~~~~~~
+
+The project's SDCs take their port budgets from a procedure of the sign-off
+installation, which picks at run time the register nearest the mean clock
+arrival and times every port against that register's clock pin. A chip
+team's timer has no such procedure, so the hand-off carries plain SDCs
+instead, one per level, mode and corner (``LEVEL.MODE_CORNER.sdc``), written
+by ``make handoff-sdc`` (``flow/handoff_sdc.tcl``). Each one is made in a
+session of its corner that reads the level's final netlist, the cell and
+memory Liberty of that corner (and for the top the partitions' views of that
+corner), the level's SPEF of that corner and the project's SDC behind the
+built tree. The SDC is then written back with every reference pin replaced
+by the arrival that the timer used at it, and holds only standard SDC
+commands.
+
+Under 5% OCV the reference pin has an early and a late arrival, and the
+timer takes them as follows. An input's ``-max`` gets the late arrival and
+its ``-min`` the early one. An output's ``-max`` loses the early arrival and
+its ``-min`` the late one, because there the reference register stands for
+the capturing register. For an output the timer also credits each path with
+the common clock path pessimism between its launching register and the
+reference register, so each output takes the credit of its own worst path
+and its delay differs slightly from its neighbours'. The resets' latency-free
+bounds to the gated outputs (``scatter_ready``, ``drain_valid``,
+``ingress_ready``, ``tag_valid``, ``egress_valid``, ``ahb_hresp`` and
+``ahb_hreadyout``) never saw the reference arrival, so each gets an
+exception of its own that keeps its requirement. Each file's header names
+the reference register of each clock with both arrivals.
+
+The arrivals below are those of the routed build of commit 55d5b53, in ps
+after the level's own clock pin. The ``shift`` files take the same registers
+and arrivals as ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Reference register (SS)
+     - SS early, late
+     - TT early, late
+     - FF early, late
+   * - ``ba_lane``
+     - ``core_clk``
+     - ``u_lengths_fifo.g_entry[3].value[66]``
+     - 216.2, 259.7
+     - 159.2, 186.8
+     - 126.9, 148.1
+   * - ``ba_parser``
+     - ``core_clk``
+     - ``u_offsets.lower_sums[274]``
+     - 196.4, 241.3
+     - 136.1, 165.8
+     - 103.3, 124.4
+   * - ``camden_ba``
+     - ``core_clk``
+     - ``u_scatter.g_lane[2].u_stage.out_data[22]``
+     - 324.2, 382.9
+     - 235.4, 276.6
+     - 185.9, 218.2
+   * - ``camden_ba``
+     - ``fabric_clk``
+     - ``u_bridge_fabric.request_data[25]``
+     - 104.7, 126.4
+     - 75.1, 89.7
+     - 59.0, 69.8
+
+The register nearest the mean is chosen at each corner on its own, so TT
+and FF may name another register than SS (the lane takes
+``u_feature_table.fill_base[110]`` at TT and
+``g_bank[1].u_queue.g_entry[6].value[18]`` at FF). The numbers hold for the
+build that they were taken from, which the header names by the SHA-256 of its
+netlist and SPEF. A partition that is routed again moves its tree and with
+it every arrival above, so the hand-off SDCs must be written again from the
+release build and never copied from an earlier one.
+
+``make handoff-sdc-timing`` checks that the hand-off SDCs time as the
+project's do. It times each level's final netlist with its SPEF in both
+modes at SS and FF, once under the project's SDC and once under the hand-off
+SDC, and fails when a worst setup or hold slack, the worst slack from the
+inputs or to the outputs, or the worst slack of any path group differs by
+more than 0.5 ps, or when a session gives no figure. ``make handoff`` runs it
+and stops on a failure. On the routed build of commit 55d5b53, with the
+scripts of commit 110febd, it gave these worst slacks in ps
+(``build/handoff_sdc_timing/table.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup, project
+     - Setup, hand-off
+     - Hold, project
+     - Hold, hand-off
+     - Difference
+   * - ``ba_lane``
+     - ``func``
+     - SS
+     - 38.090
+     - 38.090
+     - 37.893
+     - 37.893
+     - 0.000
+   * - ``ba_lane``
+     - ``func``
+     - FF
+     - 168.583
+     - 168.584
+     - 10.817
+     - 10.817
+     - 0.001
+   * - ``ba_lane``
+     - ``shift``
+     - SS
+     - 3714.314
+     - 3714.315
+     - 37.893
+     - 37.893
+     - 0.001
+   * - ``ba_lane``
+     - ``shift``
+     - FF
+     - 3835.526
+     - 3835.527
+     - 10.817
+     - 10.817
+     - 0.001
+   * - ``ba_parser``
+     - ``func``
+     - SS
+     - 39.803
+     - 39.803
+     - 19.411
+     - 19.411
+     - 0.000
+   * - ``ba_parser``
+     - ``func``
+     - FF
+     - 177.898
+     - 177.898
+     - 8.900
+     - 8.900
+     - 0.000
+   * - ``ba_parser``
+     - ``shift``
+     - SS
+     - 3710.317
+     - 3710.317
+     - 19.411
+     - 19.411
+     - 0.000
+   * - ``ba_parser``
+     - ``shift``
+     - FF
+     - 3851.734
+     - 3851.734
+     - 8.900
+     - 8.900
+     - 0.000
+   * - ``camden_ba``
+     - ``func``
+     - SS
+     - 25.088
+     - 25.088
+     - 27.175
+     - 27.175
+     - 0.000
+   * - ``camden_ba``
+     - ``func``
+     - FF
+     - 216.552
+     - 216.552
+     - 7.532
+     - 7.532
+     - 0.000
+   * - ``camden_ba``
+     - ``shift``
+     - SS
+     - 4545.138
+     - 4545.138
+     - 27.175
+     - 27.175
+     - 0.000
+   * - ``camden_ba``
+     - ``shift``
+     - FF
+     - 4738.050
+     - 4738.050
+     - 7.532
+     - 7.532
+     - 0.000
+
+The port paths and every path group agreed within 0.001 ps in the same run.
+With the ``-max`` input delay of the lane's ``func`` SS file raised by 1 ps
+in the same build, the check failed with a difference of 1.000 ps and the
+hand-off stopped. These slacks are the check's own, taken with the flow's
+timer on each level alone, and are not sign-off's figures.
 
 Open items and limitations
 --------------------------

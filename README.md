@@ -103,9 +103,11 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   writes a partition's LEF and its Liberty views, one corner a session.
 - `make handoff` gathers the hand-off views of every level in `build/handoff/`
   (GDS, the partitions' LEF and Liberty views, the final netlists, SPEF at
-  SS, TT and FF, self-contained SDCs of both modes, the top's tree scripts
-  and tap report), building whatever is missing, and lists each file in
-  `MANIFEST.csv` with the target that wrote it and the commit.
+  SS, TT and FF, plain SDCs of both modes at each corner, the top's tree
+  scripts and tap report), building whatever is missing, and lists each file
+  in `MANIFEST.csv` with the target that wrote it and the commit. It stops
+  unless `make handoff-sdc-timing` finds that the plain SDCs time as the
+  project's own (doc/integration.rst, Hand-off SDCs).
 - `make bench` builds the top-level testbench and runs every bench run of
   `design.json`, on `rtl/` or (`tests/run_bench.sh -r DIR`) a modified copy.
 - `make tap-report` reports the top's taps and neighbour hold slacks at SS and
