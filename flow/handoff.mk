@@ -38,13 +38,76 @@ spef-compare: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/spef/$(level)_S
 	        $(BUILD)/signoff_$$level/parasitics/SS.spef || status=1; \
 	done; exit $$status
 
-# Contents, as FILE=SOURCE=TARGET
-# The SDCs are the project's own, partition budgets included, each with
-# the files that it sources copied beside it.
+# Plain SDCs
+# Each mode's SDC is read at one corner a session on the level's final
+# netlist and SPEF, and written back with every port budget's reference pin
+# turned into numbers. The top reads the partitions' views of that corner.
 HANDOFF_MODES := func shift
+HANDOFF_VIEWS_camden_ba := $(TOP_VIEWS)
+handoff_view_libs = $(foreach view,$(HANDOFF_VIEWS_$(1)),$(foreach corner,$(SPEF_CORNERS),$(view)_$(corner).lib))
+handoff_sdc_files = $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/handoff_sdc/$(1).$(2)_$(corner).sdc)
+# $(1) level, $(2) corner as a shell word
+handoff_session_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) CORNER=$(2) \
+    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(foreach view,$(HANDOFF_VIEWS_$(1)),$(view)_$(2).lib)" \
+    HANDOFF_NETLIST=$(BUILD)/$(1)/6_final.v HANDOFF_SPEF=$(BUILD)/$(1)/spef/$(1)_$(2).spef
+
+define level_handoff_sdc
+$(eval $(call input_record,$(BUILD)/$(1)/handoff_sdc/$(2).inputs, \
+    $(BUILD)/$(1)/6_final.v $(call spef_files,$(1)) $(call handoff_view_libs,$(1)) $(BLOCK_LEFS_$(1)) \
+    sdc/$(1).$(2).sdc flow/handoff_sdc.tcl $(FLOW_COMMON), \
+    $(STA_CMD) $(SPEF_CORNERS)))
+$(call handoff_sdc_files,$(1),$(2)) &: $(BUILD)/$(1)/handoff_sdc/$(2).inputs
+	@rm -f $(call handoff_sdc_files,$(1),$(2))
+	@netlist=$$$$(sha256sum < $(BUILD)/$(1)/6_final.v | cut -c1-16); \
+	for corner in $(SPEF_CORNERS); do \
+	    sdc=$(BUILD)/$(1)/handoff_sdc/$(1).$(2)_$$$$corner.sdc; log=$$$${sdc%.sdc}.log; \
+	    spef=$$$$(sha256sum < $(BUILD)/$(1)/spef/$(1)_$$$$corner.spef | cut -c1-16); \
+	    HANDOFF_BUILD="$(1)/6_final.v sha256 $$$$netlist..., $(1)_$$$$corner.spef sha256 $$$$spef..." \
+	    SDC=sdc/$(1).$(2).sdc HANDOFF_SDC=$$$$sdc $(call handoff_session_env,$(1),$$$$corner) \
+	        $(STA_CMD) flow/handoff_sdc.tcl > $$$$log 2>&1 || { tail -20 $$$$log; rm -f $(call handoff_sdc_files,$(1),$(2)); exit 1; }; \
+	    tail -1 $$$$log; \
+	done
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call level_handoff_sdc,$(level),$(mode)))))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_files,$(level),$(mode))))
+
+# Timing under both SDCs
+# Every level and mode is timed at SS and FF, once under the project's SDC
+# and once under the hand-off SDC, in sessions loaded alike. The table is
+# kept only when every worst slack agrees.
+HANDOFF_TIMING_CORNERS := SS FF
+HANDOFF_TIMING := $(BUILD)/handoff_sdc_timing
+handoff_timing_sdcs = $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+    $(BUILD)/$(level)/handoff_sdc/$(level).$(mode)_$(corner).sdc)))
+$(eval $(call input_record,$(HANDOFF_TIMING)/timing.inputs, \
+    $(handoff_timing_sdcs) $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/6_final.v $(call spef_files,$(level)) \
+    $(call handoff_view_libs,$(level)) sdc/$(level).func.sdc sdc/$(level).shift.sdc) $(BLOCK_LEFS_camden_ba) \
+    flow/handoff_timing.tcl flow/handoff_compare.py $(FLOW_COMMON), \
+    $(STA_CMD) $(HANDOFF_TIMING_CORNERS)))
+$(HANDOFF_TIMING)/table.txt: $(HANDOFF_TIMING)/timing.inputs
+	@rm -f $@ $(HANDOFF_TIMING)/*.log
+	@$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS), \
+	    for kind in project handoff; do \
+	        if [ $$kind = project ]; then sdc=sdc/$(level).$(mode).sdc; else sdc=$(BUILD)/$(level)/handoff_sdc/$(level).$(mode)_$(corner).sdc; fi; \
+	        TIMING_SDC=$$sdc $(call handoff_session_env,$(level),$(corner)) $(STA_CMD) flow/handoff_timing.tcl \
+	            > $(HANDOFF_TIMING)/$(level).$(mode)_$(corner).$$kind.log 2>&1 || true; \
+	    done;)))
+	@python3 flow/handoff_compare.py $(HANDOFF_TIMING) $@.new "$(LAYOUT_LEVELS)" "$(HANDOFF_MODES)" "$(HANDOFF_TIMING_CORNERS)"
+	@mv $@.new $@
+
+.PHONY: handoff-sdc-timing
+handoff-sdc-timing: $(HANDOFF_TIMING)/table.txt
+
+# Contents, as FILE=SOURCE=TARGET
+# Each level has its own plain SDC for every mode and corner, and the
+# timing table that compares them with the project's.
 handoff_level = $(1)/$(1).v=$(BUILD)/$(1)/6_final.v=final-$(1) \
     $(foreach corner,$(SPEF_CORNERS),$(1)/$(1)_$(corner).spef=$(BUILD)/$(1)/spef/$(1)_$(corner).spef=spef-$(1)) \
-    $(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc=sdc/$(1).$(mode).sdc=handoff)
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SPEF_CORNERS), \
+        $(1)/$(1).$(mode)_$(corner).sdc=$(BUILD)/$(1)/handoff_sdc/$(1).$(mode)_$(corner).sdc=handoff-sdc))
 handoff_partition = $(1)/$(1).gds=$(BUILD)/$(1)/6_final.gds=gds-$(1) \
     $(1)/$(1).lef=$(BUILD)/$(1)/views/$(1).lef=abstract-$(1) \
     $(foreach corner,$(VIEW_CORNERS),$(1)/$(1)_$(corner).lib=$(BUILD)/$(1)/views/$(1)_$(corner).lib=abstract-$(1))
@@ -58,14 +121,17 @@ HANDOFF_ENTRIES := camden_ba/camden_ba.gds=$(BUILD)/camden_ba/6_final.gds=gds-ca
     $(foreach partition,$(PARTITIONS),$(call handoff_partition,$(partition))) \
     $(foreach level,$(LAYOUT_LEVELS),$(call handoff_level,$(level))) \
     $(foreach script,$(HANDOFF_TREE),camden_ba/clock/$(script)=$(script)=handoff) \
-    $(foreach report,$(HANDOFF_TAPS),camden_ba/$(notdir $(report))=$(report)=tap-report)
+    $(foreach report,$(HANDOFF_TAPS),camden_ba/$(notdir $(report))=$(report)=tap-report) \
+    sdc_timing.txt=$(HANDOFF_TIMING)/table.txt=handoff-sdc-timing
 
 # The old folder goes first, so that a failed hand-off leaves none that
 # could pass for the current one. The tap report runs on every hand-off, so
-# that a missed limit stops it.
+# that a missed limit stops it. The SDC timing table is one of the sources,
+# so a failed comparison stops it too.
 handoff_sources = $(filter-out $(HANDOFF_TAPS),$(foreach entry,$(HANDOFF_ENTRIES),$(word 2,$(subst =, ,$(entry)))))
 .PHONY: handoff handoff-start
 handoff-start:
 	@rm -rf $(HANDOFF)
 handoff: handoff-start $(handoff_sources) tap-report flow/handoff.py
+	@cat $(HANDOFF_TIMING)/table.txt
 	@python3 flow/handoff.py $(HANDOFF) $(HANDOFF_ENTRIES)
