@@ -168,6 +168,13 @@ ABSTRACT_LEFS := $(foreach part,$(MODEL_PARTITIONS),$(BUILD)/$(part)/views/$(par
 abstract-pins: $(ABSTRACT_LEFS)
 	@status=0; for lef in $^; do tclsh checks/abstract_pins.tcl $$lef || status=1; done; exit $$status
 
+# Every partition pin shape joined by the routed top: the supply straps by
+# its grid, the signal pins by its nets
+.PHONY: partition-pins
+partition-pins:
+	@mkdir -p $(CHECK_OUT); status=0; \
+	$(call run_check,partition_pins,camden_ba,$(BUILD)/camden_ba/6_final.odb,partition_pins); exit $$status
+
 # Logic cells of every level as placed and as routed, a report for the
 # records with no pass or fail of its own
 .PHONY: cell-counts
@@ -241,7 +248,7 @@ SIGNOFF_BUILD_ba_lane   := gds-ba_lane
 SIGNOFF_BUILD_ba_parser := gds-ba_parser
 SIGNOFF_BUILD_camden_ba := $(foreach part,$(MODEL_PARTITIONS),abstract-$(part)) gds-camden_ba
 SIGNOFF_STATUS := $(BUILD)/checks_signoff/status.txt
-SIGNOFF_CHECKS := $(TARGET_CHECKS) abstract-pins scan-shift-final flat-timing tap-report
+SIGNOFF_CHECKS := $(TARGET_CHECKS) abstract-pins partition-pins scan-shift-final flat-timing tap-report
 # Only the status lines go to the status file; the builds' and checks' own
 # output stays on the console.
 signoff_build = if $(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(1)); then echo "build $(1) pass" >> $(SIGNOFF_STATUS); \
