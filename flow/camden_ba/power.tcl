@@ -26,7 +26,9 @@ set to_vss_centre [expr {($strap_width + $strap_gap) / 2.0}]
 # the lanes, where the south band carries the drain streams, and the router
 # could not close there.
 set pair_pitch 10.0
-set south [expr {$strap_width / 2.0}]
+# The south pair stands 0.1 um off the die's edge. Touching it, its VSS strap
+# became an M8 pin beside the M9 straps, which are the top's only supply pins.
+set south [expr {$strap_width / 2.0 + 0.1}]
 set north [expr {$core_top - $pair_height}]
 
 # The pairs between the edge pairs keep at least a pair's height clear of them
