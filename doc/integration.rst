@@ -176,12 +176,11 @@ against the PINS and SPECIALNETS sections of ``6_final.def``):
      - 7.416 to 607.416
 
 The chip's grid must land on these straps at the same pitch and offset.
-VSS also carries one M8 pin shape along the south edge, where the south M8
-strap meets the die boundary.
+They are the block's only supply pins.
 
 Under M9 the top has horizontal M8 pairs, each a VSS and a VDD strap of
 0.6 um with 0.5 um between them (VSS below). There are 13 pairs: one along
-each long edge (VSS at y = 0.3 and 109.54 um) and eleven every 10 um
+each long edge (VSS at y = 0.4 and 109.54 um) and eleven every 10 um
 between them (VSS at y = 5.07 to 105.07 um), one of which crosses the lanes
 at their mid-height (55.07 and 56.17 um). The M8 straps drop to the top's
 own M5 straps and to every partition M5 strap that they cross. The top
@@ -554,12 +553,26 @@ partition's routed database (``build/LEVEL/views/``).
    * - LEF supply pins
      - VDD and VSS, 22 full-height M5 straps each
      - VDD and VSS, 15 full-height M5 straps each
+   * - LEF pin shapes
+     - 713, every one inside the outline
+     - 691, every one inside the outline
    * - LEF obstructions
      - M1 to M5 and the device layers, cut back to the outline
      - as the lane
    * - Liberty
      - ``ba_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``ba_parser_SS.lib``, ``_TT.lib``, ``_FF.lib``
+
+Every pin shape of both LEFs lies inside the outline, which ``make
+abstract-pins`` checks on the built LEFs. The partitions keep their cell
+rows one row clear of the north and south edges, because a rail on the
+die's edge took vias to the M5 straps that reached 19 to 23 nm past the
+outline (13 of the lane's pin shapes and 32 of the parser's in release 1.0).
+Each supply strap also carries a 24 nm pin mark at both ends, where it meets
+the edge. On the routed top every full-height strap of every partition
+instance is reached by the top's M5 to M8 stacks, the marks lie on those
+straps, and every signal pin is on a net of the top (``make
+partition-pins``).
 
 The three corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C), as the models' nominal conditions state. Each model is timed on the
@@ -653,8 +666,20 @@ commit and its SHA-256.
      - ``MANIFEST.csv`` and ``sdc_timing.txt``, the comparison described
        below
 
-The run record Release 1.0 gives the manifest of the hand-off folder
-written from a clean checkout.
+The run record Release 1.0.1 gives the manifest of the hand-off folder
+written from a fresh clone.
+
+The hand-off SPEF is written by the flow's own extraction, the
+place-and-route tool's extractor with the platform's extraction rules, from
+each level's final database in one session a corner (``make spef-LEVEL``,
+``flow/common/spef.tcl``). It is not the extraction that sign-off times
+with. On the nets that both hold, at SS, the hand-off SPEF reads 8.7% more
+capacitance than sign-off's in the lane (47,562 against 43,773 fF), 10.2%
+more in the parser (15,259 against 13,841 fF) and 4.8% more in the top (79,201 against 75,604 fF) (``make
+spef-compare``, build of release 1.0.1). Timing on the hand-off SPEF is
+therefore somewhat pessimistic against the signed-off figures, and the
+flow's own slacks, which come from the same extractor, read lower than
+sign-off's.
 
 Hand-off SDCs
 ~~~~~~~~~~~~~
@@ -686,9 +711,9 @@ bounds to the gated outputs (``scatter_ready``, ``drain_valid``,
 exception of its own that keeps its requirement. Each file's header names
 the reference register of each clock with both arrivals.
 
-The arrivals below are those of the routed build of commit 55d5b53, in ps
-after the level's own clock pin. The ``shift`` files take the same registers
-and arrivals as ``func``.
+The arrivals below are those of the build of release 1.0.1, in ps after
+the level's own clock pin, with each reference register as the SS file names
+it. The ``shift`` files take the same registers and arrivals as ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -701,33 +726,33 @@ and arrivals as ``func``.
      - FF early, late
    * - ``ba_lane``
      - ``core_clk``
-     - ``u_lengths_fifo.g_entry[3].value[66]``
-     - 216.2, 259.7
-     - 159.2, 186.8
-     - 126.9, 148.1
+     - ``g_bank[2].u_queue.g_entry[5].value[13]``
+     - 211.0, 250.0
+     - 154.5, 180.9
+     - 122.7, 143.1
    * - ``ba_parser``
      - ``core_clk``
-     - ``u_offsets.lower_sums[274]``
-     - 196.4, 241.3
-     - 136.1, 165.8
-     - 103.3, 124.4
+     - ``u_tag.skid_data[68]``
+     - 202.9, 247.9
+     - 140.1, 169.1
+     - 105.1, 126.3
    * - ``camden_ba``
      - ``core_clk``
-     - ``u_scatter.g_lane[2].u_stage.out_data[22]``
-     - 324.2, 382.9
-     - 235.4, 276.6
-     - 185.9, 218.2
+     - ``u_merge.g_lane[1].u_stage.out_data[23]``
+     - 337.6, 395.8
+     - 247.8, 287.8
+     - 197.3, 229.7
    * - ``camden_ba``
      - ``fabric_clk``
-     - ``u_bridge_fabric.request_data[25]``
-     - 104.7, 126.4
-     - 75.1, 89.7
-     - 59.0, 69.8
+     - ``u_ahb.hrdata[20]``
+     - 108.7, 130.0
+     - 77.3, 92.2
+     - 60.7, 71.7
 
 The register nearest the mean is chosen at each corner on its own, so TT
 and FF may name another register than SS (the lane takes
-``u_feature_table.fill_base[110]`` at TT and
-``g_bank[1].u_queue.g_entry[6].value[18]`` at FF). The numbers hold for the
+``u_feature_table.fill_base[59]`` at TT and
+``u_input.u_slice.skid_data[200]`` at FF). The numbers hold for the
 build that they were taken from, which the header names by the SHA-256 of its
 netlist and SPEF. A partition that is routed again moves its tree and with
 it every arrival above, so the hand-off SDCs must be written again from the
@@ -739,9 +764,8 @@ modes at SS and FF, once under the project's SDC and once under the hand-off
 SDC, and fails when a worst setup or hold slack, the worst slack from the
 inputs or to the outputs, or the worst slack of any path group differs by
 more than 0.5 ps, or when a session gives no figure. ``make handoff`` runs it
-and stops on a failure. On the routed build of commit 55d5b53, with the
-scripts of commit 110febd, it gave these worst slacks in ps
-(``build/handoff_sdc_timing/table.txt``):
+and stops on a failure. On the build of release 1.0.1 it gave these worst
+slacks in ps (``build/handoff_sdc_timing/table.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -757,120 +781,120 @@ scripts of commit 110febd, it gave these worst slacks in ps
    * - ``ba_lane``
      - ``func``
      - SS
-     - 38.090
-     - 38.090
-     - 37.893
-     - 37.893
+     - 27.711
+     - 27.711
+     - 40.640
+     - 40.640
      - 0.000
    * - ``ba_lane``
      - ``func``
      - FF
-     - 168.583
-     - 168.584
-     - 10.817
-     - 10.817
-     - 0.001
+     - 174.084
+     - 174.084
+     - 13.195
+     - 13.195
+     - 0.000
    * - ``ba_lane``
      - ``shift``
      - SS
-     - 3714.314
-     - 3714.315
-     - 37.893
-     - 37.893
-     - 0.001
+     - 3710.226
+     - 3710.226
+     - 40.640
+     - 40.640
+     - 0.000
    * - ``ba_lane``
      - ``shift``
      - FF
-     - 3835.526
-     - 3835.527
-     - 10.817
-     - 10.817
+     - 3826.278
+     - 3826.279
+     - 13.195
+     - 13.195
      - 0.001
    * - ``ba_parser``
      - ``func``
      - SS
-     - 39.803
-     - 39.803
-     - 19.411
-     - 19.411
+     - 50.796
+     - 50.796
+     - 16.005
+     - 16.005
      - 0.000
    * - ``ba_parser``
      - ``func``
      - FF
-     - 177.898
-     - 177.898
-     - 8.900
-     - 8.900
-     - 0.000
+     - 177.307
+     - 177.308
+     - 8.168
+     - 8.168
+     - 0.001
    * - ``ba_parser``
      - ``shift``
      - SS
-     - 3710.317
-     - 3710.317
-     - 19.411
-     - 19.411
-     - 0.000
+     - 3720.274
+     - 3720.275
+     - 16.005
+     - 16.005
+     - 0.001
    * - ``ba_parser``
      - ``shift``
      - FF
-     - 3851.734
-     - 3851.734
-     - 8.900
-     - 8.900
-     - 0.000
+     - 3848.436
+     - 3848.437
+     - 8.168
+     - 8.168
+     - 0.001
    * - ``camden_ba``
      - ``func``
      - SS
-     - 25.088
-     - 25.088
-     - 27.175
-     - 27.175
+     - 64.076
+     - 64.076
+     - 28.937
+     - 28.937
      - 0.000
    * - ``camden_ba``
      - ``func``
      - FF
-     - 216.552
-     - 216.552
-     - 7.532
-     - 7.532
+     - 230.797
+     - 230.797
+     - 12.361
+     - 12.361
      - 0.000
    * - ``camden_ba``
      - ``shift``
      - SS
-     - 4545.138
-     - 4545.138
-     - 27.175
-     - 27.175
+     - 4574.254
+     - 4574.254
+     - 28.937
+     - 28.937
      - 0.000
    * - ``camden_ba``
      - ``shift``
      - FF
-     - 4738.050
-     - 4738.050
-     - 7.532
-     - 7.532
+     - 4741.373
+     - 4741.373
+     - 12.361
+     - 12.361
      - 0.000
 
 The port paths and every path group agreed within 0.001 ps in the same run.
-With the ``-max`` input delay of the lane's ``func`` SS file raised by 1 ps
-in the same build, the check failed with a difference of 1.000 ps and the
-hand-off stopped. These slacks are the check's own, taken with the flow's
+On the build of commit 55d5b53, with the ``-max`` input delay of the
+lane's ``func`` SS file raised by 1 ps, the check failed with a difference
+of 1.000 ps and the hand-off stopped. These slacks are the check's own, taken with the flow's
 timer on each level alone, and are not sign-off's figures.
 
 Open items and limitations
 --------------------------
 
-On the build of commit 32e4a20 each level gives SIGNOFF PASS with its
+On the build of release 1.0.1 each level gives SIGNOFF PASS with its
 outline goal (lane 28 checks passed, parser 27, top 29,
-``build/signoff_LEVEL/report.json``), flat timing, the tap report and our
-own target checks pass, and ``signoff/pending`` is empty. These items are
-recorded as in the README:
+``build/signoff_LEVEL/report.json``), flat timing, the tap report, the scan
+shift simulation and our own checks pass, and ``signoff/pending`` is empty.
+These items are recorded as in the README:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (build of 32e4a20)
+     - Figure (build of release 1.0.1)
    * - At a release the lane's own bench misses one control mutant, the lane
        reset synchroniser's first stage stuck at 1, whose early release is
        invisible at the block's ports. ``lane_reset_tb`` catches it.
@@ -881,13 +905,15 @@ recorded as in the README:
        line 15
    * - ``ingress_valid`` still reaches the clock gates of the parser's
        ingress slice.
-     - 98.6 ps to spare in the first full pass, not measured on its own
-       since
+     - setup slack at SS 93.4 ps in the parser's timing on sign-off's
+       parasitics (``make ingress-gates``), 121.9 ps in flat timing
    * - The DRC deck runs on a drawn subset of each level's windows.
      - top 149 of 744, lane 36 of 144, parser 36 of 54
-   * - The block synthesises under the first estimate of 114,000 cells, and
-       nothing was added to make up the difference.
-     - 4 x 18,022 + 12,150 + 15,120 = 99,358 cells
+   * - The block's logic cells as placed are near the first estimate of
+       114,000, with the parser under its share and the top over its own
+       (``make cell-counts``).
+     - 4 x 20,068 + 12,639 + 22,643 = 115,554 as placed, 137,712 as
+       routed
    * - The worst ingress beat to bank write latency is exactly the limit.
      - 11 cycles, limit 11 (``make latency``)
    * - The strip is longer than the architecture's first 560 um.
@@ -907,7 +933,9 @@ The documents also record these limitations:
   partitions to their pins only.
 * Equivalence is proved with ``scan_en`` and ``test_mode`` at 0, and the
   scan outputs are not compared. Scan shift is checked by our own simulation
-  through every chain (``make scan-shift-all SCAN_NETLIST=6_final``), which
-  passed on the routed netlists of this build. Capture is not simulated.
+  through every chain of the routed netlists, which ``make signoff`` runs
+  (``make scan-shift-final``). It holds each chain to the order in which the
+  scan stage stitched it, and passed on this build. Capture is not
+  simulated.
 * The top is timed on the partitions' timing models everywhere except in
   flat timing.

@@ -514,9 +514,47 @@ each sub-batch end, not by the queues. The testbench's workload run measures
 96 beats per 100 cycles on the RTL at depth 8 (``FIGURE throughput_pct 96``).
 
 The first synthesis gave 14,523 cells for a lane at depth 4 and 17,858 at
-depth 8. With the top's 14,856 and the parser's 11,817, depth 8 brings the
-block to about 98,100 cells, the nearest to the planned 114,000, so
-``WRITE_QUEUE_DEPTH`` is 8.
+depth 8, so ``WRITE_QUEUE_DEPTH`` is 8. The architecture's estimates count
+cells as placed, which the synthesised netlist does not show: scan flops,
+placement buffers and the tree come later. Counted as placed and as routed
+(``make cell-counts``, standard cells less taps, end caps, fill and decap),
+the lanes sit on their estimate, the parser under it and the top over it,
+and the block is 1.4% over 114,000 as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - After synthesis
+     - As placed
+     - As routed
+   * - ``ba_lane``
+     - 20,000
+     - 18,022
+     - 20,068
+     - 23,151
+   * - ``ba_parser``
+     - 18,000
+     - 12,150
+     - 12,639
+     - 14,952
+   * - ``camden_ba`` (its own cells)
+     - 16,000
+     - 15,120
+     - 22,643
+     - 30,156
+   * - block (four lanes)
+     - 114,000
+     - 99,358
+     - 115,554
+     - 137,712
+
+The counts are from the build of release 1.0.1. Release 1.0 placed 20,042,
+12,596 and 23,107 cells (115,871 in the block) and routed 23,107, 15,111 and
+28,383 (135,922). At depth 4 a lane synthesised to 3,335 cells fewer (first synthesis),
+which would take the lane's placed count further from its estimate, so the
+depth stays 8.
 
 Derived sizes
 -------------
@@ -549,33 +587,42 @@ database.
      - 2,969 um2
      - 1,941 um2
    * - cell area after placement
-     - 3,570 um2
-     - 2,262 um2
+     - 3,572 um2
+     - 2,261 um2
    * - cell area after routing
-     - 3,818 um2
-     - 2,448 um2
+     - 3,830 um2
+     - 2,439 um2
    * - macros
      - 8 x 16.72 x 42 + 2 x 8.36 x 28 = 6,086 um2
      - none
    * - core outline
      - 118.908 x 111.24 um (13,227 um2)
-     - 80.028 x 58.59 um (4,689 um2)
+     - 80.028 x 58.05 um (4,646 um2), 215 rows
    * - die (four sites of margin each side)
      - 119.34 x 111.24 um (13,275 um2, goal 13,280)
      - 80.46 x 58.59 um (4,714 um2, goal 4,736)
    * - utilisation after placement
-     - 3,570 / 7,141 = 50.0%
-     - 2,262 / 4,689 = 48.2%
+     - 3,572 / 7,141 = 50.0%
+     - 2,261 / 4,646 = 48.7%
    * - utilisation after routing
-     - 3,818 / 7,141 = 53.5%
-     - 2,448 / 4,689 = 52.2%
+     - 3,830 / 7,141 = 53.6%
+     - 2,439 / 4,646 = 52.5%
 
-The figures are from the build of commit e1dde30 (run record Clock budget
-reference and closure). The parser's outline is drawn from its synthesised
-area. Its height follows 1,941 um2 with the measured growth of 17% to
-placement and 7% more to routing, so 1,941 x 1.17 x 1.07 / 0.52 / 80.028 =
-58.4 um, rounded up to 217 rows (58.59 um). The parser is 80.028 um wide to
-fill the centre column.
+The figures are from the build of release 1.0.1 (run record Release
+1.0.1). The parser's outline is drawn from its synthesised area. Its height
+follows 1,941 um2 with the measured growth of 17% to placement and 7% more
+to routing, so 1,941 x 1.17 x 1.07 / 0.52 / 80.028 = 58.4 um, rounded up to
+217 rows (58.59 um) of die. The parser is 80.028 um wide to fill the centre
+column.
+
+Both partitions keep their cell rows one row clear of the die's north and
+south edges. A rail on the edge takes vias to the M5 supply straps, which
+then reach about 20 nm past the outline, and the straps are the partition's
+supply pins. The parser's core is therefore 215 rows inside its 217-row die,
+which costs 0.3 points of routed utilisation against release 1.0. The lane's
+macros stand on both edges, so its core keeps the die's height and only the
+channels lose their edge rows (about 28 um2, which the utilisation figure,
+read against the core outline, still counts as core).
 
 The lane's height is set by its two macro rows (2 x 42 um) and the band
 between them. A bank's pins land on tracks only if its origin sits on both

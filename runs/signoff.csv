@@ -31,16 +31,16 @@ ba_parser,timed_endpoints,16007
 ba_parser,wire_length_um,89995.8
 camden_ba,bench_cycles,6837
 camden_ba,bench_throughput_pct,96
-camden_ba,cell_area_um2,4406.34
+camden_ba,cell_area_um2,4563.13
 camden_ba,core_area_um2,54855.6
 camden_ba,die_area_um2,68557.4
 camden_ba,excepted_endpoints,6874
 camden_ba,exceptions,18
-camden_ba,hold_slack_ns,0.007142
+camden_ba,hold_slack_ns,0.010229
 camden_ba,max_delays_ns,15.5
 camden_ba,period_ns,1
-camden_ba,power_mw,166.642
-camden_ba,setup_slack_ns,0.028018
+camden_ba,power_mw,166.786
+camden_ba,setup_slack_ns,0.059722
 camden_ba,synth_cells,15120
 camden_ba,timed_endpoints,29306
-camden_ba,wire_length_um,482180
+camden_ba,wire_length_um,477432

@@ -11,7 +11,7 @@ AHB-Lite registers and the clock tree, around one parser partition
 ![Assembled top level from its GDS](doc/images/camden_ba_gds.png)
 
 The picture is drawn from the assembled GDS (`build/camden_ba/6_final.gds`
-of the routed build of e1dde30) by `make doc/images/camden_ba_gds.png`. It
+of the build of release 1.0.1) by `make doc/images/camden_ba_gds.png`. It
 shows the partitions' outlines (lanes blue, parser orange), the lanes' 40
 macros at their LEF size, the top's own cells in the channels (grey), the
 top's own wires on M6 (green) and M7 (purple), and the M8 and M9 straps as
@@ -20,15 +20,18 @@ wires are drawn in red at 0.6 um, and they and the partitions' names and
 orientations are taken from the top's DEF. No green crosses u_lane3 because
 the top runs no wires over the east end lane (runs/layout_picture.rst).
 
-**Status: release 1.0, commit d162c2a (tag `v1.0`), signed off.** From a
-clean checkout of d162c2a, `make signoff` gave SIGNOFF PASS at every level
-with its outline goal and every own check passing (`make signoff: PASS at
-every level, own checks passed`), `signoff run --release` passed at every
-level, `make handoff` built the hand-off views and CI passed 15 of 15
-(runs/release_1_0.rst). `signoff/pending` is empty. The figures below are
-those of that run, which equal the ones signed off with `--record` on
-32e4a20 (runs/closure.rst). Integration notes are in doc/integration.rst.
-The RTL is frozen at commit 5651fe6 (runs/rtl_freeze.rst).
+**Status: release 1.0.1 (tag `v1.0.1`), signed off.** From a fresh clone of
+the release commit, placed where sign-off compares the locked limits,
+`make signoff` gave SIGNOFF PASS at every level, lock check included, with
+its outline goal, the scan shift simulation and every own check passing,
+`signoff run --release` passed at every level, `make handoff` built the
+hand-off views with plain SDCs, and CI passed (runs/release_1_0_1.rst).
+`signoff/pending` is empty. Release 1.0.1 changes no RTL: the partitions
+keep their rows off the north and south edges so that every LEF pin shape
+lies inside its outline, the top's south M8 pair stands off the edge, and
+the hand-off SDCs are plain SDC. The figures below are those of that run.
+Integration notes are in doc/integration.rst. The RTL is frozen at commit
+5651fe6 (runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -39,32 +42,33 @@ partitions' Liberty views except in flat timing. Every port budget counts
 from the mean clock arrival at its level's registers (doc/interface.rst,
 Port timing).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, 28 checks | `signoff run --record`, 32e4a20 |
+| sign-off, lane | SIGNOFF PASS | PASS, 28 checks | `make signoff`, release 1.0.1 |
 | sign-off, parser | SIGNOFF PASS | PASS, 27 checks | same |
 | sign-off, top | SIGNOFF PASS | PASS, 29 checks | same |
 | outline (die area) | lane 13,280, parser 4,736, top 68,580 um2 | 13,275, 4,714, 68,557 um2 | same |
-| core clock 1.0 GHz, setup | no negative slack | lane +40.3 ps, parser +41.7 ps, top +28.0 ps | same |
-| hold, under OCV | no negative slack | lane +10.3 ps, parser +8.2 ps, top +7.1 ps | same |
-| flat timing across the levels | no negative slack | setup +27.3 ps (func SS), hold +7.1 ps (FF), both modes | `make flat-timing`, 32e4a20 |
-| tap arrival spread | 15 ps | 6.6 ps SS, 3.4 ps FF | `make tap-report`, 32e4a20 |
-| insertion delay | 595 ps | 413.0 ps SS | same |
-| skew within a partition | 80 ps | lane 21.3 ps, parser 11.6 ps, top 42.5 ps (SS) | same |
-| skew across partitions | 100 ps | 79.1 ps SS, 49.6 ps FF | same |
-| static IR drop | 2% in a partition, 1% in the top | lane 0.37%, parser 1.04%, top 0.77% | sign-off, 32e4a20 |
-| hold buffers | under 10% of cell area | lane 3.39%, parser 4.58%, top 5.45% | `make hold-buffers`, 32e4a20 |
-| utilisation, routed (our own) | 54% lanes, 52% parser, one point either side | lane 53.5%, parser 52.2% | `make utilisation`, 32e4a20 |
-| top channels (our own) | at most 12 um | 11.988 um | `make channels`, 32e4a20 |
-| SLVT share of cells (our own) | at most 35% | 0% at every level | `make slvt`, 32e4a20 |
-| ingress beat to bank write (our own) | at most 11 cycles | 11 cycles worst | `make latency`, 32e4a20 |
+| core clock 1.0 GHz, setup | no negative slack | lane +40.9 ps, parser +52.7 ps, top +59.7 ps | same |
+| hold, under OCV | no negative slack | lane +12.4 ps, parser +7.3 ps, top +10.2 ps | same |
+| flat timing across the levels | no negative slack | setup +40.6 ps (func SS), hold +9.6 ps (FF), both modes | `make flat-timing` in the same run |
+| tap arrival spread | 15 ps | 13.2 ps SS, 4.8 ps FF | `make tap-report` in the same run |
+| insertion delay | 595 ps | 397.0 ps SS | same |
+| skew within a partition | 80 ps | lane 20.9 ps, parser 14.4 ps, top 47.3 ps (SS) | same |
+| skew across partitions | 100 ps | 53.6 ps SS, 36.1 ps FF | same |
+| static IR drop | 2% in a partition, 1% in the top | lane 0.65%, parser 0.16%, top 0.78% | sign-off in the same run |
+| hold buffers | under 10% of cell area | lane 3.68%, parser 4.05%, top 7.85% | `make hold-buffers` in the same run |
+| utilisation, routed (our own) | 54% lanes, 52% parser, one point either side | lane 53.6%, parser 52.5% | `make utilisation` in the same run |
+| top channels (our own) | at most 12 um | 11.988 um | `make channels` in the same run |
+| SLVT share of cells (our own) | at most 35% | 0% at every level | `make slvt` in the same run |
+| ingress beat to bank write (our own) | at most 11 cycles | 11 cycles worst | `make latency` in the same run |
 | sustained ingress rate | at least 90% | 96% (`FIGURE throughput_pct 96`) | bench workload, every sign-off run |
-| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 (own bench alone 20/20 and 19/20), parser 29/30 and 20/20, top 29/30 and 20/20 | sign-off, 32e4a20 |
-| coverage | 90% lines and branches | lane 100% and 99.0%, parser 99.0% and 97.2%, top 99.7% and 99.1% | sign-off, 32e4a20; in CI |
-| scan shift through every chain (our own) | every chain, exact length | pass on the routed lane (8), parser (8) and top (9) | `make scan-shift-all SCAN_NETLIST=6_final`, 32e4a20 |
-| control outputs after reset from unknown (our own) | none unknown | 0 of 10 unknown on the routed netlists | `make xreset`, 32e4a20 |
-| cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 18,022, 12,150, 15,120 at synthesis | sign-off, 32e4a20 |
-| power (workload, TT) | recorded | lane 38.79 mW, parser 4.29 mW, top 166.64 mW | sign-off, 32e4a20 |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 (own bench alone 20/20 and 19/20), parser 29/30 and 20/20, top 29/30 and 20/20 | sign-off in the same run |
+| coverage | 90% lines and branches | lane 100% and 99.0%, parser 99.0% and 97.2%, top 99.7% and 99.1% | sign-off in the same run; in CI |
+| scan shift through every chain (our own) | every chain, exact length, the scan stage's order | pass on the routed lane (8), parser (8) and top (9) | `make scan-shift-final` in the same run |
+| control outputs after reset from unknown (our own) | none unknown | 0 of 10 unknown on the routed netlists | `make xreset` in the same run |
+| partition pin shapes (our own) | inside the outline, every one joined by the top | lane 713 and parser 691 inside; every full-height strap reached, every signal pin on a net | `make abstract-pins`, `make partition-pins` in the same run |
+| cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 18,022, 12,150, 15,120 at synthesis; 20,068, 12,639, 22,643 as placed | sign-off and `make cell-counts` in the same run |
+| power (workload, TT) | recorded | lane 38.82 mW, parser 4.27 mW, top 166.79 mW | sign-off in the same run |
 
 The lane is 119.34 x 111.24 um, its pin channel widened to 31 um so that it
 routes at its utilisation target, and the strip is 616.3 x 111.24 um
@@ -82,7 +86,7 @@ and ECO stage are in runs/top_grid_and_eco.rst.
 | `tb/` | the self-checking top-level testbench; `tests/lane/` our own lane and latency tests |
 | `sdc/` | constraints by mode (`func`, `shift`) for each level |
 | `flow/` | the layout stages (floorplan, power grid, scan swap, macro and pin placement, placement, scan stitching, clock trees with the top's H-tree, routing, the ECO stage, final views and GDS), the tap report, the floorplan check and the hand-off |
-| `checks/` | our own checks of the targets that sign-off does not measure (utilisation, channels, SLVT, hold buffers) and flat timing |
+| `checks/` | our own checks of the targets that sign-off does not measure (utilisation, channels, SLVT, hold buffers), flat timing, the partition pin checks, and the reports of cell counts, ingress gate slack and SPEF capacitance |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools: the make include, the synthesis script, the equivalence job, and a README with versions and which tool runs each step |
 | `signoff/` | the sign-off configuration of each level with its limits, and `signoff/pending` |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -115,8 +119,12 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   level's clock arrival after the pin), `make targets` runs our own target
   checks and `make port-arrival-LEVEL` reports a partition's register and
   port-register arrivals. `make signoff` rebuilds every level to GDS, runs
-  the sign-off command on each and then our checks, and prints what passed
-  and what is pending. From a clean checkout of d162c2a it took 37 minutes
+  the sign-off command on each and then our checks (the target checks, the
+  scan shift simulation of every level's routed netlist, flat timing, the
+  tap report, and `make abstract-pins` and `make partition-pins`, which hold
+  every partition pin shape inside its outline and joined by the top) and
+  reports (port arrivals, `make cell-counts`, `make ingress-gates`, `make
+  spef-compare`), and prints what passed and what is pending. From a clean checkout of d162c2a it took 37 minutes
   (runs/release_1_0.rst).
 - The test command is `make ci` (what `.ci/run` calls). It runs the model's
   tests, our own lane tests, `signoff run --only lock,design,bench,coverage,mutants`
@@ -143,11 +151,18 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
 - The SRAMs have typical-only timing views, so paths through them are
   estimates. The DRC deck runs on a drawn subset of each level's windows, as
   the sign-off command does.
-- `ingress_valid` still reaches the clock gates of the parser's ingress slice
-  (98.6 ps to spare in the first full pass).
-- The block synthesises to about 99,400 cells at queue depth 8, 13% under the
-  first estimate of 114,000, and nothing was added. The worst
-  ingress-to-bank latency is 11 cycles, exactly the limit.
+- `ingress_valid` still reaches the clock gates of the parser's ingress
+  slice, with 93.4 ps to spare at SS in the parser's timing on sign-off's
+  parasitics (`make ingress-gates`) and 121.9 ps in flat timing, on the
+  build of release 1.0.1.
+- As placed, the block holds 115,554 logic cells against the estimate of
+  114,000: the lanes 20,068 each (estimate 20,000), the parser 12,639
+  (18,000) and the top 22,643 (16,000), build of release 1.0.1 (`make
+  cell-counts`; the plan, Throughput). The worst ingress-to-bank
+  latency is 11 cycles, exactly the limit.
+- The hand-off SPEF comes from the flow's own extraction and reads 8.7%
+  (lane) to 10.2% (parser) more capacitance than sign-off's on the same nets
+  (`make spef-compare`; integration notes, Hand-off views).
 - The strip is 616.3 um long rather than the architecture's first 560 um,
   because the lanes grew to hold their queues at depth 8 and the width of
   their channels' mouths at the utilisation target.
