@@ -120,3 +120,9 @@ release_1_0_make_signoff,2026-12-23,d162c2a,all,signoff,,,,,,,,,"make signoff fr
 release_1_0_release,2026-12-23,d162c2a,all,signoff,,,,,,,,,"signoff run --release at every level from the same clone: SIGNOFF PASS lane parser top; lane survivor 109 (control) printed"
 release_1_0_handoff,2026-12-23,d162c2a,all,handoff,,,,,,,,,"make handoff from the same clone: 45 files and MANIFEST.csv in 19 s"
 release_1_0_ci,2026-12-23,d162c2a,all,ci,,,,,,,,,".ci/run from a clean clone with no HOME: 15 passed 0 failed in 19 min beside make signoff"
+pins_dev_make_signoff,2026-12-24,18fd3c9,all,signoff,,,,,,,,,"make signoff on the development build: SIGNOFF PASS lane (28) parser (27); top FAIL on record only (cell area 4563.1 against 4406.3, setup 59.7 against 28.0 ps), own checks pass"
+pins_dev_record_top,2026-12-24,18fd3c9,camden_ba,signoff,59.7,0.0,10.2,,0,4563.1,30156,,"signoff run --record on the rebuilt top: SIGNOFF PASS, 15 figures written to runs/signoff.csv"
+release_1_0_1_make_signoff,2026-12-24,96c0450,all,signoff,,,,,,,,,"make signoff from a fresh clone beside the locked limits in 72 min: SIGNOFF PASS lane (29) parser (28) top (30), lock check passing, scan shift and every own check pass"
+release_1_0_1_release,2026-12-24,96c0450,all,signoff,,,,,,,,,"signoff run --release at every level from the same clone: SIGNOFF PASS lane parser top, release true; lane survivor 109 (control) printed"
+release_1_0_1_handoff,2026-12-24,96c0450,all,handoff,,,,,,,,,"make handoff from the same clone: 55 files and MANIFEST.csv in 2 min 19 s; plain SDCs within 0.001 ps of the project's"
+release_1_0_1_ci,2026-12-24,96c0450,all,ci,,,,,,,,,".ci/run from a second fresh clone with an empty HOME: 15 passed 0 failed in 35 min beside make signoff"

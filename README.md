@@ -20,7 +20,7 @@ wires are drawn in red at 0.6 um, and they and the partitions' names and
 orientations are taken from the top's DEF. No green crosses u_lane3 because
 the top runs no wires over the east end lane (runs/layout_picture.rst).
 
-**Status: release 1.0.1 (tag `v1.0.1`), signed off.** From a fresh clone of
+**Status: release 1.0.1, commit 96c0450 (tag `v1.0.1`), signed off.** From a fresh clone of
 the release commit, placed where sign-off compares the locked limits,
 `make signoff` gave SIGNOFF PASS at every level, lock check included, with
 its outline goal, the scan shift simulation and every own check passing,
