@@ -9,6 +9,9 @@ $(error PNR_CMD is not set: the place-and-route command comes from tools/tools.m
 endif
 
 BUILD        ?= build
+# Floorplan choices of the outline: aspect55 is the 5.5:1 strip, aspect50
+# the 5:1 strip (flow/outline/)
+OUTLINE      ?= aspect55
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 LAYOUT_LEVELS := ba_lane ba_parser camden_ba
@@ -37,7 +40,7 @@ BLOCK_LIBS_camden_ba = $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(b
 
 FLOW_COMMON := flow/common/libraries.tcl flow/common/macro_utils.tcl
 
-layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) RESULTS=$(BUILD)/$(1) \
+layout_env = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(1) RESULTS=$(BUILD)/$(1) OUTLINE=$(OUTLINE) \
     NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) LEVEL_KIND=$(KIND_$(1)) PLACE_DENSITY=$(DENSITY_$(1)) PLACE_ROUTABILITY=$(ROUTABILITY_$(1)) \
     BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))"
 
@@ -62,8 +65,8 @@ define layout_level
 # Floorplan: die, macros, pins, scan flops
 $(eval $(call input_record,$(BUILD)/$(1)/2_floorplan.inputs, \
     $(NETLIST_$(1)) $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
-    $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl) $(BLOCK_LEFS_$(1)), \
-    $(PNR_CMD) $(PLATFORM_DIR)))
+    $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl) flow/outline/$(OUTLINE).tcl $(BLOCK_LEFS_$(1)), \
+    $(PNR_CMD) $(PLATFORM_DIR) OUTLINE=$(OUTLINE)))
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
 	$(call run_stage,$(1),floorplan.tcl,2_floorplan)
 
@@ -71,7 +74,7 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.inputs
 $(eval $(call input_record,$(BUILD)/$(1)/2_power.inputs, \
     $(BUILD)/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/common/power.tcl flow/common/pin_clearance.tcl \
     $(wildcard flow/$(1)/power.tcl), \
-    $(PNR_CMD) $(KIND_$(1))))
+    $(PNR_CMD) $(KIND_$(1)) OUTLINE=$(OUTLINE)))
 $(BUILD)/$(1)/2_power.odb: $(BUILD)/$(1)/2_power.inputs
 	$(call run_stage,$(1),power.tcl,2_power)
 
@@ -80,7 +83,7 @@ $(eval $(call input_record,$(BUILD)/$(1)/3_place.inputs, \
     $(BUILD)/$(1)/2_power.odb $(SDC_$(1)) $(FLOW_COMMON) flow/common/place.tcl flow/common/timing.tcl $(wildcard flow/$(1)/timing.tcl) \
     flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl flow/$(1)/scan.tcl $(BLOCK_LIBS_$(1)) \
     flow/common/route_settings.tcl flow/common/placement_groups.tcl $(wildcard flow/$(1)/regions.tcl), \
-    $(PNR_CMD) $(DENSITY_$(1)) $(ROUTABILITY_$(1))))
+    $(PNR_CMD) $(DENSITY_$(1)) $(ROUTABILITY_$(1)) OUTLINE=$(OUTLINE)))
 $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.v &: $(BUILD)/$(1)/3_place.inputs
 	$(call run_stage,$(1),place.tcl,3_place)
 	grep -E '^(worst slack|tns)' $(BUILD)/$(1)/3_place.log

@@ -6,19 +6,16 @@ set row_height 0.27
 # Sizes in microns
 set sram_width 16.72
 set sram_height 42.0
-set middle_channel 9.0
-set east_channel 12.0
-set pin_channel 31.0
-set band 26.0
+source $::env(FLOW_DIR)/outline/$::env(OUTLINE).tcl
 
 source $::env(FLOW_DIR)/common/macro_utils.tcl
 
 # A bank's origin must sit on both the row grid (0.27) and the M4 track grid
 # (0.048) for its pins to land on tracks, so the north row steps in 2.16 um.
-# That takes the band to 27.12 um and the lane to 412 rows.
+# The 5.5:1 lane's band of 26 um thus becomes 27.12 um and the lane 412 rows.
 set macro_y_grid 2.16
-set north_y [snap_up [expr {$sram_height + $band}] $macro_y_grid]
-set core_width [snap_up [expr {4 * $sram_width + $middle_channel + $east_channel + $pin_channel}] $site_width]
+set north_y [snap_up [expr {$sram_height + $lane_band}] $macro_y_grid]
+set core_width [snap_up [expr {4 * $sram_width + $lane_middle_channel + $lane_east_channel + $lane_pin_channel}] $site_width]
 set core_rows [expr {int(ceil(($north_y + $sram_height) / $row_height - 1e-9))}]
 set core_height [expr {$core_rows * $row_height}]
 

@@ -13,12 +13,12 @@
 set back_to_back [expr {2 * $site_width}]
 set column_x {}
 set x 0.0
-foreach gap [list 0 $middle_channel $back_to_back $east_channel] {
+foreach gap [list 0 $lane_middle_channel $back_to_back $lane_east_channel] {
     set x [snap_up [expr {$x + $gap}] $site_width]
     lappend column_x $x
     set x [expr {$x + $sram_width}]
 }
-set column_orient {MY R0 MY R0}
+set column_orient $lane_column_orient
 set south_y 0.0
 
 foreach inst [find_macros fakeram_256x64] {

@@ -1,9 +1,10 @@
-# Parser floorplan: the north part of the centre column, 80 um wide, its
-# height set by the netlist's cell area
+# Parser floorplan: the north part of the centre column, its width the
+# outline's and its height set by the netlist's cell area
 
 set site_width 0.054
 set row_height 0.27
-set core_width 80.028
+source $::env(FLOW_DIR)/outline/$::env(OUTLINE).tcl
+set core_width $parser_width
 
 # The core is sized for 52% once routed. Scan flops and placement repair add
 # about 17% to the synthesised area, and the tree, the ingress hold cells and
