@@ -13,7 +13,7 @@ set targets {
     camden_ba {
         utilisation {} pin_layers {M4 M5} top_layer M7 supply_layer M9
         sides {core_clk north core_rst_n north ingress_* north egress_* south * west} clock_over u_parser
-        channel_most 12.0
+        channel_most 12.0 aspect {4.95 5.05}
     }
 }
 # The target holds on the routed partition. The tree, hold and routing repair
@@ -181,6 +181,20 @@ foreach inst $macros {
         fail "$name ([$inst getOrient]) has its pins on the $edge edge, facing $blocked"
     } else {
         pass "$name [$inst getOrient], pins on the $edge edge facing a channel"
+    }
+}
+
+# Aspect ratio of the die, long edge west to east
+if {[dict exists $target aspect]} {
+    lassign [dict get $target aspect] least most
+    set width [microns [$die dx]]
+    set height [microns [$die dy]]
+    set ratio [expr {$width / $height}]
+    set figures [format "die %.3f x %.3f um, aspect %.3f, limits %.2f to %.2f west to east" $width $height $ratio $least $most]
+    if {$ratio < $least || $ratio > $most} {
+        fail $figures
+    } else {
+        pass $figures
     }
 }
 
