@@ -1,11 +1,11 @@
 # Lane macros: four columns of 256x64 banks and the two lengths macros
 #
-# The columns face each other in pairs across two channels: bank 0 and bank 1
-# across the middle channel, bank 2 and bank 3 across the east channel. Bank
-# 0 stands on the west edge and bank 3 backs onto the pin channel, so no
-# channel has to carry the pins of more than two columns and the band in
-# front of bank 3 is left to the wires that cross the lane. Buffer 0 is the
-# north row and buffer 1 the south row, with the band between.
+# Bank 0 stands on the west edge and faces bank 1 across the middle channel.
+# Bank 2 faces the east channel, and bank 3 either faces it too (R0) or
+# faces the pin channel (MY), so no channel carries the pins of more than
+# two columns and the band in front of bank 3 is left to the wires that
+# cross the lane. Buffer 0 is the north row and buffer 1 the south row, with
+# the band between.
 
 # Banks 1 and 2 stand back to back. Rounded to the site grid they would
 # stand 0.02 um apart, under the M4 spacing of their obstructions, so they
@@ -29,12 +29,15 @@ foreach inst [find_macros fakeram_256x64] {
     place_macro_at $inst [lindex $column_x $bank] $y [lindex $column_orient $bank]
 }
 
-# Lengths macros stand upright against the back of bank 3's column, one at
-# each end of the pin channel, with their pins facing east into it. At 28 um
-# they are taller than the band, and across it they would cut its tracks. The
-# lengths FIFO and the drain sit in the pin channel beside them.
+# Lengths macros stand upright east of bank 3's column, one at each end of
+# the pin channel, with their pins facing east into it. At 28 um they are
+# taller than the 5.5:1 lane's band, and across any band they would cut its
+# tracks. The lengths FIFO and the drain sit in the pin channel beside them.
+# Where bank 3 faces the pin channel, they stand back from it, because its
+# queue sits in front of its pins and the tap stage drops rows under 6 um
+# between two halos.
 set regfile_height 28.0
-set regfile_gap 0.0
+set regfile_gap [expr {[lindex $column_orient 3] eq "MY" ? 7.2 : 0.0}]
 set regfile_x [snap_up [expr {[lindex $column_x 3] + $sram_width + $regfile_gap}] $site_width]
 set regfile_y [list [snap_down [expr {$core_height - $regfile_height}] $macro_y_grid] $south_y]
 

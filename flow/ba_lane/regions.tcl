@@ -87,20 +87,22 @@ foreach group [dict keys $groups] {
 # of the channel's mouth, with the column's read selection, so that the entry
 # bus reaches them along the band. In the channels' rows a queue's storage
 # would pull the bus the whole height of the channel, which has too few
-# tracks for it.
+# tracks for it. A mouth stops at the next column, so that a narrow channel
+# leaves the band in front of that column alone.
 foreach bank {0 1 2} mouth {4.5 4.5 6.0} {
     lassign $column($bank) x0 x1
     if {$pins_east($bank)} {
-        set x1 [expr {$x1 + $mouth}]
+        set x1 [expr {$x1 + min($mouth, [lindex $column([expr {$bank + 1}]) 0] - $x1)}]
     } else {
-        set x0 [expr {$x0 - $mouth}]
+        set x0 [expr {$x0 - min($mouth, $x0 - [lindex $column([expr {$bank - 1}]) 1])}]
     }
     set cells [lsort -unique [concat [dict get $groups column$bank] [dict get $column_mux $bank]]]
     guide_cells column$bank $cells [list [list $x0 $band_y0 $x1 $band_y1]]
 }
 
-# Queue 3 keeps its strip in front of bank 3's pins, because the band in
-# front of bank 3 carries every wire that crosses the lane and takes no cells
+# Queue 3 keeps its strip in front of bank 3's pins, in the east channel or
+# the pin channel, because the band in front of bank 3 carries every wire
+# that crosses the lane and takes no cells
 lassign [pin_strip 3] x0 x1
 set cells [lsort -unique [concat [dict get $groups column3] [dict get $column_mux 3]]]
 guide_cells column3 $cells [list [list $x0 $core_y0 $x1 $core_y1]]
@@ -112,6 +114,9 @@ guide_cells column3 $cells [list [list $x0 $core_y0 $x1 $core_y1]]
 set entrance_depth 14.0
 set entrance_margin 4.0
 set entrance_x0 [lindex $column(3) 1]
+if {$pins_east(3)} {
+    set entrance_x0 [lindex [pin_strip 3] 1]
+}
 set entrance_x1 [expr {$entrance_x0 + $entrance_depth}]
 set entrance_y0 [expr {$band_y0 - $entrance_margin}]
 set entrance_y1 [expr {$band_y1 + $entrance_margin}]

@@ -1,0 +1,13 @@
+# Outline choices of the 5:1 strip (581.85 x 115.56 um)
+
+# Lane, drawn as lane 0, sizes in microns
+# The band takes the lane to 428 rows. Bank 3 faces the pin channel with its
+# queue, so the east channel serves bank 2 alone and narrows to its mouth.
+set lane_band 31.44
+set lane_middle_channel 9.0
+set lane_east_channel 4.5
+set lane_pin_channel 34.0
+set lane_column_orient {MY R0 MY MY}
+
+# Parser core width, the centre column less the parser's own margins
+set parser_width 63.504
