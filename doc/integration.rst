@@ -30,6 +30,11 @@ lookup cluster abuts the south edge, where sub-batches leave. The AHB-Lite
 port, ``fabric_clk``, ``fabric_rst_n`` and the test pins are on the west
 edge, and the east edge has no pins.
 
+The next outline is a 5:1 strip of 581.85 x 115.56 um, with lanes of
+114.858 x 115.56 um and a parser of 63.936 x 73.71 um (the plan, section
+The 5:1 outline). It has been built through placement only, and every
+figure in these notes is of the 616.302 um strip.
+
 The partitions are placed as follows (``6_final.def``, COMPONENTS):
 
 .. list-table::

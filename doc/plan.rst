@@ -665,6 +665,140 @@ the AHB region (1,110 um2), the hub (about 3,980 um2), the channels
 in all. On the routed top of commit e1dde30 its cells take 4,406 um2, of
 which 240 um2 are hold cells. Every channel is at most 12 um wide.
 
+The 5:1 outline
+~~~~~~~~~~~~~~~
+
+The neighbours fix the block as a strip of about 5:1, and the strip above is
+5.5:1. The next outline is held to 4.95 to 5.05 with its long edge west to
+east, inside the same die-area goals (68,580 um2 for the top, 13,280 um2 for
+a lane, 4,736 um2 for the parser), and it is chosen with ``OUTLINE=aspect50``
+(``OUTLINE=aspect55`` is the strip above and stays the default until the
+5:1 outline closes). The RTL, the utilisation targets and the routed cell
+areas of the table above stand, so every partition keeps its core area and
+only its shape moves.
+
+At 5:1 the top's area is five times the square of its height, so the goal
+allows at most 117.1 um. The lane sets the height, and its north macro row
+steps in 2.16 um. A band of 31.44 um puts the north row at 73.44 um and the
+lane at 428 rows (115.56 um). The next step (75.6 um) would give 117.72 um
+and a top of 69,290 um2, over the goal. The band grows by 4.32 um, which the
+lane needs nowhere, so its cost is the width that the lane loses.
+
+At its target the lane needs 3,818 / 0.54 = 7,070 um2 besides its macros,
+13,156 um2 of core, so at 115.56 um it narrows from 118.9 to about 114 um.
+With bank 3 backing onto the pin channel, the narrower lane left the region
+east of bank 3 with about 450 um2 less of rows. That region holds the input
+slice, address unit, feature table, drain and lengths FIFO, 60% of the
+routed cell area, and its placement guide came to 103% before any repair
+(81% in the 5.5:1 lane). The lane could not be placed with its present macro
+arrangement. Taking the width back would need 117.7 um, a die of 13,650 um2
+against the goal of 13,280 um2.
+
+We therefore redrew the lane from its data flow. Bank 3 turns round (MY) and
+faces the pin channel, where its queue already feeds from the address unit
+and its read data goes to the drain, so its queue strip moves in front of
+its pins in the pin channel. The east channel then serves bank 2 alone. A
+channel's width was set by the wires through its mouths (about 120 for each
+column), and the middle channel carries two columns' in 9 um, so bank 2's
+channel is 4.5 um. It is too narrow for rows and carries wires only, like
+the band in front of bank 3. The lengths macros stand 7.2 um east of bank 3,
+so that the rows between the two halos keep the 6 um that the tap stage
+needs, and those rows hold queue 3. The pin channel takes the rest of the
+width up to the area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Parser
+     - Top
+   * - chosen in ``flow/outline/aspect50.tcl``
+     - band 31.44 um, channels 9.0, 4.5 and 34.0 um, bank 3 MY
+     - core width 63.504 um
+     - (channels as in the 5.5:1 strip)
+   * - core
+     - 114.426 x 115.56 um (2,119 sites, 428 rows, 13,223 um2)
+     - 63.504 x 73.71 um (4,681 um2), 271 rows in the core
+     - 581.418 x 115.56 um
+   * - die
+     - 114.858 x 115.56 um (13,273 um2, goal 13,280)
+     - 63.936 x 73.71 um (4,713 um2, goal 4,736)
+     - 581.85 x 115.56 um (67,239 um2, goal 68,580)
+   * - utilisation, placed (build of this outline)
+     - 3,571 / 7,137 = 50.0%
+     - 2,272 / 4,681 = 48.5%
+     -
+   * - utilisation at the routed cell area above
+     - 3,818 / 7,137 = 53.5%
+     - 2,448 / 4,681 = 52.3%
+     -
+   * - aspect ratio
+     -
+     -
+     - 5.035
+
+The parser is sized as before, 1,941 x 1.17 x 1.07 / 0.52 / 63.504 = 73.6 um,
+rounded up to 273 rows (73.71 um). Its width is what the strip leaves at
+about 5.03, which keeps the ratio clear of both limits when a position
+rounds by a site. The parser's 601 pins then share two edges of 63.936 um.
+Each edge has 1,332 M5 tracks, or 666 pin sites, and the exclusions around
+the 12 strap pairs that reach the edge take 76 sites, so 590 remain. The
+south edge's 341 pins use 58% of them and the north edge's 260 use 44%
+(41% and 31% of 838 sites in the 5.5:1 parser). The top's north and south
+edges over the centre column keep 0.2 um clear of each strap pair and have
+about 578 sites for 261 and 269 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (5:1)
+     - x (um)
+     - Width (um)
+   * - AHB region and its channel
+     - 0.2 to 12.1
+     - 11.9
+   * - ``u_lane0``
+     - 12.1 to 127.0
+     - 114.9
+   * - channel A
+     - 127.0 to 136.9
+     - 10.0
+   * - ``u_lane1``
+     - 136.9 to 251.8
+     - 114.9
+   * - channel B
+     - 251.8 to 263.5
+     - 11.7
+   * - centre column (parser north, hub south)
+     - 263.5 to 327.5
+     - 63.9
+   * - channel C
+     - 327.5 to 339.4
+     - 11.9
+   * - ``u_lane2`` (mirrored)
+     - 339.4 to 454.2
+     - 114.9
+   * - channel D
+     - 454.2 to 464.2
+     - 10.0
+   * - ``u_lane3`` (mirrored)
+     - 464.2 to 579.1
+     - 114.9
+   * - east margin
+     - 579.1 to 581.9
+     - 2.8
+
+The parser stands at y = 39.7 to 113.4 um, with 2.16 um above it for the
+ingress port buffers as before. The centre column is the main cost at the
+top. The hub's room below the parser falls from 80.5 x 49.5 um (3,985 um2)
+to 63.9 x 38.7 um (2,474 um2). On the placed 5:1 top the hub region holds
+1,269 um2 of cells (50%, against 40% in the 5.5:1 top), and the channels
+hold 2,291 um2 against 2,003 um2, because part of the hub now sits in
+channels B and C beside it. Over a lane the top has 115.56 / 0.064 = 1,805
+M6 tracks, 1,439 after the trunk's and the stacks' share, so lane 1's 628
+signals take 44%.
+
 Macros
 ~~~~~~
 
@@ -1146,6 +1280,51 @@ placement that needs more than the real tracks elsewhere. The lane's routing
 stage lets its global route through and is judged by the detailed route,
 which must end with no violation. The run record Lane routability gives the
 figures.
+
+Lane floorplan at 5:1
+~~~~~~~~~~~~~~~~~~~~~
+
+In the 5:1 outline (``OUTLINE=aspect50``) the lane's columns are as follows,
+in ``u_lane0``'s core coordinates with the pin edge at x = 114.4. The bands
+of banks 0 and 1 and the middle channel are as above, and the rows of the
+band run from y = 42.0 to 73.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Contents
+   * - column 3 (bank 2)
+     - 42.6 to 59.3
+     - ``u_bank_b0_2``, ``u_bank_b1_2``, MY, pins east
+   * - east channel
+     - 59.3 to 63.8
+     - wiring of bank 2 only, no rows
+   * - column 4 (bank 3)
+     - 63.8 to 80.5
+     - ``u_bank_b0_3``, ``u_bank_b1_3``, MY, pins east
+   * - queue strip
+     - 80.5 to 85.5
+     - bank 3's queue and read selection, full height
+   * - pin channel
+     - 80.5 to 114.4
+     - ``u_lengths_b0`` (y 86.4 to 114.4) and ``u_lengths_b1`` (y 0 to
+       28.0) at x 85.6 to 94.0, MY with pins facing east; the address unit
+       and drain at the band's height from x 85.5 to 99.5, and the rest of
+       the east logic around them
+
+Every channel still serves at most two columns, and no column stands
+between bank 3's pins and the logic that drives them. Bank 2's queue sits in
+the band in front of its column and the east channel's mouth. The band in
+front of bank 3 still takes no cells. The placed 5:1 lane has its east guide
+at 88% and the address unit's and drain's guide at 80% (81% and 91% in the
+5.5:1 lane), and the queue guides at 59 to 73%.
+
+The east channel has no rows, so bank 2's write data is driven from the band
+up to 42 um away, hold cells included. That path is the lane's worst after
+the tree stage (+1.5 ps at SS, against +45.8 ps in the 5.5:1 lane), and the
+one that must be watched when the 5:1 lane is routed.
 
 Clocking
 --------

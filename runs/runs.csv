@@ -120,3 +120,14 @@ release_1_0_make_signoff,2026-12-23,d162c2a,all,signoff,,,,,,,,,"make signoff fr
 release_1_0_release,2026-12-23,d162c2a,all,signoff,,,,,,,,,"signoff run --release at every level from the same clone: SIGNOFF PASS lane parser top; lane survivor 109 (control) printed"
 release_1_0_handoff,2026-12-23,d162c2a,all,handoff,,,,,,,,,"make handoff from the same clone: 45 files and MANIFEST.csv in 19 s"
 release_1_0_ci,2026-12-23,d162c2a,all,ci,,,,,,,,,".ci/run from a clean clone with no HOME: 15 passed 0 failed in 19 min beside make signoff"
+outline_aspect55_unchanged,2026-12-24,8ea03a1,all,power,,,,,,,,,"OUTLINE=aspect55 (default): DEF of 2_floorplan and 2_power of lane, parser and top identical to the scripts of 140085d; logs differ only in run times"
+outline_5to1_present_lane,2026-12-24,8ea03a1,ba_lane,place,,,,,,,,,"lane at 114.318 x 115.56 um with bank 3 R0 and a 26 um pin channel: GPL-0301, east guide 103.0%; present arrangement does not place at 5:1; outline file written for the trial and not kept"
+outline_5to1_first_redesign,2026-12-24,16f3850,ba_lane,place,,,,,,,,,"bank 3 MY, east channel 7 um, lengths macros 5 um from bank 3: east guide 102.6%, queue 3 guide 142% (rows under 6 um dropped); GPL-0301; tree had uncommitted changes"
+outline_5to1,2026-12-24,8ea03a1,ba_lane,place,63.8,0.0,,,,3571,,50.0,"OUTLINE=aspect50: 114.858 x 115.56 um, east guide 88%, entrance 80%; check-floorplan pass"
+outline_5to1,2026-12-24,8ea03a1,ba_lane,cts,1.5,0.0,6.9,,,,,,"tree stage: skew 33.5 ps SS, 756 hold cells; worst path bank 2 write data via a hold cell in the band"
+outline_5to1,2026-12-24,8ea03a1,ba_lane,groute,-192.8,-1064.6,,314,,,,,"on 4_cts: 0 over the real tracks, stage passes; 9 failing endpoints, 8 of them u_bank_b0_2/wd_in"
+outline_5to1,2026-12-24,8ea03a1,ba_parser,place,53.9,0.0,,,,2272,,48.9,"OUTLINE=aspect50: 63.936 x 73.71 um; check-floorplan pass"
+outline_5to1,2026-12-24,8ea03a1,ba_parser,cts,33.4,0.0,5.1,,,,,,"tree stage: skew 13.4 ps SS, 1,018 hold cells"
+outline_5to1,2026-12-24,8ea03a1,ba_parser,groute,62.6,0.0,,0,,,,,"on 4_cts: no overflow"
+outline_5to1,2026-12-24,8ea03a1,camden_ba,place,122.2,0.0,,,,4240,,,"581.85 x 115.56 um, aspect 5.035; check-floorplan: aspect and channels (11.934 um) pass, fails only on the VSS M8 pin as the 5.5:1 top does"
+outline_aspect_check,2026-12-24,c344185,camden_ba,place,,,,,,,,,"check-floorplan on the release's placed 5.5:1 top: FAIL aspect 5.540, limits 4.95 to 5.05; also FAIL VSS pins on {M9 M8}"

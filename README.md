@@ -126,6 +126,11 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   `signoff run --early` on every level's placed layout, and closes with a count
   of passed and failed steps. From a clean clone of d162c2a with an empty
   HOME it passed 15 of 15 steps in 19 minutes, beside a make signoff.
+- `OUTLINE` selects the floorplan's choices (`flow/outline/`): `aspect55`,
+  the default, is the 616.3 x 111.24 um strip that was signed off, and
+  `aspect50` the 5:1 strip of 581.85 x 115.56 um, built so far through
+  placement (runs/outline_5to1.rst). Build the two side by side with
+  `BUILD=build/aspect50`.
 - `make groute-LEVEL` global-routes a partition's tree-stage database and
   fails when it needs more than the real tracks away from the macros' pin
   edges; the routing stage is judged by its detailed route, which must end
@@ -150,4 +155,10 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   ingress-to-bank latency is 11 cycles, exactly the limit.
 - The strip is 616.3 um long rather than the architecture's first 560 um,
   because the lanes grew to hold their queues at depth 8 and the width of
-  their channels' mouths at the utilisation target.
+  their channels' mouths at the utilisation target. That is 5.5:1 against
+  the requirement of about 5:1, and the floorplan check fails the top on it.
+  The 5:1 outline (`OUTLINE=aspect50`) is placed at every level but not yet
+  routed (runs/outline_5to1.rst).
+- The floorplan check fails the top, on both outlines, because the south M8
+  VSS strap meets the die's edge and becomes a pin beside the M9 straps (see
+  doc/integration.rst, Power). CI runs the check on the lane only.
