@@ -1321,10 +1321,17 @@ front of bank 3 still takes no cells. The placed 5:1 lane has its east guide
 at 88% and the address unit's and drain's guide at 80% (81% and 91% in the
 5.5:1 lane), and the queue guides at 59 to 73%.
 
-The east channel has no rows, so bank 2's write data is driven from the band
-up to 42 um away, hold cells included. That path is the lane's worst after
-the tree stage (+1.5 ps at SS, against +45.8 ps in the 5.5:1 lane), and the
-one that must be watched when the 5:1 lane is routed.
+The east channel has no rows, so bank 2's write data and its clock pin are
+driven from the band up to 42 um away, hold cells included. That path is
+the lane's worst after the tree stage (+1.5 ps at SS, against +45.8 ps in
+the 5.5:1 lane). The lane's clock pin, at the centre of its north edge, now
+lies over bank 2's north macro, so the root net runs 42 um down M5 before
+its first buffer. On the global routes the tree spreads to 107 ps at SS
+(24 ps in the 5.5:1 lane), and after repair one path into bank 2 still
+misses by 135 ps (run record Outline at 5:1). The 5:1 lane therefore does
+not close yet. Moving the lane's clock pin over the pin channel's rows would
+change the rule that every tap is at the centre of its partition's north
+edge, and it is the first change to try.
 
 Clocking
 --------

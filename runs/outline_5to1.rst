@@ -140,6 +140,37 @@ pins. The same path is the tree stage's worst (+1.5 ps). The routing stage
 repairs on the global route before its detailed route, which was not run,
 so it is not known whether the repair closes it.
 
+To see whether the routing stage's repair would close it, we ran that
+stage's steps up to its detailed route on a copy outside the flow, on the
+lane's ``4_cts.odb``, and compared them with the release build's routing
+log (``5_route.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on the global routes
+     - 5.5:1
+     - 5:1
+   * - insertion at SS (ps), skew
+     - 239.3 to 263.1, 23.7
+     - 302.9 to 410.1, 107.3
+   * - before repair: setup SS, hold FF (ps)
+     - -34.5, +3.1
+     - -96.2, -51.5 (TNS -1,608.2)
+   * - after repair: setup SS, hold FF (ps)
+     - +25.3, +9.1
+     - -134.9 (one endpoint), +5.6
+
+The repair left one path, into ``u_bank_b0_2/wd_in[45]``. The tree stretches
+for two reasons that the narrower lane brings. The lane's clock pin, at the
+centre of its north edge (x = 57.4 um), now lies over bank 2's north macro,
+while in the 5.5:1 lane it lay over the east channel's rows. The root net
+runs 42 um down M5 to the first buffer in the band (27.2 fF, and 38.8 ps
+from the pin to that buffer's input at FF). And bank 2's north
+macro takes its clock and write data across the east channel, which has
+no rows, so its clock pin is the latest sink (410.1 ps) and the next latest
+are queue 3's registers at the south end of its strip (350 to 375 ps).
+
 Floorplan check
 ---------------
 
@@ -184,5 +215,15 @@ Not run
 No detailed route, ECO or sign-off of the 5:1 outline, no tree stage of the
 top, so no tap report, and no 5:1 abstract from a routed partition. The top
 was placed on abstracts of the placed partitions. The 5.5:1 outline was not
-placed again. The lane's global-route timing failure at bank 2 and the
-top's VSS pin on M8 are open.
+placed again. The top's VSS pin on M8 is open.
+
+The 5:1 lane is not yet a layout that closes. Within the area goal the east
+channel cannot widen to hold rows (at 7.2 um the east guide would come to
+about 100%), so the next phase must bring the clock root and bank 2's
+drivers to rows by other means. On paper, every column order that keeps
+the area goal leaves one column facing a channel without rows. The first
+candidate is a lane clock pin over the pin channel's rows, which changes
+the plan's rule of a tap at the centre of each partition's north edge (the
+H-tree takes the taps from the placed partitions and would follow). It
+would take the root wire off the whole tree, and bank 2's last path would
+then be repaired again. It is not tried here.

@@ -131,3 +131,4 @@ outline_5to1,2026-12-24,8ea03a1,ba_parser,cts,33.4,0.0,5.1,,,,,,"tree stage: ske
 outline_5to1,2026-12-24,8ea03a1,ba_parser,groute,62.6,0.0,,0,,,,,"on 4_cts: no overflow"
 outline_5to1,2026-12-24,8ea03a1,camden_ba,place,122.2,0.0,,,,4240,,,"581.85 x 115.56 um, aspect 5.035; check-floorplan: aspect and channels (11.934 um) pass, fails only on the VSS M8 pin as the 5.5:1 top does"
 outline_aspect_check,2026-12-24,c344185,camden_ba,place,,,,,,,,,"check-floorplan on the release's placed 5.5:1 top: FAIL aspect 5.540, limits 4.95 to 5.05; also FAIL VSS pins on {M9 M8}"
+outline_5to1_route_repair_trial,2026-12-24,8ea03a1,ba_lane,groute,-134.9,-134.9,5.6,597,,,,,"routing stage's steps up to its detailed route, on a copy outside the flow, on 4_cts: skew 107.3 ps SS on global routes (23.7 in the 5.5:1 lane); one endpoint u_bank_b0_2/wd_in[45]"

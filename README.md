@@ -158,7 +158,8 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   their channels' mouths at the utilisation target. That is 5.5:1 against
   the requirement of about 5:1, and the floorplan check fails the top on it.
   The 5:1 outline (`OUTLINE=aspect50`) is placed at every level but not yet
-  routed (runs/outline_5to1.rst).
+  routed, and on global routes its lane's clock tree spreads to 107 ps and
+  one path into bank 2 misses by 135 ps (runs/outline_5to1.rst).
 - The floorplan check fails the top, on both outlines, because the south M8
   VSS strap meets the die's edge and becomes a pin beside the M9 straps (see
   doc/integration.rst, Power). CI runs the check on the lane only.
