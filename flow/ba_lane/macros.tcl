@@ -33,12 +33,8 @@ foreach inst [find_macros fakeram_256x64] {
 # the pin channel, with their pins facing east into it. At 28 um they are
 # taller than the 5.5:1 lane's band, and across any band they would cut its
 # tracks. The lengths FIFO and the drain sit in the pin channel beside them.
-# Where bank 3 faces the pin channel, they stand back from it, because its
-# queue sits in front of its pins and the tap stage drops rows under 6 um
-# between two halos.
 set regfile_height 28.0
-set regfile_gap [expr {[lindex $column_orient 3] eq "MY" ? 7.2 : 0.0}]
-set regfile_x [snap_up [expr {[lindex $column_x 3] + $sram_width + $regfile_gap}] $site_width]
+set regfile_x [snap_up [expr {[lindex $column_x 3] + $sram_width + $lane_lengths_setback}] $site_width]
 set regfile_y [list [snap_down [expr {$core_height - $regfile_height}] $macro_y_grid] $south_y]
 
 foreach inst [find_macros fakeregfile_64x64] {

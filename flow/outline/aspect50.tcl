@@ -9,5 +9,10 @@ set lane_east_channel 4.5
 set lane_pin_channel 34.0
 set lane_column_orient {MY R0 MY MY}
 
+# The lengths macros stand back from bank 3, whose queue sits in front of
+# its pins, far enough that the rows between the two halos keep the 6 um
+# that the tap stage needs.
+set lane_lengths_setback 7.2
+
 # Parser core width, the centre column less the parser's own margins
 set parser_width 63.504
