@@ -686,13 +686,13 @@ lane needs nowhere, so its cost is the width that the lane loses.
 
 At its target the lane needs 3,818 / 0.54 = 7,070 um2 besides its macros,
 13,156 um2 of core, so at 115.56 um it narrows from 118.9 to about 114 um.
-With bank 3 backing onto the pin channel, the narrower lane left the region
-east of bank 3 with about 450 um2 less of rows. That region holds the input
+With bank 3 backing onto the pin channel, the narrower lane left the guide
+east of bank 3 with about 500 um2 less of rows. That region holds the input
 slice, address unit, feature table, drain and lengths FIFO, 60% of the
 routed cell area, and its placement guide came to 103% before any repair
 (81% in the 5.5:1 lane). The lane could not be placed with its present macro
-arrangement. Taking the width back would need 117.7 um, a die of 13,650 um2
-against the goal of 13,280 um2.
+arrangement. Taking the width back would need a lane of about 118.7 um, a
+die of about 13,710 um2 against the goal of 13,280 um2.
 
 We therefore redrew the lane from its data flow. Bank 3 turns round (MY) and
 faces the pin channel, where its queue already feeds from the address unit
@@ -714,7 +714,8 @@ width up to the area goal.
      - Parser
      - Top
    * - chosen in ``flow/outline/aspect50.tcl``
-     - band 31.44 um, channels 9.0, 4.5 and 34.0 um, bank 3 MY
+     - band 31.44 um, channels 9.0, 4.5 and 34.0 um, bank 3 MY, lengths
+       macros 7.2 um from bank 3
      - core width 63.504 um
      - (channels as in the 5.5:1 strip)
    * - core

@@ -13,8 +13,8 @@ Outline variable
 ----------------
 
 ``OUTLINE`` names a file in ``flow/outline/`` that holds the few sizes that
-are choices: the lane's band, its three channels and its column
-orientations, and the parser's width. The scripts derive everything else
+are choices: the lane's band, its three channels, its column orientations
+and the lengths macros' distance from bank 3, and the parser's width. The scripts derive everything else
 from them and from the placed objects, as before. ``aspect55`` is the
 signed-off strip and the default, and ``aspect50`` is the 5:1 strip. The
 value and its file enter the input records of the floorplan, power and
