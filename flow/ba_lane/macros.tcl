@@ -21,12 +21,28 @@ foreach gap [list 0 $lane_middle_channel $back_to_back $lane_east_channel] {
 set column_orient $lane_column_orient
 set south_y 0.0
 
+# A bank's clock, address and enables are at the top of its pin edge, so in
+# the south row they face the band. Where the north row is turned upside
+# down too, its own face the band and a column in a channel without rows
+# gets its clock from the band. Turned, the pins land on the M4 tracks only
+# half a grid step lower, so the row steps down 1.08 um and the lane keeps
+# its height.
+set north_orient $column_orient
+set north_row_y $north_y
+if {$lane_north_turned} {
+    set north_orient [lmap orient $column_orient {dict get {R0 MX MY R180} $orient}]
+    set north_row_y [expr {$north_y - $macro_y_grid / 2}]
+}
+
 foreach inst [find_macros fakeram_256x64] {
     if {![regexp {u_bank_b(\d)_(\d)} [$inst getName] -> buffer bank]} {
         error "bank macro [$inst getName] has no buffer and bank in its name"
     }
-    set y [expr {$buffer == 0 ? $north_y : $south_y}]
-    place_macro_at $inst [lindex $column_x $bank] $y [lindex $column_orient $bank]
+    if {$buffer == 0} {
+        place_macro_at $inst [lindex $column_x $bank] $north_row_y [lindex $north_orient $bank]
+    } else {
+        place_macro_at $inst [lindex $column_x $bank] $south_y [lindex $column_orient $bank]
+    }
 }
 
 # Lengths macros stand upright east of bank 3's column, one at each end of

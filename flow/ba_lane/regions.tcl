@@ -23,7 +23,7 @@ foreach inst [find_macros fakeram_256x64] {
     regexp {u_bank_b(\d)_(\d)} [$inst getName] -> buffer bank
     lassign [box_microns $inst] x0 y0 x1 y1
     set column($bank) [list $x0 $x1]
-    set pins_east($bank) [expr {[$inst getOrient] eq "MY"}]
+    set pins_east($bank) [expr {[$inst getOrient] in {MY R180}}]
     if {$buffer == 0} {
         set band_y1 $y0
     } else {

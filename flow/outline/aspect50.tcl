@@ -9,6 +9,10 @@ set lane_east_channel 4.5
 set lane_pin_channel 34.0
 set lane_column_orient {MY R0 MY MY}
 
+# The north row is turned upside down, so that bank 2's north macro, whose
+# channel has no rows, takes its clock and write data from the band
+set lane_north_turned 1
+
 # The lengths macros stand back from bank 3, whose queue sits in front of
 # its pins, far enough that the rows between the two halos keep the 6 um
 # that the tap stage needs.
