@@ -353,3 +353,79 @@ requirements. The reviewer's findings:
      - minor
      - Not fixed yet. The tree script reads the placed positions.
      - tap report
+
+Review of the 5:1 outline
+-------------------------
+
+The requirements fix the block as a strip of about 5:1, and release 1.0 is
+5.54:1, so the plan took a 5:1 outline inside the same die-area goals (the
+plan, sections The 5:1 outline and Lane floorplan at 5:1). The changed plan
+went to review again with the requirements. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - The lane's clock pin, at the centre of its north edge, lands on bank
+       2's north macro, and by the plan's own figures the lane fails its
+       clock limits: 107 ps of skew within the lane against 80, so at least
+       107 ps across partitions against 100, and a path into bank 2 at
+       -135 ps. Moving the pin off the centre breaks the rule that every
+       tap is its partition's clock pin at the centre of its north edge,
+       and with lanes 0 and 1 both R0 a pin at core x = 83 leaves the
+       H-tree's legs unequal (36.6 against 88.2 um).
+     - serious
+     - The pin stays at the centre. The lane's north macro row is turned
+       upside down (MX, or R180 for a column facing east), so that every
+       macro's clock, address and enables face the band as the south
+       row's do, and bank 2's north macro takes its clock and write data
+       from the band although its channel has no rows. On global routes
+       the lane's skew falls from 107.3 to 51.5 ps at SS and the repaired
+       setup from -134.9 to +32.8 ps.
+     - the lane's global routes and routing stage (run record Outline
+       at 5:1), ``make tap-report`` on the 5:1 top
+   * - O2
+     - The text and the outline file stand the lengths macros 7.2 um from
+       bank 3, but the coordinate table puts them 5.05 um away (bank 3
+       ends at x = 80.548, lengths macros at 85.6 to 94.0). That leaves
+       4.05 um of rows between the halos, under the 6 um that the tap
+       stage needs, exactly where queue 3 is placed.
+     - serious
+     - The layout has always used 7.2 um. The table now gives the built
+       positions (lengths macros at x = 87.75 to 96.11, 6.2 um of rows
+       between the halos, queue 3's strip 80.5 to 85.5) and the pin
+       channel's real width, 33.88 um.
+     - ``make check-floorplan`` on the placed 5:1 lane, the power stage's
+       rows
+   * - O3
+     - The parser's core is 273 rows in the text and 271 in the table.
+     - minor
+     - The die is 273 rows (73.71 um). The build keeps a row clear along
+       the north and south edges inside the die, so the core is 271 rows
+       (63.504 x 73.17 um, 4,647 um2), and utilisation is worked on that
+       core.
+     - ``make utilisation`` on the routed 5:1 parser
+   * - O4
+     - The Floorplan and Clocking sections and the Pin counts table give
+       only 5.5:1 coordinates (the ``core_clk`` pin, ``core_rst_n``, trunk
+       height, branch points, lane centre lines, edge lengths). The 5:1
+       table says the channels are as in the 5.5:1 strip, but they are
+       10.0, 11.7, 11.9 and 10.0 um.
+     - minor
+     - The 5:1 values now stand beside the 5.5:1 ones, from the placed and
+       tree-stage 5:1 top, and the channels are listed.
+     - the top's tree stage log (``htree``), ``make channels``
+   * - O5
+     - The hold table gives the parser's mean FF arrival as 113.3 ps after
+       its pin, while the tap figures put it at most 107.9 ps. Worked
+       again, the ingress inputs need 37 ps, not 32.
+     - minor
+     - Corrected. One ``HB4xp67`` (about 36 ps) on a path of about 10 ps
+       still covers 37 ps.
+     - sign-off of the parser (hold at FF)

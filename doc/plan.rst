@@ -714,13 +714,13 @@ width up to the area goal.
      - Parser
      - Top
    * - chosen in ``flow/outline/aspect50.tcl``
-     - band 31.44 um, channels 9.0, 4.5 and 34.0 um, bank 3 MY, lengths
-       macros 7.2 um from bank 3
+     - band 31.44 um, channels 9.0, 4.5 and 34.0 um, bank 3 MY, north
+       row turned, lengths macros 7.2 um from bank 3
      - core width 63.504 um
-     - (channels as in the 5.5:1 strip)
+     - nothing: the channels follow the partitions' widths
    * - core
      - 114.426 x 115.56 um (2,119 sites, 428 rows, 13,223 um2)
-     - 63.504 x 73.71 um (4,681 um2), 271 rows in the core
+     - 63.504 x 73.17 um (271 rows, 4,647 um2)
      - 581.418 x 115.56 um
    * - die
      - 114.858 x 115.56 um (13,273 um2, goal 13,280)
@@ -728,19 +728,26 @@ width up to the area goal.
      - 581.85 x 115.56 um (67,239 um2, goal 68,580)
    * - utilisation, placed (build of this outline)
      - 3,571 / 7,137 = 50.0%
-     - 2,272 / 4,681 = 48.5%
+     - 2,272 / 4,647 = 48.9%
      -
    * - utilisation at the routed cell area above
      - 3,818 / 7,137 = 53.5%
-     - 2,448 / 4,681 = 52.3%
+     - 2,448 / 4,647 = 52.7%
      -
+   * - channels A, B, C, D and the AHB region's
+     -
+     -
+     - 10.0, 11.7, 11.9, 10.0 and 11.9 um (the script's 10 and 12 um,
+       rounded down to the site grid and the M5 tracks)
    * - aspect ratio
      -
      -
      - 5.035
 
 The parser is sized as before, 1,941 x 1.17 x 1.07 / 0.52 / 63.504 = 73.6 um,
-rounded up to 273 rows (73.71 um). Its width is what the strip leaves at
+rounded up to a die of 273 rows (73.71 um). A row along the north and south
+edges stays clear inside the die, as in every partition, so the core keeps
+271 rows (73.17 um), and utilisation is worked on that core. Its width is what the strip leaves at
 about 5.03, which keeps the ratio clear of both limits when a position
 rounds by a site. The parser's 601 pins then share two edges of 63.936 um.
 Each edge has 1,332 M5 tracks, or 666 pin sites, and the exclusions around
@@ -840,57 +847,73 @@ M4 and M5 have a pitch of 48 nm.
      - Ports
      - Pins
      - Layer
-     - Tracks (sites)
+     - 5.5:1 edge, tracks (sites)
      - Use
-   * - lane, centre-facing edge (111.24 um)
+     - 5:1 edge, tracks (sites)
+     - Use
+   * - lane, centre-facing edge
      - scatter 249 in + ready, drain 266 out + ready, cfg 28, status 16,
        ``core_rst_n``, ``scan_en``, ``test_mode``, scan 16
      - 580
      - M4
-     - 2,317 (1,158)
+     - 111.24 um, 2,317 (1,158)
      - 50%
+     - 115.56 um, 2,407 (1,203)
+     - 48%
    * - lane, north edge, centre
      - ``core_clk``
      - 1
      - M5
      -
      -
-   * - parser, north edge (80.46 um)
+     -
+     -
+   * - parser, north edge
      - ``ingress_*`` 258 in + ready, ``core_clk``
      - 260
      - M5
-     - 1,676 (838)
+     - 80.46 um, 1,676 (838)
      - 31%
-   * - parser, south edge (80.46 um)
+     - 63.936 um, 1,332 (666, 590 clear of the straps)
+     - 44% of 590
+   * - parser, south edge
      - ``tag_*`` 321 out + ready, ``core_rst_n``, ``scan_en``,
        ``test_mode``, scan 16
      - 341
      - M5
-     - 1,676 (838)
+     - 80.46 um, 1,676 (838)
      - 41%
+     - 63.936 um, 1,332 (666, 590 clear of the straps)
+     - 58% of 590
    * - top, north edge over the centre column
      - ``ingress_*`` 259, ``core_clk``, ``core_rst_n``
      - 261
      - M5
-     - 1,676 (838)
+     - 80.5 um, 1,676 (838)
      - 31%
+     - 63.9 um, 1,332 (about 578 clear of the straps)
+     - 45% of 578
    * - top, south edge under the centre column
      - ``egress_*`` 268 out + ready
      - 269
      - M5
-     - 1,676 (838)
+     - 80.5 um, 1,676 (838)
      - 32%
-   * - top, west edge (111.24 um)
+     - 63.9 um, 1,332 (about 578 clear of the straps)
+     - 47% of 578
+   * - top, west edge
      - AHB 93, ``irq``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``,
        ``test_mode``, scan 18
      - 116
      - M4
-     - 2,317 (1,158)
+     - 111.24 um, 2,317 (1,158)
+     - 10%
+     - 115.56 um, 2,407 (1,203)
      - 10%
 
 A lane has 581 pins and the parser 601. The lane's centre-facing channel
-keeps M1 to M4 free over the lane's whole height, so all 2,317 M4 tracks of
-that edge are reachable.
+keeps M1 to M4 free over the lane's whole height, so every M4 track of that
+edge is reachable.
 
 Routing over the lanes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1040,8 +1063,8 @@ through with the measured FF arrivals of the table above.
      - Bits
      - Area (um2)
    * - ingress pins to the parser's input registers, parser's budget
-     - parser mean 113.3, up to 113.8
-     - 32, about 10
+     - parser mean at most 107.9, up to 113.8
+     - 37, about 10
      - 1 x HB4
      - 258
      - 26, in the parser
@@ -1176,12 +1199,13 @@ under Strip. Records enter at the north edge of the centre column and go
 straight down into the parser, the hub sits over the egress pins at the
 south edge, and the AHB-Lite pins, the test pins, ``fabric_clk`` and
 ``fabric_rst_n`` are on the west edge. ``core_rst_n`` enters at the north edge
-among the ingress pins (at x = 272.7), because it gates ``ingress_ready`` in
-the parser. The parser's own ``core_rst_n`` pin is on its south edge with its
+among the ingress pins (at x = 272.7, and 263.5 in the 5:1 strip), because
+it gates ``ingress_ready`` in the parser. The parser's own ``core_rst_n`` pin is on its south edge with its
 other control pins, and the path from the block's pin through the parser to
 ``ingress_ready`` is held by its own bound of one period, not by the port
-budget. ``core_clk`` enters at (312.8, 111.2), the centre of the centre
-column's north edge.
+budget. ``core_clk`` enters at the centre of the centre
+column's north edge, (312.8, 111.2) in the 5.5:1 strip and (295.5, 115.6) in
+the 5:1 strip.
 
 Lanes 0 and 1 are placed as drawn (R0), with their pins on the east edge.
 Lanes 2 and 3 are the same abstract mirrored about the y axis (MY), with
@@ -1286,9 +1310,11 @@ Lane floorplan at 5:1
 ~~~~~~~~~~~~~~~~~~~~~
 
 In the 5:1 outline (``OUTLINE=aspect50``) the lane's columns are as follows,
-in ``u_lane0``'s core coordinates with the pin edge at x = 114.4. The bands
-of banks 0 and 1 and the middle channel are as above, and the rows of the
-band run from y = 42.0 to 73.4 um.
+in ``u_lane0``'s core coordinates with the pin edge at x = 114.4. Banks 0
+and 1 and the middle channel keep their x as above. The north macro row is
+turned upside down (MX, or R180 for a column whose pins face east), so it
+stands at y = 72.4 to 114.4 um, and the band's rows run from y = 42.0 to
+72.4 um.
 
 .. list-table::
    :header-rows: 1
@@ -1298,41 +1324,62 @@ band run from y = 42.0 to 73.4 um.
      - Contents
    * - column 3 (bank 2)
      - 42.6 to 59.3
-     - ``u_bank_b0_2``, ``u_bank_b1_2``, MY, pins east
+     - ``u_bank_b0_2`` (R180) north, ``u_bank_b1_2`` (MY) south, pins east
    * - east channel
      - 59.3 to 63.8
      - wiring of bank 2 only, no rows
    * - column 4 (bank 3)
      - 63.8 to 80.5
-     - ``u_bank_b0_3``, ``u_bank_b1_3``, MY, pins east
+     - ``u_bank_b0_3`` (R180) north, ``u_bank_b1_3`` (MY) south, pins east
+   * - pin channel
+     - 80.5 to 114.4 (33.88 um)
+     - everything below
    * - queue strip
      - 80.5 to 85.5
      - bank 3's queue and read selection, full height
-   * - pin channel
-     - 80.5 to 114.4
+   * - lengths macros
+     - 87.8 to 96.1
      - ``u_lengths_b0`` (y 86.4 to 114.4) and ``u_lengths_b1`` (y 0 to
-       28.0) at x 85.6 to 94.0, MY with pins facing east; the address unit
-       and drain at the band's height from x 85.5 to 99.5, and the rest of
-       the east logic around them
+       28.0), MY with pins facing east
+   * - address unit and drain
+     - 85.5 to 99.5
+     - at the band's height, y 38.0 to 76.4
+   * - rest of the east logic
+     - 85.5 to 114.4
+     - around the address unit, the drain and the lengths macros
+
+The lengths macros stand 7.2 um from bank 3, so the rows between the two
+halos are 6.2 um wide (81.05 to 87.25), over the 6 um under which the tap
+stage drops a row. Queue 3's strip takes the first 4.5 um of them.
 
 Every channel still serves at most two columns, and no column stands
 between bank 3's pins and the logic that drives them. Bank 2's queue sits in
 the band in front of its column and the east channel's mouth. The band in
-front of bank 3 still takes no cells. The placed 5:1 lane has its east guide
-at 88% and the address unit's and drain's guide at 80% (81% and 91% in the
-5.5:1 lane), and the queue guides at 59 to 73%.
+front of bank 3 still takes no cells.
 
-The east channel has no rows, so bank 2's write data and its clock pin are
-driven from the band up to 42 um away, hold cells included. That path is
-the lane's worst after the tree stage (+1.5 ps at SS, against +45.8 ps in
-the 5.5:1 lane). The lane's clock pin, at the centre of its north edge, now
-lies over bank 2's north macro, so the root net runs 42 um down M5 before
-its first buffer. On the global routes the tree spreads to 107 ps at SS
-(24 ps in the 5.5:1 lane), and after repair one path into bank 2 still
-misses by 135 ps (run record Outline at 5:1). The 5:1 lane therefore does
-not close yet. Moving the lane's clock pin over the pin channel's rows would
-change the rule that every tap is at the centre of its partition's north
-edge, and it is the first change to try.
+A bank macro has its read data at the bottom of its pin edge (0 to 18 um),
+its write data above it (19 to 37 um) and its address, enables and clock at
+the top (38 to 42 um). The south row thus has its clock and control pins at
+the band. Standing as drawn, the north row had them at the lane's north edge,
+42 um from the band. For bank 2, whose channel has no rows, that meant a
+clock pin and write data driven from the band round bank 3's north macro,
+and the lane did not close (107 ps of skew at SS on global routes, and a
+path into bank 2 at -135 ps after repair, run record Outline at 5:1).
+Turned upside down, every north macro has its clock and control pins at the
+band and its write data 5 to 23 um from it, as the south row has. The turned
+row's pins land on the M4 tracks only 1.08 um off the 2.16 um grid, so the
+row stands 1.08 um lower than the band of 31.44 um would put it, and the
+lane keeps its 428 rows. The 1.2 um left above the north row have no rows
+over the macros, and they free M2 and M4 tracks along the north edge.
+
+The lane's clock pin stays at the centre of its north edge, over bank 2's
+north macro. Its net runs along the north edge to the root buffer, which the
+tree builder puts at the top of the pin channel. With the row turned, the
+lane's tree has 29.4 ps of skew at the tree stage and 51.5 ps on global
+routes at SS. The rest of the spread on global routes comes from the gated
+branches that run the full height of the pin channel (queue 3's entries, the
+feature table and the lengths FIFO), whose nets the router takes round the
+pin channel's traffic.
 
 Clocking
 --------
