@@ -4,10 +4,12 @@ Outline at 5:1
 The signed-off strip is 616.302 x 111.24 um, 5.54:1, because the lanes grew
 to 119.34 um to hold their depth-8 queues at 54% and to route their channel
 mouths. The requirements fix the block as a strip of about 5:1, so the next
-outline is held to 4.95 to 5.05 inside the same die-area goals. This record
-covers the first phase: the derivation (the plan, section The 5:1 outline),
-the make variable that selects it, and builds through placement and the
-partitions' global routes. Nothing was routed in detail.
+outline is held to 4.95 to 5.05 inside the same die-area goals. The first
+phase gave the derivation (the plan, section The 5:1 outline), the make
+variable that selects it, and builds through placement and the partitions'
+global routes, on which the lane did not close. The second phase turned the
+lane's north macro row, which closed the lane, and took every level through
+routing.
 
 Outline variable
 ----------------
@@ -170,6 +172,97 @@ from the pin to that buffer's input at FF). And bank 2's north
 macro takes its clock and write data across the east channel, which has
 no rows, so its clock pin is the latest sink (410.1 ps) and the next latest
 are queue 3's registers at the south end of its strip (350 to 375 ps).
+
+The lane's north row turned
+---------------------------
+
+The moved clock pin proposed above breaks the plan's rule that every tap is
+its partition's clock pin at the centre of its north edge, and the review of
+the 5:1 outline rejected it (design review, row O1). We looked again at the
+tree on the global routes of the tree-stage database. The root is not where
+the time goes: it is a constant for every sink. The latest sink is bank 2's
+north macro, whose clock pin comes last by 52 ps::
+
+    late u_bank_b0_2.u_macro/clk 410.1 at (42.8, 73.4)
+    late g_bank[3].u_queue.g_entry[1].value[4]$_DFF_P_/CLK 358.7 at (81.4, 0.3)
+    ...
+      31.6  288.3 ^ clkbuf_leaf_50_core_clk/Y (BUFx24_ASAP7_75t_L)
+      93.9  382.2 ^ u_bank_b0_2.u_macro/clk (fakeram_256x64)
+
+Its leaf buffer sits at (81.4, 114.5), the nearest rows, and its net has to
+go down the pin channel, along the band and up the east channel, because
+bank 3's north macro blocks M2 and M4 between them. A bank macro has its
+read data at the bottom of its pin edge, its write data above, and its
+address, enables and clock in the top 4 um. Standing as drawn, the north
+row therefore has all its inputs at the lane's north edge, 38 to 42 um from
+the band, where bank 2 has no rows. The failing write data pins of
+``u_bank_b0_2`` are the same case.
+
+The fix turns the north row upside down (``lane_north_turned`` in the
+outline file): MX for bank 1 and R180 for the columns whose pins face east.
+Every macro then has its clock and control pins at the band, and its write
+data 5 to 23 um from it, as the south row has. A turned macro's pins land
+on the M4 tracks only when its origin is 1.08 um off the 2.16 um grid, so
+the row stands at y = 72.36 um, 1.08 um lower, and the lane keeps its 428
+rows. Nothing else in the floorplan moved. The 5.5:1 outline keeps its
+north row as drawn, and its lane's floorplan and power DEF are identical to
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - north row as drawn
+     - north row turned
+   * - tree stage: setup SS, hold FF (ps)
+     - +1.5, +6.9
+     - +28.4, +7.2
+   * - tree stage: insertion SS (ps), skew
+     - 230.7 to 264.2, 33.5
+     - 230.2 to 259.6, 29.4
+   * - global routes: insertion SS (ps), skew
+     - 302.9 to 410.1, 107.3
+     - 250.2 to 301.7, 51.5
+   * - global routes: skew FF (ps)
+     - 102.7
+     - 35.8
+   * - global routes, before repair: setup SS, hold FF (ps)
+     - -96.2, -51.5
+     - -158.6, -3.7
+   * - global routes, after the routing stage's repair: setup SS, hold FF (ps)
+     - -134.9, +5.6
+     - +32.8, +8.4
+   * - ``make groute-ba_lane``: over the adjusted capacity, over the real
+       tracks
+     - 314, 0
+     - 348, 0
+
+The figures after repair come from the routing stage's own steps up to its
+detailed route, run on a copy outside the flow as before. Before repair the
+worst setup path is now into bank 2's south macro, through a hold cell in
+the band that drives the write data across the rowless channel (296.7 ps for
+an ``HB1xp67``). Repair closes it.
+
+The remaining spread on global routes is not at the root either. Every sink
+comes 19 to 45 ps later than at the tree stage, and the most delayed are the
+gated branches that run the pin channel's whole height: queue 3's entries
+(x = 81 to 85 um, y = 0 to 115 um, 284.6 to 301.7 ps), the lengths FIFO and
+the feature table's per-feature registers. The root net of each queue 3
+entry's branch spans 105 um, and its capacitance rises from 20.3 fF at the
+tree stage to 37.2 fF on the global routes, which take it round the pin
+channel's traffic. The tree builder itself predicts it::
+
+    [WARNING CTS-0912] The tree of core_clk has a skew of 29.1 ps, and routing may add 24.7 ps. That passes -max_skew.
+
+Two tree trials on the same placement, outside the flow, did not earn a
+change. A buffer at least every 30 um (``-distance_between_buffers 30``)
+deepened the tree to 8 to 10 levels, added 28 ps of insertion and left the
+builder's forecast of what routing adds at 24.6 ps. A skew bound of 20 ps
+instead of the flow's 40 brought the global-route skew to 29.7 ps, but only
+by delaying the early sinks: the latest register stayed at 304.0 ps (301.7
+with the flow's bound), the mean rose by 11 ps and repair left setup at
++28.4 ps. The skew across partitions is set by the latest lane register
+against the earliest register of any level, so the flow's bound stays.
 
 Floorplan check
 ---------------

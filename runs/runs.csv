@@ -132,3 +132,8 @@ outline_5to1,2026-12-24,8ea03a1,ba_parser,groute,62.6,0.0,,0,,,,,"on 4_cts: no o
 outline_5to1,2026-12-24,8ea03a1,camden_ba,place,122.2,0.0,,,,4240,,,"581.85 x 115.56 um, aspect 5.035; check-floorplan: aspect and channels (11.934 um) pass, fails only on the VSS M8 pin as the 5.5:1 top does"
 outline_aspect_check,2026-12-24,c344185,camden_ba,place,,,,,,,,,"check-floorplan on the release's placed 5.5:1 top: FAIL aspect 5.540, limits 4.95 to 5.05; also FAIL VSS pins on {M9 M8}"
 outline_5to1_route_repair_trial,2026-12-24,8ea03a1,ba_lane,groute,-134.9,-134.9,5.6,597,,,,,"routing stage's steps up to its detailed route, on a copy outside the flow, on 4_cts: skew 107.3 ps SS on global routes (23.7 in the 5.5:1 lane); one endpoint u_bank_b0_2/wd_in[45]"
+outline_5to1_north_turned,2026-12-24,445007b,ba_lane,cts,28.4,0.0,7.2,,,,,,"north macro row turned; tree skew 29.4 ps SS (33.5 with the row as drawn)"
+outline_5to1_north_turned,2026-12-24,445007b,ba_lane,groute,-58.8,-93.3,,348,,,,,"make groute-ba_lane, ideal clocks: 0 over the real tracks"
+outline_5to1_north_turned_repair_trial,2026-12-24,445007b,ba_lane,groute,32.8,0.0,8.4,,,,,,"routing stage's steps up to its detailed route, on a copy outside the flow: skew 51.5 ps SS on global routes (107.3 with the row as drawn), 1,763 hold cells"
+outline_5to1_tree_distance_trial,2026-12-24,445007b,ba_lane,cts,42.1,0.0,7.9,,,,,,"trial outside the flow, a tree buffer at least every 30 um: depth 8 to 10, insertion +28 ps, routing's forecast skew unchanged; not kept"
+outline_5to1_tree_skew20_trial,2026-12-24,445007b,ba_lane,groute,28.4,0.0,8.4,,,,,,"trial outside the flow, tree skew bound 20 ps: skew 29.7 ps SS on global routes but latest register 304.0 ps (301.7) and mean +11 ps; not kept"
