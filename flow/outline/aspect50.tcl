@@ -14,9 +14,11 @@ set lane_column_orient {MY R0 MY MY}
 set lane_north_turned 1
 
 # The lengths macros stand back from bank 3, whose queue sits in front of
-# its pins, far enough that the rows between the two halos keep the 6 um
-# that the tap stage needs.
-set lane_lengths_setback 7.2
+# its pins. At 7.2 um the passage between them kept the 6 um of rows that
+# the tap stage needs, but the detailed route stopped at 39 violations,
+# most at the mouth of the passage beside the south lengths macro, where
+# everything below it turns north.
+set lane_lengths_setback 9.0
 
 # Parser core width, the centre column less the parser's own margins
 set parser_width 63.504
