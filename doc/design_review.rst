@@ -397,12 +397,14 @@ went to review again with the requirements. The findings:
        4.05 um of rows between the halos, under the 6 um that the tap
        stage needs, exactly where queue 3 is placed.
      - serious
-     - The layout has always used 7.2 um. The table now gives the built
-       positions (lengths macros at x = 87.75 to 96.11, 6.2 um of rows
-       between the halos, queue 3's strip 80.5 to 85.5) and the pin
-       channel's real width, 33.88 um.
-     - ``make check-floorplan`` on the placed 5:1 lane, the power stage's
-       rows
+     - The file, the guides and the table now give one geometry, the one
+       that is built, and the pin channel's real width, 33.88 um. The
+       layout had used 7.2 um (6.2 um of rows between the halos), and the
+       detailed route then showed the passage's mouth short of tracks, so
+       the setback became 9.0 um (lengths macros at x = 89.55 to 97.91,
+       8.0 um of rows, queue 3's strip 80.5 to 85.5).
+     - ``make check-floorplan`` on the placed 5:1 lane, the lane's
+       detailed route
    * - O3
      - The parser's core is 273 rows in the text and 271 in the table.
      - minor

@@ -701,9 +701,10 @@ its pins in the pin channel. The east channel then serves bank 2 alone. A
 channel's width was set by the wires through its mouths (about 120 for each
 column), and the middle channel carries two columns' in 9 um, so bank 2's
 channel is 4.5 um. It is too narrow for rows and carries wires only, like
-the band in front of bank 3. The lengths macros stand 7.2 um east of bank 3,
-so that the rows between the two halos keep the 6 um that the tap stage
-needs, and those rows hold queue 3. The pin channel takes the rest of the
+the band in front of bank 3. The lengths macros stand 9.0 um east of bank 3.
+The rows between the two halos must keep at least the 6 um under which the
+tap stage drops a row, because they hold queue 3, and at 7.2 um the passage
+beside the south lengths macro did not route (see Lane floorplan at 5:1). The pin channel takes the rest of the
 width up to the area goal.
 
 .. list-table::
@@ -715,7 +716,7 @@ width up to the area goal.
      - Top
    * - chosen in ``flow/outline/aspect50.tcl``
      - band 31.44 um, channels 9.0, 4.5 and 34.0 um, bank 3 MY, north
-       row turned, lengths macros 7.2 um from bank 3
+       row turned, lengths macros 9.0 um from bank 3
      - core width 63.504 um
      - nothing: the channels follow the partitions' widths
    * - core
@@ -1338,7 +1339,7 @@ stands at y = 72.4 to 114.4 um, and the band's rows run from y = 42.0 to
      - 80.5 to 85.5
      - bank 3's queue and read selection, full height
    * - lengths macros
-     - 87.8 to 96.1
+     - 89.6 to 97.9
      - ``u_lengths_b0`` (y 86.4 to 114.4) and ``u_lengths_b1`` (y 0 to
        28.0), MY with pins facing east
    * - address unit and drain
@@ -1348,9 +1349,13 @@ stands at y = 72.4 to 114.4 um, and the band's rows run from y = 42.0 to
      - 85.5 to 114.4
      - around the address unit, the drain and the lengths macros
 
-The lengths macros stand 7.2 um from bank 3, so the rows between the two
-halos are 6.2 um wide (81.05 to 87.25), over the 6 um under which the tap
-stage drops a row. Queue 3's strip takes the first 4.5 um of them.
+The lengths macros stand 9.0 um from bank 3, so the rows between the two
+halos are 8.0 um wide (81.05 to 89.05). Queue 3's strip takes the first
+4.5 um of them. Everything that bank 3's south macro and queue 3 connect
+below the south lengths macro leaves that passage northwards through its
+mouth at y = 28.5 um. At 7.2 um (6.2 um of rows) the mouth was over its
+vertical tracks across its whole width and the detailed route stopped at 39
+violations, most of them there (run record Outline at 5:1).
 
 Every channel still serves at most two columns, and no column stands
 between bank 3's pins and the logic that drives them. Bank 2's queue sits in

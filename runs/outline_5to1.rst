@@ -264,6 +264,67 @@ with the flow's bound), the mean rose by 11 ps and repair left setup at
 +28.4 ps. The skew across partitions is set by the latest lane register
 against the earliest register of any level, so the flow's bound stays.
 
+Lane detailed route and the lengths macros' setback
+---------------------------------------------------
+
+``make gds-ba_lane`` on the turned lane (445007b) stopped in the routing
+stage. The detailed route came down from 3,540 violations to 26 in 13
+iterations, then swung between 26 and 190 and ended at 39::
+
+    [WARNING DRT-9910] 39 violations are left after 16 rounds; this layout does not close.
+    [INFO DRT-9984] Why: more wires than tracks want through passages beside blocks (one at 84.4 28.0 um), and no way round with room was found.
+    Error: route_detail.tcl, 57 the global route was let through with overflow, and the detailed route ends with 39 violations
+
+About half of the violations lay at the top of the passage between bank 3's
+south macro and the south lengths macro (x = 85.5 to 88.0 um, y = 27 to
+29 um in the die), and the rest along bank 3's pin edge at the band's
+height (x = 81 to 82 um, y = 42 to 69 um), where the wires that cross the
+band enter the pin channel. The routing stage's global route showed the
+same two places over the adjusted capacity: every gcell across the passage
+at y = 24.5 to 28.5 um was over by one to four vertical tracks, because all
+that bank 3's south macro and queue 3 connect below the lengths macro must
+leave the passage northwards through its mouth, and the band's edge was over
+by one or two horizontal tracks.
+
+The lengths macros now stand 9.0 um from bank 3 (``lane_lengths_setback``),
+so the passage is 8.0 um wide between the halos. They move 1.8 um east in
+the pin channel, which leaves the rows and the guides' areas as they were,
+and the logic east of them keeps 16.0 um. The band's edge was left alone:
+taking queue 3's cells out of the strip at the band's height would put the
+rest of the strip at 89% (340 um2 of cells in 383 um2 of rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - setback 7.2 um
+     - setback 9.0 um
+   * - placed WNS (ps)
+     - +67.8
+     - +53.0
+   * - tree stage: setup SS, hold FF (ps), skew SS
+     - +28.4, +7.2, 29.4
+     - +37.2, +6.2, 30.5
+   * - ``make groute-ba_lane``: over the adjusted capacity, over the real
+       tracks
+     - 348, 0
+     - 158, 0
+   * - ``make groute-ba_lane``: WNS with ideal clocks (ps)
+     - -58.8
+     - +16.9
+   * - routing stage, global routes: insertion SS (ps), skew
+     - 250.2 to 301.7, 51.5
+     - 245.8 to 288.6, 42.8
+   * - routing stage, after repair: setup SS, hold FF (ps)
+     - +32.8, +8.4
+     - +32.3, +8.3
+   * - routing stage, global route over the adjusted capacity after repair
+     - 183
+     - 167
+   * - detailed route
+     - 39 violations after 16 rounds
+     - 0 violations after 7 iterations (7.3 minutes)
+
 Floorplan check
 ---------------
 

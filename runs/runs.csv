@@ -137,3 +137,8 @@ outline_5to1_north_turned,2026-12-24,445007b,ba_lane,groute,-58.8,-93.3,,348,,,,
 outline_5to1_north_turned_repair_trial,2026-12-24,445007b,ba_lane,groute,32.8,0.0,8.4,,,,,,"routing stage's steps up to its detailed route, on a copy outside the flow: skew 51.5 ps SS on global routes (107.3 with the row as drawn), 1,763 hold cells"
 outline_5to1_tree_distance_trial,2026-12-24,445007b,ba_lane,cts,42.1,0.0,7.9,,,,,,"trial outside the flow, a tree buffer at least every 30 um: depth 8 to 10, insertion +28 ps, routing's forecast skew unchanged; not kept"
 outline_5to1_tree_skew20_trial,2026-12-24,445007b,ba_lane,groute,28.4,0.0,8.4,,,,,,"trial outside the flow, tree skew bound 20 ps: skew 29.7 ps SS on global routes but latest register 304.0 ps (301.7) and mean +11 ps; not kept"
+outline_5to1_north_turned,2026-12-24,445007b,ba_lane,route,,,,,39,,,,"detailed route stopped after 16 rounds: passage between bank 3 and the south lengths macro (setback 7.2 um) and bank 3's pin edge at the band"
+outline_5to1,2026-12-24,e083377,ba_lane,cts,37.2,0.0,6.2,,,,,,"lengths macros 9.0 um from bank 3; tree skew 30.5 ps SS"
+outline_5to1,2026-12-24,e083377,ba_lane,groute,16.9,0.0,,158,,,,,"make groute-ba_lane, ideal clocks: 0 over the real tracks"
+outline_5to1,2026-12-24,e083377,ba_lane,route,37.4,0.0,8.4,167,0,,,,"routing stage: repaired global routes +32.3/+8.3 ps, skew 42.8 ps; extracted skew 42.5 ps SS, 1,682 hold cells"
+outline_5to1,2026-12-24,e083377,ba_parser,route,47.3,0.0,5.0,,0,,,,"insertion 235.2 to 251.5 ps SS, skew 16.3 ps"
