@@ -141,4 +141,4 @@ outline_5to1_north_turned,2026-12-24,445007b,ba_lane,route,,,,,39,,,,"detailed r
 outline_5to1,2026-12-24,e083377,ba_lane,cts,37.2,0.0,6.2,,,,,,"lengths macros 9.0 um from bank 3; tree skew 30.5 ps SS"
 outline_5to1,2026-12-24,e083377,ba_lane,groute,16.9,0.0,,158,,,,,"make groute-ba_lane, ideal clocks: 0 over the real tracks"
 outline_5to1,2026-12-24,e083377,ba_lane,route,37.4,0.0,8.4,167,0,,,,"routing stage: repaired global routes +32.3/+8.3 ps, skew 42.8 ps; extracted skew 42.5 ps SS, 1,682 hold cells"
-outline_5to1,2026-12-24,e083377,ba_parser,route,47.3,0.0,5.0,,0,,,,"insertion 235.2 to 251.5 ps SS, skew 16.3 ps"
+outline_5to1,2026-12-24,445007b,ba_parser,route,47.3,0.0,5.0,,0,,,,"insertion 235.2 to 251.5 ps SS, skew 16.3 ps"
