@@ -4,15 +4,43 @@ source $::env(FLOW_DIR)/camden_ba/taps.tcl
 
 # The hub's and the AHB region's leaf trees are built apart, and their
 # registers can come tens of ps apart, or far from the partitions' registers.
-# Each root may take the pin's own net or the next stage's net on its side, in
-# one of several sizes. The choice kept is the one that brings both groups'
-# mean arrivals closest to the partitions' mean register arrival (tap plus
-# the timing view's own insertion) at the worse corner, since the top's
-# registers and the partitions' together make the skew across partitions.
-# Every 20th register of each group stands for the group.
-set root_choices [dict create \
-    htree_root_hub [list core_clk htree_leg_u_parser_net] \
-    htree_root_ahb_core [list core_clk htree_trunk_west_net]]
+# Each root may take the net that it is on or any net of the H-tree ahead of
+# the taps that has a pin within reach of it, in one of several sizes. The
+# choice kept is the one that brings both groups' mean arrivals closest to
+# the partitions' mean register arrival (tap plus the timing view's own
+# insertion) at the worse corner, since the top's registers and the
+# partitions' together make the skew across partitions. Every 20th register
+# of each group stands for the group.
+# The sources are found by position, because the stage that matches moves
+# with the partitions' own insertion: the 5:1 lanes came about 25 ps later
+# than the 5.5:1 ones, and the hub's registers then needed the parser leg's
+# second stage.
+set root_reach 10.0
+proc sources_near {root nets reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $root]
+    lassign [$inst getLocation] root_x root_y
+    set found [list [[[$inst findITerm A] getNet] getName]]
+    foreach name $nets {
+        if {[string match htree_tap_* $name] || $name in $found} {
+            continue
+        }
+        foreach iterm [[$block findNet $name] getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            if {hypot($x - $root_x, $y - $root_y) <= $reach * $dbu} {
+                lappend found $name
+                break
+            }
+        }
+    }
+    return $found
+}
+set root_choices [dict create]
+foreach root {htree_root_hub htree_root_ahb_core} {
+    dict set root_choices $root [sources_near $root $htree_nets $root_reach]
+    puts "leaf match: $root may take [join [dict get $root_choices $root] {, }]"
+}
 set root_sizes {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 set samples [dict create htree_root_hub {} htree_root_ahb_core {}]
