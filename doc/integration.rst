@@ -32,8 +32,8 @@ edge, and the east edge has no pins.
 
 The next outline is a 5:1 strip of 581.85 x 115.56 um, with lanes of
 114.858 x 115.56 um and a parser of 63.936 x 73.71 um (the plan, section
-The 5:1 outline). It has been built through placement only, and every
-figure in these notes is of the 616.302 um strip.
+The 5:1 outline). It has been routed at every level but not signed off,
+and every figure in these notes is of the 616.302 um strip.
 
 The partitions are placed as follows (``6_final.def``, COMPONENTS):
 

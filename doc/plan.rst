@@ -1379,9 +1379,11 @@ over the macros, and they free M2 and M4 tracks along the north edge.
 
 The lane's clock pin stays at the centre of its north edge, over bank 2's
 north macro. Its net runs along the north edge to the root buffer, which the
-tree builder puts at the top of the pin channel. With the row turned, the
-lane's tree has 29.4 ps of skew at the tree stage and 51.5 ps on global
-routes at SS. The rest of the spread on global routes comes from the gated
+tree builder puts at the top of the pin channel. With the row turned and the
+lengths macros 9.0 um from bank 3, the lane's tree has 30.5 ps of skew at
+the tree stage, 42.8 ps on global routes and 42.5 ps on extracted wires at
+SS (222.2 to 264.7 ps after the pin), under the 80 ps limit. The routed lane
+has +37.4 ps of setup, +8.4 ps of hold and 53.4% utilisation. The rest of the spread on global routes comes from the gated
 branches that run the full height of the pin channel (queue 3's entries, the
 feature table and the lengths FIFO), whose nets the router takes round the
 pin channel's traffic.
@@ -1417,6 +1419,11 @@ it places:
      - three buffers from the west channel buffer down to the parser's tap
        at (312.8, 109.0), sized by the script to land with the lane taps
 
+On the 5:1 strip the same script drops from the pin at (295.5, 115.6) to
+the trunk at y = 105.5, with its channel buffers at x = 257.7 and 333.4,
+branch points at x = 131.9 and 459.3, lane centre lines at x = 69.5, 194.4,
+396.8 and 521.7, and the parser's tap at (295.5, 113.4).
+
 There are five taps, one per partition, each being the partition's
 ``core_clk`` pin at the centre of its north edge. The script sizes the leg
 buffers until the taps' arrivals agree (6.6 ps of spread at SS and 3.4 ps
@@ -1426,7 +1433,9 @@ The top's own registers do not hang on the taps. Hung there, behind a leaf
 tree as long as a partition's own, they came 102 ps after the parser's
 registers. The leaf roots of the hub and of the AHB region's core-side
 registers take the clock ahead of the taps instead, from the pin's net, the
-west trunk buffer's net or the parser leg. The script tries each source and
+west trunk buffer's net or the parser leg. A root may take the net that it is on or any H-tree net ahead of the taps
+that passes within 10 um of it, so the choice follows the floorplan. The
+script tries each source and
 size and keeps the one that brings both groups' mean arrival closest to the
 partitions' mean register arrival (tap arrival plus the timing view's own
 insertion), because the top's registers and the partitions' together make
