@@ -142,3 +142,6 @@ outline_5to1,2026-12-24,e083377,ba_lane,cts,37.2,0.0,6.2,,,,,,"lengths macros 9.
 outline_5to1,2026-12-24,e083377,ba_lane,groute,16.9,0.0,,158,,,,,"make groute-ba_lane, ideal clocks: 0 over the real tracks"
 outline_5to1,2026-12-24,e083377,ba_lane,route,37.4,0.0,8.4,167,0,,,,"routing stage: repaired global routes +32.3/+8.3 ps, skew 42.8 ps; extracted skew 42.5 ps SS, 1,682 hold cells"
 outline_5to1,2026-12-24,445007b,ba_parser,route,47.3,0.0,5.0,,0,,,,"insertion 235.2 to 251.5 ps SS, skew 16.3 ps"
+outline_5to1,2026-12-24,e083377,ba_lane,eco,34.6,0.0,11.4,,1,3814,,53.4,"ECO's reroute of 963 nets left one M5 short at bank 3's pin edge, (81.02, 41.75) um; signoff --only slack,electrical: setup +38.7 ps, hold +10.8 ps, electrical pass"
+outline_5to1,2026-12-24,445007b,ba_parser,eco,47.3,0.0,10.1,,0,2447,,52.7,"signoff --only slack,electrical: setup +46.6 ps, hold +9.2 ps, electrical pass"
+outline_5to1_leaf_by_name,2026-12-24,e083377,camden_ba,eco,40.8,0.0,9.1,,4,,,,"leaf roots on nets named for 5.5:1: top's own skew 86.3 ps at the tree stage and 73.5 ps routed (SS); tap report not run"
