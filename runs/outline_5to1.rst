@@ -348,10 +348,9 @@ which leave out the rows along its north and south edges).
 Clock tree scripts
 ------------------
 
-The tree scripts needed no change. ``htree.tcl`` takes the pin, the taps,
-the channels and the hub from the placed database. We ran it alone on the
-placed 5:1 top, without writing a database, and it placed every buffer in a
-channel::
+``htree.tcl`` takes the pin, the taps, the channels and the hub from the
+placed database, and it needed no change. On the placed 5:1 top it placed
+every buffer in a channel::
 
     htree: trunk centre (295.50, 105.52), channel buffers at x = 257.66 and 333.42, branch points at x = 131.94 and 459.25
     htree: tap u_parser at (295.50, 113.36)
@@ -359,25 +358,167 @@ channel::
 against (312.83, 101.20), 266.60 and 358.88, 136.36 and 488.96 on the 5.5:1
 top. The trunk is 13 um shorter each way and the lanes' legs 2 um shorter.
 The parser's leg rises from the hub at y = 39.2 um to its tap at 113.4 um,
-15 um more wire than before, which brings it closer to a lane leg's. The tap match sizes the leg
-buffers and the leaf match picks the leaf roots' nets and sizes by name and
-by timing, and neither holds a coordinate.
+15 um more wire than before. The tap match sizes the leg buffers by timing
+alone and needed no change either.
+
+The leaf match did need one. It let the hub's and the AHB region's leaf
+roots take only nets named for the 5.5:1 strip (the pin's net, the parser
+leg's first net, the west trunk net). The routed 5:1 lanes have their own
+tree about 25 ps later than the 5.5:1 lanes, and the hub's registers could
+no longer reach the partitions' mean register arrival. With the lane and
+parser abstracts of the routed 5:1 partitions, the top's tree stage gave::
+
+    leaf match: htree_root_hub on htree_leg_u_parser_net as BUFx8_ASAP7_75t_R
+    leaf match: groups up to 35.7 ps from the partitions' registers after
+    tree core_clk SS: 6302 registers, insertion 369.6 to 455.9 ps (mean 400.0), skew 86.3 ps
+
+The hub's registers came at 369.6 to 402.8 ps and the AHB region's at 415.4
+to 455.9 ps, against a partitions' mean of about 440 ps. That top was routed
+(4 router violations, top's own skew 73.5 ps at SS on extracted wires) but
+not reported, because the fix below came first. Naming the nets was a fault
+of the script, since the stage that matches moves with the partitions' own
+insertion. Each root now may take any H-tree net ahead of the taps that has
+a pin within 10 um of it (5c7dcbb). The hub root then takes the parser
+leg's second stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's tree stage
+     - nets named for 5.5:1
+     - nets found by position
+   * - hub root, AHB root
+     - parser leg's first net (BUFx8), west trunk net (BUFx8)
+     - parser leg's second net (BUFx8), parser leg's first net (BUFx12f)
+   * - groups' distance from the partitions' mean (ps)
+     - 35.7
+     - 11.3
+   * - top's own registers at SS (ps), skew
+     - 369.6 to 455.9, 86.3
+     - 392.9 to 436.0, 43.2
+   * - taps at SS, at FF (ps)
+     - 194.9 to 198.0, 106.9 to 111.2
+     - 195.9 to 198.4, 107.2 to 110.9
+   * - setup SS, hold FF after repair (ps)
+     - +43.3, +5.0
+     - +28.0, +5.0
+
+Routed levels and the tap report
+--------------------------------
+
+Every level went through ``make gds-LEVEL`` with ``OUTLINE=aspect50`` and
+``BUILD=build/aspect50``: the lane and the parser on e083377 (the parser's
+layout is the same on 445007b), the top on 5c7dcbb with the abstracts of
+the routed partitions. Figures are the stages' own, on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane
+     - parser
+     - top
+   * - tree stage: setup SS, hold FF (ps), own skew SS
+     - +37.2, +6.2, 30.5
+     - +33.4, +5.1, 13.4
+     - +28.0, +5.0, 43.2
+   * - global routes: overflow over the real tracks
+     - 0
+     - 0
+     - not judged (no such stage at the top)
+   * - routing stage: router violations
+     - 0
+     - 0
+     - 4
+   * - routed: setup SS, hold FF (ps)
+     - +37.4, +8.4
+     - +47.3, +5.0
+     - +43.4, -1.9
+   * - own insertion SS after the pin (ps), skew
+     - 222.2 to 264.7, 42.5
+     - 235.2 to 251.5, 16.3
+     - 348.5 to 400.3, 51.8
+   * - after the ECO stage: setup SS, hold FF (ps), router violations
+     - +34.6, +11.4, 1
+     - +47.3, +10.1, 0
+     - +45.3, +8.3, 4
+   * - utilisation routed (``checks/utilisation.tcl``)
+     - 53.4% (target 53 to 55)
+     - 52.7% (target 51 to 53)
+     -
+
+``make tap-report`` on the top's ECO database passes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+     - Limit (ps)
+   * - taps, midway between early and late
+     - 168.4 to 175.5
+     - 94.8 to 97.7
+     -
+   * - tap arrival spread
+     - 7.1
+     - 2.9
+     - 15
+   * - insertion to any register
+     - 413.4
+     - 240.8
+     - 595
+   * - skew across partitions
+     - 64.9
+     - 42.1
+     - 100
+   * - worst neighbour hold slack
+     - +27.1 (top to parser)
+     - +17.4 (top to parser)
+     - above 0
+
+``signoff run signoff/LEVEL.toml --only slack,electrical --out
+build/so_LEVEL`` read each level's files from ``build/LEVEL/``, where the
+5:1 results were linked for the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - slack
+     - electrical
+     - setup, hold (ps)
+   * - lane
+     - PASS, 42 of 42
+     - PASS, 13 of 13
+     - +38.7, +10.8
+   * - parser
+     - PASS, 36 of 36
+     - PASS, 13 of 13
+     - +46.6, +9.2
+   * - top
+     - PASS, 42 of 42
+     - PASS, 13 of 13
+     - +34.4, +7.6 (on the partitions' views)
+
+The lane's ECO stage leaves one M5 short at bank 3's pin edge, at the band's
+south corner (81.02, 41.75 um), where the global route was also over by one
+or two horizontal tracks. The router says a further call may close it. Run
+again on the ECO database outside the flow, it swung between 1 and 26
+violations and was stopped. The top's routing stage ends with 4 violations,
+as it did with the leaf roots named for 5.5:1, and its ECO leaves 4. The top's
+routing stage lets violations through by design. Sign-off's DRC check, not
+run here, will count these.
 
 Not run
 -------
 
-No detailed route, ECO or sign-off of the 5:1 outline, no tree stage of the
-top, so no tap report, and no 5:1 abstract from a routed partition. The top
-was placed on abstracts of the placed partitions. The 5.5:1 outline was not
-placed again. The top's VSS pin on M8 is open.
-
-The 5:1 lane is not yet a layout that closes. Within the area goal the east
-channel cannot widen to hold rows (at 7.2 um the east guide would come to
-about 100%), so the next phase must bring the clock root and bank 2's
-drivers to rows by other means. On paper, every column order that keeps
-the area goal leaves one column facing a channel without rows. The first
-candidate is a lane clock pin over the pin channel's rows, which changes
-the plan's rule of a tap at the centre of each partition's north edge (the
-H-tree takes the taps from the placed partitions and would follow). It
-would take the root wire off the whole tree, and bank 2's last path would
-then be repaired again. It is not tried here.
+No whole sign-off run at any level: only slack and electrical, so the
+routed 5:1 layouts have no DRC, LVS, IR, antenna or flat timing result, and
+no ``make targets``, ``make flat-timing`` or hand-off. The floorplan check
+was run on the placed 5:1 lane (pass, with the turned macros) and not again
+on the top. The lane's last M5 short and the top's 4 router violations are
+open. The 5.5:1 outline was not built again beyond its lane's floorplan and
+power stages, whose DEF is unchanged. The top was not built on the leaf
+match by position at 5.5:1, where the nets it finds include the ones it had
+before.

@@ -145,3 +145,6 @@ outline_5to1,2026-12-24,445007b,ba_parser,route,47.3,0.0,5.0,,0,,,,"insertion 23
 outline_5to1,2026-12-24,e083377,ba_lane,eco,34.6,0.0,11.4,,1,3814,,53.4,"ECO's reroute of 963 nets left one M5 short at bank 3's pin edge, (81.02, 41.75) um; signoff --only slack,electrical: setup +38.7 ps, hold +10.8 ps, electrical pass"
 outline_5to1,2026-12-24,445007b,ba_parser,eco,47.3,0.0,10.1,,0,2447,,52.7,"signoff --only slack,electrical: setup +46.6 ps, hold +9.2 ps, electrical pass"
 outline_5to1_leaf_by_name,2026-12-24,e083377,camden_ba,eco,40.8,0.0,9.1,,4,,,,"leaf roots on nets named for 5.5:1: top's own skew 86.3 ps at the tree stage and 73.5 ps routed (SS); tap report not run"
+outline_5to1,2026-12-24,5c7dcbb,camden_ba,cts,28.0,0.0,5.0,,,,,,"leaf roots' sources by position: top's own skew 43.2 ps SS, taps 195.9 to 198.4 ps SS"
+outline_5to1,2026-12-24,5c7dcbb,camden_ba,eco,45.3,0.0,8.3,,4,,,,"581.85 x 115.56 um; routing stage 4 router violations, ECO 4; tap report PASS: spread 7.1/2.9 ps, insertion 413.4/240.8 ps, across 64.9/42.1 ps (SS/FF), worst neighbour hold +17.4 ps FF"
+outline_5to1_signoff_timing,2026-12-24,5c7dcbb,camden_ba,signoff,34.4,,7.6,,,,,,"signoff --only slack,electrical on the partitions' views: both pass"
