@@ -105,4 +105,59 @@ place_macro_at $parser $parser_x $parser_y R0
 
 add_macro_halos 0.5 0.5
 
+# M6 tracks over the clock pins
+# A lane's clock pin is an M5 stub on the die's north edge, so the router can
+# reach it only from M6 through a VIA56 whose M5 pad lies wholly on the pin.
+# The platform's M6 grid did that for the 5.5:1 strip with 1 nm to spare, but
+# at the 5:1 height its nearest track left the pad 31 nm into the lane's
+# obstruction, a short at every lane tap. Where the grid misses such a pin,
+# its offset moves to the one that leaves every such pin the most room. The
+# parser's pin has room above it and is reached by an M5 stub.
+set tech [ord::get_db_tech]
+set grid [[ord::get_db_block] findTrackGrid [$tech findLayer M6]]
+lassign [$grid getGridPatternX 0] x_origin x_count x_step
+lassign [$grid getGridPatternY 0] y_origin y_count y_step
+foreach box [[$tech findVia VIA56] getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M5"} {
+        set pad_low [$box yMin]
+        set pad_high [$box yMax]
+    }
+}
+set die_top [[[ord::get_db_block] getDieArea] yMax]
+set windows {}
+foreach inst [concat $lanes [list $parser]] {
+    set pin [[$inst findITerm core_clk] getBBox]
+    if {[$pin yMax] < $die_top} {
+        continue
+    }
+    lappend windows [list [expr {[$pin yMin] - $pad_low}] [expr {[$pin yMax] - $pad_high}]]
+}
+proc track_room {offset step windows} {
+    set room {}
+    foreach window $windows {
+        lassign $window low high
+        set track [expr {$offset + int(ceil(double($low - $offset) / $step)) * $step}]
+        lappend room [expr {$track <= $high ? min($track - $low, $high - $track) : -1}]
+    }
+    return [tcl::mathfunc::min {*}$room]
+}
+if {$windows ne {} && [track_room $y_origin $y_step $windows] < 0} {
+    set best_room -1
+    for {set offset 0} {$offset < $y_step} {incr offset} {
+        set room [track_room $offset $y_step $windows]
+        if {$room > $best_room} {
+            set best_room $room
+            set y_origin $offset
+        }
+    }
+    if {$best_room < 0} {
+        error "no M6 track offset reaches every clock pin on the north edge"
+    }
+    odb::dbTrackGrid_destroy $grid
+    make_tracks M6 -x_offset [expr {double($x_origin) / $dbu}] -x_pitch [expr {double($x_step) / $dbu}] \
+        -y_offset [expr {double($y_origin) / $dbu}] -y_pitch [expr {double($y_step) / $dbu}]
+    puts [format "floorplan: M6 tracks from y = %.3f um, %d nm of room at the lanes' clock pins" \
+        [expr {double($y_origin) / $dbu}] [expr {$best_room * 1000 / $dbu}]]
+}
+
 source $::env(FLOW_DIR)/camden_ba/pins.tcl
