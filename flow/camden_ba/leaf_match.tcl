@@ -5,16 +5,15 @@ source $::env(FLOW_DIR)/camden_ba/taps.tcl
 # The hub's and the AHB region's leaf trees are built apart, and their
 # registers can come tens of ps apart, or far from the partitions' registers.
 # Each root may take the net that it is on or any net of the H-tree ahead of
-# the taps that has a pin within reach of it, in one of several sizes. The
-# choice kept is the one that brings both groups' mean arrivals closest to
-# the partitions' mean register arrival (tap plus the timing view's own
-# insertion) at the worse corner, since the top's registers and the
-# partitions' together make the skew across partitions. Every 20th register
-# of each group stands for the group.
+# the taps that has a pin within reach of it, in one of several sizes. Each
+# group's mean arrival is held against the partitions' mean register arrival
+# (tap plus the timing view's own insertion) at the worse corner, since the
+# top's registers and the partitions' together make the skew across
+# partitions. Every 20th register of each group stands for the group.
 # The sources are found by position, because the stage that matches moves
 # with the partitions' own insertion: the 5:1 lanes came about 25 ps later
 # than the 5.5:1 ones, and the hub's registers then needed the parser leg's
-# second stage.
+# later stages.
 set root_reach 10.0
 proc sources_near {root nets reach} {
     set block [ord::get_db_block]
@@ -94,39 +93,63 @@ proc hang_root {root net_name} {
     estimate_parasitics -placement
 }
 
-puts [format "leaf match: groups up to %.1f ps from the partitions' registers before" [leaf_gap $samples]]
-set best [leaf_gap $samples]
-set kept [dict create]
-dict for {root nets} $root_choices {
-    dict set kept $root [lindex $nets 0]
+# Sources nearest the pin are tried first, each pair at every size, and the
+# first pair that brings both groups within the specification's tap arrival
+# spread (15 ps) of the partitions' mean is kept, or else the closest pair.
+# A deeper source loads a leg that feeds a tap after the tap match has sized
+# it. With the hub's root on the parser leg's second net, the routed 5.5:1
+# top had its parser tap 13 ps behind the lanes' (16.2 ps of spread at SS).
+set spread_limit 15.0
+set first_sizes [dict create]
+foreach root [dict keys $root_choices] {
+    dict set first_sizes $root [get_property [get_cells $root] ref_name]
 }
+
+proc match_pair {hub_net ahb_net} {
+    set pair [dict create htree_root_hub $hub_net htree_root_ahb_core $ahb_net]
+    dict for {root net} $pair {
+        replace_cell [get_cells $root] [dict get $::first_sizes $root]
+        hang_root $root $net
+    }
+    set best [leaf_gap $::samples]
+    set sizes {}
+    dict for {root net} $pair {
+        set inst [get_cells $root]
+        set size [get_property $inst ref_name]
+        foreach candidate $::root_sizes {
+            replace_cell $inst $candidate
+            set gap [leaf_gap $::samples]
+            if {$gap < $best - 0.05} {
+                set best $gap
+                set size $candidate
+            }
+        }
+        replace_cell $inst $size
+        lappend sizes $size
+    }
+    return [list $best $hub_net $ahb_net {*}$sizes]
+}
+
+puts [format "leaf match: groups up to %.1f ps from the partitions' registers before" [leaf_gap $samples]]
+set kept {}
 foreach hub_net [dict get $root_choices htree_root_hub] {
     foreach ahb_net [dict get $root_choices htree_root_ahb_core] {
-        hang_root htree_root_hub $hub_net
-        hang_root htree_root_ahb_core $ahb_net
-        set gap [leaf_gap $samples]
-        if {$gap < $best - 0.05} {
-            set best $gap
-            dict set kept htree_root_hub $hub_net
-            dict set kept htree_root_ahb_core $ahb_net
+        set result [match_pair $hub_net $ahb_net]
+        if {$kept eq "" || [lindex $result 0] < [lindex $kept 0] - 0.05} {
+            set kept $result
+        }
+        if {[lindex $kept 0] <= $spread_limit} {
+            break
         }
     }
+    if {[lindex $kept 0] <= $spread_limit} {
+        break
+    }
 }
-dict for {root net} $kept {
+lassign $kept gap hub_net ahb_net hub_size ahb_size
+foreach root {htree_root_hub htree_root_ahb_core} net [list $hub_net $ahb_net] size [list $hub_size $ahb_size] {
     hang_root $root $net
-}
-foreach root [dict keys $root_choices] {
-    set inst [get_cells $root]
-    set size [get_property $inst ref_name]
-    foreach candidate $root_sizes {
-        replace_cell $inst $candidate
-        set gap [leaf_gap $samples]
-        if {$gap < $best - 0.05} {
-            set best $gap
-            set size $candidate
-        }
-    }
-    replace_cell $inst $size
-    puts [format "leaf match: %s on %s as %s" $root [dict get $kept $root] $size]
+    replace_cell [get_cells $root] $size
+    puts [format "leaf match: %s on %s as %s" $root $net $size]
 }
 puts [format "leaf match: groups up to %.1f ps from the partitions' registers after" [leaf_gap $samples]]
