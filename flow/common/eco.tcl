@@ -84,19 +84,54 @@ puts "eco: [dict size $touched] nets of new or resized cells routed again"
 global_route -end_incremental -allow_congestion
 global_connect
 
+# Detailed routes
+proc router_violations {report} {
+    set count 0
+    set nets {}
+    if {[file exists $report]} {
+        set channel [open $report]
+        while {[gets $channel line] >= 0} {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr count
+            }
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend nets $name
+            }
+        }
+        close $channel
+    }
+    return [list $count $nets]
+}
 set violation_report $::env(RESULTS)/5_eco_drc.rpt
 detailed_route -output_drc $violation_report -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $violation_report]} {
-    set channel [open $violation_report]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr violations
+lassign [router_violations $violation_report] violations nets
+
+# Violations left on untouched nets
+# The incremental global route reroutes nets around new overflow that the
+# repair did not touch, and the router can leave a short between two of them
+# (two such nets on one M5 track at bank 3's pin edge in the 5:1 lane), which
+# a further call only moves about. The nets of every violation met so far
+# lose their wires and are routed again, so that each round has more room.
+set stuck {}
+for {set round 1} {$violations > 0 && $round <= 4} {incr round} {
+    set stuck [lsort -unique [concat $stuck $nets]]
+    puts "eco: $violations router violations, [llength $stuck] nets routed again (round $round)"
+    global_route -start_incremental -allow_congestion
+    foreach name $stuck {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    close $channel
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $violation_report -droute_end_iter 64 -verbose 1
+    lassign [router_violations $violation_report] violations nets
 }
 puts "eco router violations: $violations"
+if {$violations > 0} {
+    write_db $::env(RESULTS)/5_eco_violations.odb
+    error "the ECO's detailed route ends with $violations violations"
+}
 write_db $::env(RESULTS)/5_eco.odb
 
 # Timing on the new wires
