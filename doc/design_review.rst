@@ -390,7 +390,7 @@ went to review again with the requirements. The findings:
        setup from -134.9 to +32.8 ps.
      - the lane's global routes and routing stage (run record Outline
        at 5:1; routed lane skew 42.5 ps at SS), ``make tap-report`` on the
-       routed 5:1 top (skew across partitions 64.9 ps at SS, 42.1 ps at FF)
+       routed 5:1 top (skew across partitions 66.1 ps at SS, 43.9 ps at FF)
    * - O2
      - The text and the outline file stand the lengths macros 7.2 um from
        bank 3, but the coordinate table puts them 5.05 um away (bank 3

@@ -1430,7 +1430,11 @@ tree builder puts at the top of the pin channel. With the row turned and the
 lengths macros 9.0 um from bank 3, the lane's tree has 30.5 ps of skew at
 the tree stage, 42.8 ps on global routes and 42.5 ps on extracted wires at
 SS (222.2 to 264.7 ps after the pin), under the 80 ps limit. The routed lane
-has +37.4 ps of setup, +8.4 ps of hold and 53.4% utilisation. The rest of the spread on global routes comes from the gated
+has +37.4 ps of setup, +8.4 ps of hold and 53.4% utilisation. Its ECO
+stage leaves a short on the first M5 track beside bank 3's south macro,
+between nets that the incremental global route rerouted, and closes it by
+routing the nets of its violations again (two rounds, run record Outline at
+5:1). The rest of the spread on global routes comes from the gated
 branches that run the full height of the pin channel (queue 3's entries, the
 feature table and the lengths FIFO), whose nets the router takes round the
 pin channel's traffic.
@@ -1471,6 +1475,15 @@ the trunk at y = 105.5, with its channel buffers at x = 257.7 and 333.4,
 branch points at x = 131.9 and 459.3, lane centre lines at x = 69.5, 194.4,
 396.8 and 521.7, and the parser's tap at (295.5, 113.4).
 
+A lane's tap is an M5 stub 84 nm deep on the die's north edge, so the
+router can only come down onto it from M6 through a via whose M5 pad must
+lie wholly on the stub. The platform's M6 tracks do that at 5.5:1 with 1 nm
+to spare, but at 5:1 the nearest track put the pad 31 nm into the lane's
+obstruction, one short at each lane tap. Where the grid misses, the top's
+floorplan moves the M6 tracks' offset to the value that leaves the most room
+on those stubs (y = 0.062 um at 5:1, 15 nm each side). The parser's tap has
+room above it and is reached by an M5 stub.
+
 There are five taps, one per partition, each being the partition's
 ``core_clk`` pin at the centre of its north edge. The script sizes the leg
 buffers until the taps' arrivals agree (6.6 ps of spread at SS and 3.4 ps
@@ -1482,11 +1495,15 @@ registers. The leaf roots of the hub and of the AHB region's core-side
 registers take the clock ahead of the taps instead, from the pin's net, the
 west trunk buffer's net or the parser leg. A root may take the net that it is on or any H-tree net ahead of the taps
 that passes within 10 um of it, so the choice follows the floorplan. The
-script tries each source and
-size and keeps the one that brings both groups' mean arrival closest to the
-partitions' mean register arrival (tap arrival plus the timing view's own
-insertion), because the top's registers and the partitions' together make
-the skew across partitions. With the lanes at 119.3 um, matching the two
+script tries the sources nearest the pin first, each pair at every size,
+and keeps the first pair that brings both groups' mean arrival within 15 ps
+(the tap arrival spread limit) of the partitions' mean register arrival
+(tap arrival plus the timing view's own insertion), or else the closest
+pair, because the top's registers and the partitions' together make the
+skew across partitions. A deeper source is taken only when it is needed,
+since a root on a leg's later stage loads the stage that drives a tap. With
+the hub's root on the parser leg's second stage, the routed 5.5:1 top had
+16.2 ps of tap spread at SS. With the lanes at 119.3 um, matching the two
 groups only to each other hung the AHB root on the pin's net, and the top's
 registers came about 70 ps before the lanes' (102.0 ps of skew across
 partitions at SS). Matched to the partitions, they come about 40 ps before

@@ -510,6 +510,250 @@ as it did with the leaf roots named for 5.5:1, and its ECO leaves 4. The top's
 routing stage lets violations through by design. Sign-off's DRC check, not
 run here, will count these.
 
+Release 1.0.1 merged
+--------------------
+
+Release 1.0.1 (96c0450 on main) came in with the merge 48b1d2b without a
+conflict. It moves the top's south M8 pair 0.1 um off the die's edge and
+adds the partition pin check. With the merged scripts we built the lane's
+and the parser's floorplan and power stages for the default outline from
+the release's netlists, and wrote DEF from them and from the release
+build's own databases. All four pairs are identical (lane 3,722,770 and
+5,529,274 bytes, parser 2,229,135 and 3,154,321).
+
+Default outline and the leaf match
+----------------------------------
+
+We built the default top in ``build/aspect55`` from copies of the release
+build's routed partitions and netlists. Their abstracts and timing views
+were written there, and the top's netlist was synthesized there again
+(15,120 cells, as in the release). With the leaf match by position the hub's
+root took the parser leg's second stage, as at 5:1, and the tap report
+failed at SS::
+
+    u_parser        170.9      195.6      183.3       198.1 to 212.5      timing view          395.8
+    tap arrival spread                       16.2         15
+    tap report SS: FAIL, tap arrival spread 16.2 ps, limit 15
+
+The groups came within 4.2 ps of the partitions' mean instead of 8.0, but
+the root's load and wire on the stage that drives the parser leg's last
+buffer put the parser's tap 13 ps behind the lanes' after routing, which
+the tap match had sized on placement estimates. The release script, run
+on the same placement outside the flow, chose the hub root on the parser
+leg's first net as a ``BUFx8`` and the AHB root on the west trunk net as a
+``BUFx12f`` (23.4 ps before sizing, 8.0 ps after).
+
+The match now tries the pairs of sources in tree order, nearest the pin
+first, each pair at every size, and keeps the first that brings both groups
+within 15 ps of the partitions' mean, the limit on tap arrival spread, or
+else the closest pair (0a524e1). The default top takes the release's choice
+again, and its tap report is the same as release 1.0.1's to the tenth of a
+ps at both corners. The release build of the top was not on hand, so its
+flow lines (routing and ECO stage slack) could not be compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Default top
+     - release 1.0.1
+     - leaf match by position
+     - nearest pair first (0a524e1)
+   * - hub root, AHB root
+     - parser leg's first net (``BUFx8``), west trunk net (``BUFx12f``)
+     - parser leg's second net (``BUFx12f``), west trunk net (``BUFx24``)
+     - as release 1.0.1
+   * - groups from the partitions' mean (ps)
+     - 8.0
+     - 4.2
+     - 8.0
+   * - tap arrival spread SS, FF (ps)
+     - 13.2, 4.8
+     - 16.2 (FAIL), 6.1
+     - 13.2, 4.8
+   * - insertion to any register SS, FF (ps)
+     - 397.0, 231.4
+     - 397.4, 235.1
+     - 397.0, 231.4
+   * - skew across partitions SS, FF (ps)
+     - 53.6, 36.1
+     - 36.1, 31.5
+     - 53.6, 36.1
+   * - worst neighbour hold SS, FF (ps)
+     - not on hand
+     - +31.1, +13.2 (top to parser)
+     - +30.6, +18.0 (top to parser)
+   * - routing stage: setup SS, hold FF (ps), router violations
+     - not on hand
+     - +89.1, -0.7, 0
+     - +74.3, +5.6, 0
+   * - ECO stage: setup SS, hold FF (ps), router violations
+     - not on hand
+     - +76.9, +13.4, 0
+     - +64.0, +12.4, 0
+
+At 5:1 the same rule keeps the hub on the parser leg's second net, because
+no nearer pair comes within 15 ps. On the placed 5:1 top of this phase the
+best nearer pair (hub on the parser leg's first net, AHB on the west trunk
+net) was 29.4 ps from the partitions' mean before sizing.
+
+Lane ECO short
+--------------
+
+The lane's ECO stage repaired slew (18 cells resized, 11 buffers) and padded
+hold at FF (459 hold buffers), and routed the 963 nets of those cells again.
+The incremental global route left 27 of them over the capacity and rerouted
+the nets around them, and the router then went on from the parts of 92 nets'
+wires that were left. It ended with one short::
+
+    violation type: Short
+        srcs: net:net545 net:net597
+        bbox = (81.0240, 41.7490) - (81.0480, 42.3710) on Layer M5
+
+Both nets come from the routing stage's repair buffers in the band
+(``rebuffer545`` and ``rebuffer597``) and drive queue 3's gates 25 to 40 um
+further south. The ECO did not touch them, since their cells kept their
+masters, but both wires changed (125 to 147 and 255 to 261 wire entries).
+The short lies on the first free M5 track (x = 81.036 um) beside the top
+corner of bank 3's south macro (x = 80.764, y = 42.0 um), where both run
+down from the band into the pin channel. It is not a pin access fault: the
+log has no access warning and no pin stands at the marker.
+
+Outside the flow, destroying the two nets' wires and routing again left one
+short at the same place between two other nets (``net1637``, ``net4955``).
+Destroying all four then routed clean. Destroying every net with a pin
+within 2 um of the marker (110 nets) swung between 11 and 31 violations and
+was stopped. The ECO stage now takes the nets of its violation report, and
+each round destroys the wires of every net met in a violation so far and
+routes again, up to four rounds. It fails if any violation is left (d714ff0).
+In the flow the 5:1 lane's ECO needed two rounds::
+
+    [WARNING DRT-9910] 1 violations are left after 7 rounds; this call does not close the route.
+    eco: 1 router violations, 2 nets routed again (round 1)
+    [WARNING DRT-9910] 1 violations are left after 6 rounds; this call does not close the route.
+    eco: 1 router violations, 4 nets routed again (round 2)
+    eco router violations: 0
+
+Setup and hold after the ECO are as before (+34.6 ps at SS, +11.4 ps at FF).
+On the release's routed 5.5:1 lane the new script's first detailed route
+ends with no violation, no round runs, and the ECO database's DEF is
+identical to the release's.
+
+Top router violations
+---------------------
+
+The top's four violations were one short at each lane tap::
+
+    violation type: Short
+        srcs: net:htree_tap_u_lane0 inst:u_lane0
+        bbox = (69.5040, 115.4450) - (69.5280, 115.5600) on Layer M5
+
+A lane's clock pin is an M5 stub 84 nm deep on the lane's north edge
+(y = 115.476 to 115.56 um), which is the die's north edge, and the rest of
+the lane is obstructed on M1 to M5. The router can only come down onto it
+from M6, through a via whose M5 pad reaches 27 nm each side of its centre.
+The platform's M6 tracks run at y = 0.016 + 0.064 n um, and the two nearest
+lie at 115.472, 4 nm under the stub, and 115.536, whose pad would leave the
+die. The router took the lower one, and the pad lay 31 nm in the lane's
+obstruction. On the 5.5:1 top the stub is at 111.156 to 111.24 um and the
+track at 111.184 leaves 1 nm to spare. The H-tree's wires, the channel
+widths and the lane's pins were not at fault, and the parser's tap, which
+has room above it, is reached by an M5 stub.
+
+The top's floorplan now checks the M6 tracks against every clock pin on the
+die's north edge, and where the grid misses one it moves the grid's offset
+to the value that leaves the most room (6176788)::
+
+    floorplan: M6 tracks from y = 0.062 um, 15 nm of room at the lanes' clock pins
+
+The 5.5:1 grid fits and stays, and that top's floorplan and power DEF are
+unchanged. The 5:1 top was built again from its floorplan, and its routing
+and ECO stages end with no violation.
+
+5:1 levels after the fixes
+--------------------------
+
+The lane went through its ECO, final and GDS stages again on d714ff0, and
+its abstract and timing views were written again. The top was built from its
+floorplan on d714ff0 with the abstracts of the routed partitions, to GDS.
+The parser is the build of e083377. Figures are the stages' own, on
+extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane
+     - parser
+     - top
+   * - routing stage: router violations
+     - 0
+     - 0
+     - 0 (4 before)
+   * - ECO stage: router violations
+     - 0 (1 before)
+     - 0
+     - 0 (4 before)
+   * - after the ECO stage: setup SS, hold FF (ps)
+     - +34.6, +11.4
+     - +47.3, +10.1
+     - +68.4, +9.5
+   * - top placed: WNS (ps)
+     -
+     -
+     - +86.0
+
+The top's placement moved with the grid of release 1.0.1 and the new lane
+views. The leaf match found no pair within 15 ps of the partitions' mean and
+kept the closest, the hub root on the parser leg's second net (``BUFx8``)
+and the AHB root on the parser leg's first net (``BUFx12f``), 29.1 ps from
+it. The top's own registers came at 347.7 to 383.3 ps at SS after routing,
+and ``make tap-report`` on the ECO database passes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+     - Limit (ps)
+   * - tap arrival spread
+     - 10.2
+     - 5.8
+     - 15
+   * - insertion to any register
+     - 413.9
+     - 242.0
+     - 595
+   * - skew across partitions
+     - 66.1
+     - 43.9
+     - 100
+   * - worst neighbour hold slack
+     - +37.7 (top to parser)
+     - +2.9 (top to parser)
+     - above 0
+
+Our own checks on ``BUILD=build/aspect50`` pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make utilisation``
+     - lane 53.4% (53 to 55), parser 52.7% (51 to 53)
+   * - ``make channels``
+     - widest 11.934 um (lane 1 to parser 11.718, parser to lane 2 11.934)
+   * - ``make slvt``
+     - 0% at every level
+   * - ``make hold-buffers``
+     - lane 3.47%, parser 4.00%, top 5.42%
+   * - ``make check-floorplan CHECK_LEVEL=camden_ba``
+     - pass on every item, aspect 5.035 and the supply pins on M9 included
+
+With release 1.0.1's south M8 pair the check no longer fails the top on its
+VSS pins. The 5.5:1 top fails it on its aspect ratio alone.
+
 Not run
 -------
 

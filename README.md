@@ -136,8 +136,8 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   HOME it passed 15 of 15 steps in 19 minutes, beside a make signoff.
 - `OUTLINE` selects the floorplan's choices (`flow/outline/`): `aspect55`,
   the default, is the 616.3 x 111.24 um strip that was signed off, and
-  `aspect50` the 5:1 strip of 581.85 x 115.56 um, built through routing at
-  every level (runs/outline_5to1.rst). Build the two side by side with
+  `aspect50` the 5:1 strip of 581.85 x 115.56 um, built to GDS at every
+  level (runs/outline_5to1.rst). Build the two side by side with
   `BUILD=build/aspect50`.
 - `make groute-LEVEL` global-routes a partition's tree-stage database and
   fails when it needs more than the real tracks away from the macros' pin
@@ -172,11 +172,9 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   because the lanes grew to hold their queues at depth 8 and the width of
   their channels' mouths at the utilisation target. That is 5.5:1 against
   the requirement of about 5:1, and the floorplan check fails the top on it.
-  The 5:1 outline (`OUTLINE=aspect50`) is routed at every level but not
-  signed off (runs/outline_5to1.rst). Its lane turns its north macro row so
-  that every bank's clock and control pins face the band, and routes with
-  +37.4 ps of setup and +8.4 ps of hold and no router violation, but its
-  ECO stage leaves one M5 short at bank 3's pin edge.
-- The floorplan check fails the top, on both outlines, because the south M8
-  VSS strap meets the die's edge and becomes a pin beside the M9 straps (see
-  doc/integration.rst, Power). CI runs the check on the lane only.
+  The 5:1 outline (`OUTLINE=aspect50`) reaches GDS at every level with no
+  router violation left after routing and ECO, but is not signed off
+  (runs/outline_5to1.rst). Its lane turns its north macro row so that every
+  bank's clock and control pins face the band.
+- The floorplan check fails the 5.5:1 top on its aspect ratio alone and
+  passes the 5:1 top. CI runs the check on the lane only.
