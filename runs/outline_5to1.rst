@@ -547,9 +547,9 @@ The match now tries the pairs of sources in tree order, nearest the pin
 first, each pair at every size, and keeps the first that brings both groups
 within 15 ps of the partitions' mean, the limit on tap arrival spread, or
 else the closest pair (0a524e1). The default top takes the release's choice
-again, and its tap report is the same as release 1.0.1's to the tenth of a
-ps at both corners. The release build of the top was not on hand, so its
-flow lines (routing and ECO stage slack) could not be compared.
+again. Its tap report and its routing and ECO stages' lines are the same as
+release 1.0.1's, and its ECO database writes a DEF identical to the release
+build's.
 
 .. list-table::
    :header-rows: 1
@@ -579,22 +579,23 @@ flow lines (routing and ECO stage slack) could not be compared.
      - 36.1, 31.5
      - 53.6, 36.1
    * - worst neighbour hold SS, FF (ps)
-     - not on hand
+     - +30.6, +18.0 (top to parser)
      - +31.1, +13.2 (top to parser)
      - +30.6, +18.0 (top to parser)
    * - routing stage: setup SS, hold FF (ps), router violations
-     - not on hand
+     - +74.3, +5.6, 0
      - +89.1, -0.7, 0
      - +74.3, +5.6, 0
    * - ECO stage: setup SS, hold FF (ps), router violations
-     - not on hand
+     - +64.0, +12.4, 0
      - +76.9, +13.4, 0
      - +64.0, +12.4, 0
 
-At 5:1 the same rule keeps the hub on the parser leg's second net, because
-no nearer pair comes within 15 ps. On the placed 5:1 top of this phase the
-best nearer pair (hub on the parser leg's first net, AHB on the west trunk
-net) was 29.4 ps from the partitions' mean before sizing.
+At 5:1 no pair comes within 15 ps on the final placement, and the rule
+keeps the closest, with the hub on the parser leg's second net as before
+(see 5:1 levels after the fixes). Because every pair is now sized before it
+is compared, the closest pair is never farther than the one the match by
+position would have kept.
 
 Lane ECO short
 --------------
@@ -750,19 +751,106 @@ Our own checks on ``BUILD=build/aspect50`` pass:
      - lane 3.47%, parser 4.00%, top 5.42%
    * - ``make check-floorplan CHECK_LEVEL=camden_ba``
      - pass on every item, aspect 5.035 and the supply pins on M9 included
+   * - ``make partition-pins``
+     - every pin shape of the 5 partition instances joined by the routed top
+   * - ``make abstract-pins``
+     - every pin shape inside its outline (lane 713, parser 673)
 
 With release 1.0.1's south M8 pair the check no longer fails the top on its
 VSS pins. The 5.5:1 top fails it on its aspect ratio alone.
+
+Sign-off timing
+---------------
+
+``signoff run signoff/LEVEL.toml --only slack,electrical --out
+build/so_LEVEL`` read each level's files from ``build/LEVEL/``, where the
+5:1 GDS, DEF and partition views were linked for the run and taken away
+after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - slack
+     - electrical
+     - setup, hold (ps)
+   * - lane
+     - PASS, 42 of 42
+     - PASS, 13 of 13
+     - +38.7, +10.8
+   * - parser
+     - PASS, 36 of 36
+     - PASS, 13 of 13
+     - +46.6, +9.2
+   * - top
+     - PASS, 42 of 42
+     - PASS, 13 of 13
+     - +62.1, +9.9 (on the partitions' views)
+
+Release 1.0.1 against the 5:1 build
+-----------------------------------
+
+Release figures are those of its README and of its build's own reports.
+Setup and hold are sign-off's at SS and FF, whole runs for the release and
+the slack group alone for 5:1. Skew within a level is the spread of its own
+insertion in the tap report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0.1 (5.5:1)
+     - 5:1 build (d714ff0)
+   * - top die, aspect ratio
+     - 616.302 x 111.24 um (68,557 um2), 5.540
+     - 581.85 x 115.56 um (67,239 um2), 5.035
+   * - lane setup, hold (ps)
+     - +40.9, +12.4
+     - +38.7, +10.8
+   * - parser setup, hold (ps)
+     - +52.7, +7.3
+     - +46.6, +9.2
+   * - top setup, hold (ps)
+     - +59.7, +10.2
+     - +62.1, +9.9 (on the partitions' views)
+   * - tap arrival spread SS, FF (ps)
+     - 13.2, 4.8
+     - 10.2, 5.8
+   * - insertion to any register SS, FF (ps)
+     - 397.0, 231.4
+     - 413.9, 242.0
+   * - skew across partitions SS, FF (ps)
+     - 53.6, 36.1
+     - 66.1, 43.9
+   * - skew within lane, parser, top at SS (ps)
+     - 20.9, 14.4, 47.3
+     - 31.8, 14.5, 35.6
+   * - utilisation routed, lane and parser
+     - 53.6%, 52.5%
+     - 53.4%, 52.7%
+   * - widest top channel
+     - 11.988 um
+     - 11.934 um
+   * - hold buffers, lane, parser, top (share of cell area)
+     - 3.68%, 4.05%, 7.85%
+     - 3.47%, 4.00%, 5.42%
+   * - logic cells as placed, lane, parser, top, block
+     - 20,068, 12,639, 22,643, 115,554
+     - 20,073, 12,734, 23,209, 116,235
+   * - router violations after routing and ECO
+     - 0 at every level
+     - 0 at every level
+   * - flat timing, IR drop, DRC, LVS, antennas
+     - pass (whole sign-off)
+     - not measured
 
 Not run
 -------
 
 No whole sign-off run at any level: only slack and electrical, so the
 routed 5:1 layouts have no DRC, LVS, IR, antenna or flat timing result, and
-no ``make targets``, ``make flat-timing`` or hand-off. The floorplan check
-was run on the placed 5:1 lane (pass, with the turned macros) and not again
-on the top. The lane's last M5 short and the top's 4 router violations are
-open. The 5.5:1 outline was not built again beyond its lane's floorplan and
-power stages, whose DEF is unchanged. The top was not built on the leaf
-match by position at 5.5:1, where the nets it finds include the ones it had
-before.
+no ``make flat-timing`` or hand-off. Of
+``make targets`` only utilisation, channels, SLVT and hold buffers ran on
+the 5:1 build. The parser was not built again in this phase. The 5.5:1
+outline was built again only as far as its top's ECO stage (and its lane's
+ECO outside the flow), on the release's routed partitions.

@@ -150,9 +150,12 @@ outline_5to1,2026-12-24,5c7dcbb,camden_ba,eco,45.3,0.0,8.3,,4,,,,"581.85 x 115.5
 outline_5to1_signoff_timing,2026-12-24,5c7dcbb,camden_ba,signoff,34.4,,7.6,,,,,,"signoff --only slack,electrical on the partitions' views: both pass"
 outline_merge_1_0_1,2026-12-24,48b1d2b,all,power,,,,,,,,,"merge of release 1.0.1: DEF of the default lane's and parser's 2_floorplan and 2_power identical to the release build's databases"
 outline_default_leaf_by_position,2026-12-24,48b1d2b,camden_ba,eco,76.9,0.0,13.4,,0,,,,"OUTLINE=aspect55, leaf roots found by position: hub on the parser leg's second net; tap report FAIL, spread 16.2 ps SS (limit 15), insertion 397.4/235.1, across 36.1/31.5 (SS/FF)"
-outline_default_leaf_nearest,2026-12-24,0a524e1,camden_ba,eco,64.0,0.0,12.4,,0,,,,"OUTLINE=aspect55, nearest pair within 15 ps first: release 1.0.1's choice; tap report PASS and equal to the release's (13.2/4.8, 397.0/231.4, 53.6/36.1 SS/FF)"
+outline_default_leaf_nearest,2026-12-24,0a524e1,camden_ba,eco,64.0,0.0,12.4,,0,,,,"OUTLINE=aspect55, nearest pair within 15 ps first: release 1.0.1's choice; tap report PASS and equal to the release's (13.2/4.8, 397.0/231.4, 53.6/36.1 SS/FF); 5_eco DEF identical to the release build's"
 outline_default_lane_eco,2026-12-24,d714ff0,ba_lane,eco,27.8,0.0,13.2,,0,,,,"OUTLINE=aspect55, ECO script with rounds on the release's routed lane: first call clean, no round; 5_eco DEF identical to the release's"
 outline_5to1_top_grid,2026-12-24,6176788,camden_ba,eco,0.0,0.0,12.8,,0,,,,"M6 tracks from y = 0.062 um: routing and ECO stages 0 router violations (4 before); worst setup a scan lock-up latch borrowing 1 ps"
 outline_5to1_lane_eco,2026-12-24,d714ff0,ba_lane,eco,34.6,0.0,11.4,,0,3814,23153,53.4,"ECO routes the nets of its violations again: 0 violations after two rounds (2, then 4 nets); 1 before"
 outline_5to1,2026-12-24,d714ff0,camden_ba,eco,68.4,0.0,9.5,,0,4446,28885,,"581.85 x 115.56 um; leaf match kept the closest pair (29.1 ps); tap report PASS: spread 10.2/5.8, insertion 413.9/242.0, across 66.1/43.9 ps (SS/FF), worst neighbour hold +2.9 ps FF"
 outline_5to1_checks,2026-12-24,d714ff0,all,checks,,,,,,,,,"utilisation lane 53.4% parser 52.7%; channels 11.934 um; SLVT 0%; hold buffers 3.47/4.00/5.42%; check-floorplan on the placed top pass; logic cells as placed 20073/12734/23209 (116235 in all)"
+outline_5to1_signoff_timing,2026-12-24,d714ff0,ba_lane,signoff,38.7,,10.8,,,,,,"signoff --only slack,electrical: slack 42 of 42, electrical 13 of 13"
+outline_5to1_signoff_timing,2026-12-24,e083377,ba_parser,signoff,46.6,,9.2,,,,,,"signoff --only slack,electrical: slack 36 of 36, electrical 13 of 13"
+outline_5to1_signoff_timing,2026-12-24,d714ff0,camden_ba,signoff,62.1,,9.9,,,,,,"signoff --only slack,electrical on the partitions' views: slack 42 of 42, electrical 13 of 13; partition-pins and abstract-pins pass"
