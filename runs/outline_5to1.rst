@@ -593,9 +593,9 @@ build's.
 
 At 5:1 no pair comes within 15 ps on the final placement, and the rule
 keeps the closest, with the hub on the parser leg's second net as before
-(see 5:1 levels after the fixes). Because every pair is now sized before it
-is compared, the closest pair is never farther than the one the match by
-position would have kept.
+(see 5:1 levels after the fixes). When no pair comes within 15 ps, every
+pair has been sized before it is compared, so the one kept is at least as
+close (to 0.05 ps) as the pair that the match by position would have kept.
 
 Lane ECO short
 --------------
