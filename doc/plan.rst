@@ -712,6 +712,149 @@ the AHB region (1,110 um2), the hub (about 3,980 um2), the channels
 in all. On the routed top of commit e1dde30 its cells take 4,406 um2, of
 which 240 um2 are hold cells. Every channel is at most 12 um wide.
 
+The 5:1 outline
+~~~~~~~~~~~~~~~
+
+The neighbours fix the block as a strip of about 5:1, and the strip above is
+5.5:1. The next outline is held to 4.95 to 5.05 with its long edge west to
+east, inside the same die-area goals (68,580 um2 for the top, 13,280 um2 for
+a lane, 4,736 um2 for the parser), and it is chosen with ``OUTLINE=aspect50``
+(``OUTLINE=aspect55`` is the strip above and stays the default until the
+5:1 outline closes). The RTL, the utilisation targets and the routed cell
+areas of the table above stand, so every partition keeps its core area and
+only its shape moves.
+
+At 5:1 the top's area is five times the square of its height, so the goal
+allows at most 117.1 um. The lane sets the height, and its north macro row
+steps in 2.16 um. A band of 31.44 um puts the north row at 73.44 um and the
+lane at 428 rows (115.56 um). The next step (75.6 um) would give 117.72 um
+and a top of 69,290 um2, over the goal. The band grows by 4.32 um, which the
+lane needs nowhere, so its cost is the width that the lane loses.
+
+At its target the lane needs 3,818 / 0.54 = 7,070 um2 besides its macros,
+13,156 um2 of core, so at 115.56 um it narrows from 118.9 to about 114 um.
+With bank 3 backing onto the pin channel, the narrower lane left the guide
+east of bank 3 with about 500 um2 less of rows. That region holds the input
+slice, address unit, feature table, drain and lengths FIFO, 60% of the
+routed cell area, and its placement guide came to 103% before any repair
+(81% in the 5.5:1 lane). The lane could not be placed with its present macro
+arrangement. Taking the width back would need a lane of about 118.7 um, a
+die of about 13,710 um2 against the goal of 13,280 um2.
+
+We therefore redrew the lane from its data flow. Bank 3 turns round (MY) and
+faces the pin channel, where its queue already feeds from the address unit
+and its read data goes to the drain, so its queue strip moves in front of
+its pins in the pin channel. The east channel then serves bank 2 alone. A
+channel's width was set by the wires through its mouths (about 120 for each
+column), and the middle channel carries two columns' in 9 um, so bank 2's
+channel is 4.5 um. It is too narrow for rows and carries wires only, like
+the band in front of bank 3. The lengths macros stand 9.0 um east of bank 3.
+The rows between the two halos must keep at least the 6 um under which the
+tap stage drops a row, because they hold queue 3, and at 7.2 um the passage
+beside the south lengths macro did not route (see Lane floorplan at 5:1). The pin channel takes the rest of the
+width up to the area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Parser
+     - Top
+   * - chosen in ``flow/outline/aspect50.tcl``
+     - band 31.44 um, channels 9.0, 4.5 and 34.0 um, bank 3 MY, north
+       row turned, lengths macros 9.0 um from bank 3
+     - core width 63.504 um
+     - nothing: the channels follow the partitions' widths
+   * - core
+     - 114.426 x 115.56 um (2,119 sites, 428 rows, 13,223 um2)
+     - 63.504 x 73.17 um (271 rows, 4,647 um2)
+     - 581.418 x 115.56 um
+   * - die
+     - 114.858 x 115.56 um (13,273 um2, goal 13,280)
+     - 63.936 x 73.71 um (4,713 um2, goal 4,736)
+     - 581.85 x 115.56 um (67,239 um2, goal 68,580)
+   * - utilisation, placed (build of this outline)
+     - 3,571 / 7,137 = 50.0%
+     - 2,272 / 4,647 = 48.9%
+     -
+   * - utilisation at the routed cell area above
+     - 3,818 / 7,137 = 53.5%
+     - 2,448 / 4,647 = 52.7%
+     -
+   * - channels A, B, C, D and the AHB region's
+     -
+     -
+     - 10.0, 11.7, 11.9, 10.0 and 11.9 um (the script's 10 and 12 um,
+       rounded down to the site grid and the M5 tracks)
+   * - aspect ratio
+     -
+     -
+     - 5.035
+
+The parser is sized as before, 1,941 x 1.17 x 1.07 / 0.52 / 63.504 = 73.6 um,
+rounded up to a die of 273 rows (73.71 um). A row along the north and south
+edges stays clear inside the die, as in every partition, so the core keeps
+271 rows (73.17 um), and utilisation is worked on that core. Its width is what the strip leaves at
+about 5.03, which keeps the ratio clear of both limits when a position
+rounds by a site. The parser's 601 pins then share two edges of 63.936 um.
+Each edge has 1,332 M5 tracks, or 666 pin sites, and the exclusions around
+the 12 strap pairs that reach the edge take 76 sites, so 590 remain. The
+south edge's 341 pins use 58% of them and the north edge's 260 use 44%
+(41% and 31% of 838 sites in the 5.5:1 parser). The top's north and south
+edges over the centre column keep 0.2 um clear of each strap pair and have
+about 578 sites for 261 and 269 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (5:1)
+     - x (um)
+     - Width (um)
+   * - AHB region and its channel
+     - 0.2 to 12.1
+     - 11.9
+   * - ``u_lane0``
+     - 12.1 to 127.0
+     - 114.9
+   * - channel A
+     - 127.0 to 136.9
+     - 10.0
+   * - ``u_lane1``
+     - 136.9 to 251.8
+     - 114.9
+   * - channel B
+     - 251.8 to 263.5
+     - 11.7
+   * - centre column (parser north, hub south)
+     - 263.5 to 327.5
+     - 63.9
+   * - channel C
+     - 327.5 to 339.4
+     - 11.9
+   * - ``u_lane2`` (mirrored)
+     - 339.4 to 454.2
+     - 114.9
+   * - channel D
+     - 454.2 to 464.2
+     - 10.0
+   * - ``u_lane3`` (mirrored)
+     - 464.2 to 579.1
+     - 114.9
+   * - east margin
+     - 579.1 to 581.9
+     - 2.8
+
+The parser stands at y = 39.7 to 113.4 um, with 2.16 um above it for the
+ingress port buffers as before. The centre column is the main cost at the
+top. The hub's room below the parser falls from 80.5 x 49.5 um (3,985 um2)
+to 63.9 x 38.7 um (2,474 um2). On the placed 5:1 top the hub region holds
+1,269 um2 of cells (50%, against 40% in the 5.5:1 top), and the channels
+hold 2,291 um2 against 2,003 um2, because part of the hub now sits in
+channels B and C beside it. Over a lane the top has 115.56 / 0.064 = 1,805
+M6 tracks, 1,439 after the trunk's and the stacks' share, so lane 1's 628
+signals take 44%.
+
 Macros
 ~~~~~~
 
@@ -752,57 +895,73 @@ M4 and M5 have a pitch of 48 nm.
      - Ports
      - Pins
      - Layer
-     - Tracks (sites)
+     - 5.5:1 edge, tracks (sites)
      - Use
-   * - lane, centre-facing edge (111.24 um)
+     - 5:1 edge, tracks (sites)
+     - Use
+   * - lane, centre-facing edge
      - scatter 249 in + ready, drain 266 out + ready, cfg 28, status 16,
        ``core_rst_n``, ``scan_en``, ``test_mode``, scan 16
      - 580
      - M4
-     - 2,317 (1,158)
+     - 111.24 um, 2,317 (1,158)
      - 50%
+     - 115.56 um, 2,407 (1,203)
+     - 48%
    * - lane, north edge, centre
      - ``core_clk``
      - 1
      - M5
      -
      -
-   * - parser, north edge (80.46 um)
+     -
+     -
+   * - parser, north edge
      - ``ingress_*`` 258 in + ready, ``core_clk``
      - 260
      - M5
-     - 1,676 (838)
+     - 80.46 um, 1,676 (838)
      - 31%
-   * - parser, south edge (80.46 um)
+     - 63.936 um, 1,332 (666, 590 clear of the straps)
+     - 44% of 590
+   * - parser, south edge
      - ``tag_*`` 321 out + ready, ``core_rst_n``, ``scan_en``,
        ``test_mode``, scan 16
      - 341
      - M5
-     - 1,676 (838)
+     - 80.46 um, 1,676 (838)
      - 41%
+     - 63.936 um, 1,332 (666, 590 clear of the straps)
+     - 58% of 590
    * - top, north edge over the centre column
      - ``ingress_*`` 259, ``core_clk``, ``core_rst_n``
      - 261
      - M5
-     - 1,676 (838)
+     - 80.5 um, 1,676 (838)
      - 31%
+     - 63.9 um, 1,332 (about 578 clear of the straps)
+     - 45% of 578
    * - top, south edge under the centre column
      - ``egress_*`` 268 out + ready
      - 269
      - M5
-     - 1,676 (838)
+     - 80.5 um, 1,676 (838)
      - 32%
-   * - top, west edge (111.24 um)
+     - 63.9 um, 1,332 (about 578 clear of the straps)
+     - 47% of 578
+   * - top, west edge
      - AHB 93, ``irq``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``,
        ``test_mode``, scan 18
      - 116
      - M4
-     - 2,317 (1,158)
+     - 111.24 um, 2,317 (1,158)
+     - 10%
+     - 115.56 um, 2,407 (1,203)
      - 10%
 
 A lane has 581 pins and the parser 601. The lane's centre-facing channel
-keeps M1 to M4 free over the lane's whole height, so all 2,317 M4 tracks of
-that edge are reachable.
+keeps M1 to M4 free over the lane's whole height, so every M4 track of that
+edge is reachable.
 
 Routing over the lanes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -952,8 +1111,8 @@ through with the measured FF arrivals of the table above.
      - Bits
      - Area (um2)
    * - ingress pins to the parser's input registers, parser's budget
-     - parser mean 113.3, up to 113.8
-     - 32, about 10
+     - parser mean at most 107.9, up to 113.8
+     - 37, about 10
      - 1 x HB4
      - 258
      - 26, in the parser
@@ -1088,12 +1247,13 @@ under Strip. Records enter at the north edge of the centre column and go
 straight down into the parser, the hub sits over the egress pins at the
 south edge, and the AHB-Lite pins, the test pins, ``fabric_clk`` and
 ``fabric_rst_n`` are on the west edge. ``core_rst_n`` enters at the north edge
-among the ingress pins (at x = 272.7), because it gates ``ingress_ready`` in
-the parser. The parser's own ``core_rst_n`` pin is on its south edge with its
+among the ingress pins (at x = 272.7, and 263.5 in the 5:1 strip), because
+it gates ``ingress_ready`` in the parser. The parser's own ``core_rst_n`` pin is on its south edge with its
 other control pins, and the path from the block's pin through the parser to
 ``ingress_ready`` is held by its own bound of one period, not by the port
-budget. ``core_clk`` enters at (312.8, 111.2), the centre of the centre
-column's north edge.
+budget. ``core_clk`` enters at the centre of the centre
+column's north edge, (312.8, 111.2) in the 5.5:1 strip and (295.5, 115.6) in
+the 5:1 strip.
 
 Lanes 0 and 1 are placed as drawn (R0), with their pins on the east edge.
 Lanes 2 and 3 are the same abstract mirrored about the y axis (MY), with
@@ -1194,6 +1354,91 @@ stage lets its global route through and is judged by the detailed route,
 which must end with no violation. The run record Lane routability gives the
 figures.
 
+Lane floorplan at 5:1
+~~~~~~~~~~~~~~~~~~~~~
+
+In the 5:1 outline (``OUTLINE=aspect50``) the lane's columns are as follows,
+in ``u_lane0``'s core coordinates with the pin edge at x = 114.4. Banks 0
+and 1 and the middle channel keep their x as above. The north macro row is
+turned upside down (MX, or R180 for a column whose pins face east), so it
+stands at y = 72.4 to 114.4 um, and the band's rows run from y = 42.0 to
+72.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Contents
+   * - column 3 (bank 2)
+     - 42.6 to 59.3
+     - ``u_bank_b0_2`` (R180) north, ``u_bank_b1_2`` (MY) south, pins east
+   * - east channel
+     - 59.3 to 63.8
+     - wiring of bank 2 only, no rows
+   * - column 4 (bank 3)
+     - 63.8 to 80.5
+     - ``u_bank_b0_3`` (R180) north, ``u_bank_b1_3`` (MY) south, pins east
+   * - pin channel
+     - 80.5 to 114.4 (33.88 um)
+     - everything below
+   * - queue strip
+     - 80.5 to 85.5
+     - bank 3's queue and read selection, full height
+   * - lengths macros
+     - 89.6 to 97.9
+     - ``u_lengths_b0`` (y 86.4 to 114.4) and ``u_lengths_b1`` (y 0 to
+       28.0), MY with pins facing east
+   * - address unit and drain
+     - 85.5 to 99.5
+     - at the band's height, y 38.0 to 76.4
+   * - rest of the east logic
+     - 85.5 to 114.4
+     - around the address unit, the drain and the lengths macros
+
+The lengths macros stand 9.0 um from bank 3, so the rows between the two
+halos are 8.0 um wide (81.05 to 89.05). Queue 3's strip takes the first
+4.5 um of them. Everything that bank 3's south macro and queue 3 connect
+below the south lengths macro leaves that passage northwards through its
+mouth at y = 28.5 um. At 7.2 um (6.2 um of rows) the mouth was over its
+vertical tracks across its whole width and the detailed route stopped at 39
+violations, most of them there (run record Outline at 5:1).
+
+Every channel still serves at most two columns, and no column stands
+between bank 3's pins and the logic that drives them. Bank 2's queue sits in
+the band in front of its column and the east channel's mouth. The band in
+front of bank 3 still takes no cells.
+
+A bank macro has its read data at the bottom of its pin edge (0 to 18 um),
+its write data above it (19 to 37 um) and its address, enables and clock at
+the top (38 to 42 um). The south row thus has its clock and control pins at
+the band. Standing as drawn, the north row had them at the lane's north edge,
+42 um from the band. For bank 2, whose channel has no rows, that meant a
+clock pin and write data driven from the band round bank 3's north macro,
+and the lane did not close (107 ps of skew at SS on global routes, and a
+path into bank 2 at -135 ps after repair, run record Outline at 5:1).
+Turned upside down, every north macro has its clock and control pins at the
+band and its write data 5 to 23 um from it, as the south row has. The turned
+row's pins land on the M4 tracks only 1.08 um off the 2.16 um grid, so the
+row stands 1.08 um lower than the band of 31.44 um would put it, and the
+lane keeps its 428 rows. The 1.2 um left above the north row have no rows
+over the macros, and they free M2 and M4 tracks along the north edge.
+
+The lane's clock pin stays at the centre of its north edge, over bank 2's
+north macro. Its net runs along the north edge to the root buffer, which the
+tree builder puts at the top of the pin channel. With the row turned and the
+lengths macros 9.0 um from bank 3, the lane's tree has 30.5 ps of skew at
+the tree stage, 42.8 ps on global routes and 42.5 ps on extracted wires at
+SS (222.2 to 264.7 ps after the pin), under the 80 ps limit. The routed lane
+has +37.4 ps of setup, +8.4 ps of hold and 53.4% utilisation. Its ECO
+stage leaves a short on the first M5 track beside bank 3's south macro,
+between nets that the incremental global route rerouted, and closes it by
+routing the nets of its violations again (two rounds, run record Outline at
+5:1). The rest of the spread on global routes comes from the gated
+branches that run the full height of the pin channel (queue 3's entries, the
+feature table and the lengths FIFO), whose nets the router takes round the
+pin channel's traffic.
+
 Clocking
 --------
 
@@ -1225,6 +1470,20 @@ it places:
      - three buffers from the west channel buffer down to the parser's tap
        at (312.8, 109.0), sized by the script to land with the lane taps
 
+On the 5:1 strip the same script drops from the pin at (295.5, 115.6) to
+the trunk at y = 105.5, with its channel buffers at x = 257.7 and 333.4,
+branch points at x = 131.9 and 459.3, lane centre lines at x = 69.5, 194.4,
+396.8 and 521.7, and the parser's tap at (295.5, 113.4).
+
+A lane's tap is an M5 stub 84 nm deep on the die's north edge, so the
+router can only come down onto it from M6 through a via whose M5 pad must
+lie wholly on the stub. The platform's M6 tracks do that at 5.5:1 with 1 nm
+to spare, but at 5:1 the nearest track put the pad 31 nm into the lane's
+obstruction, one short at each lane tap. Where the grid misses, the top's
+floorplan moves the M6 tracks' offset to the value that leaves the most room
+on those stubs (y = 0.062 um at 5:1, 15 nm each side). The parser's tap has
+room above it and is reached by an M5 stub.
+
 There are five taps, one per partition, each being the partition's
 ``core_clk`` pin at the centre of its north edge. The script sizes the leg
 buffers until the taps' arrivals agree (6.6 ps of spread at SS and 3.4 ps
@@ -1234,11 +1493,17 @@ The top's own registers do not hang on the taps. Hung there, behind a leaf
 tree as long as a partition's own, they came 102 ps after the parser's
 registers. The leaf roots of the hub and of the AHB region's core-side
 registers take the clock ahead of the taps instead, from the pin's net, the
-west trunk buffer's net or the parser leg. The script tries each source and
-size and keeps the one that brings both groups' mean arrival closest to the
-partitions' mean register arrival (tap arrival plus the timing view's own
-insertion), because the top's registers and the partitions' together make
-the skew across partitions. With the lanes at 119.3 um, matching the two
+west trunk buffer's net or the parser leg. A root may take the net that it is on or any H-tree net ahead of the taps
+that passes within 10 um of it, so the choice follows the floorplan. The
+script tries the sources nearest the pin first, each pair at every size,
+and keeps the first pair that brings both groups' mean arrival within 15 ps
+(the tap arrival spread limit) of the partitions' mean register arrival
+(tap arrival plus the timing view's own insertion), or else the closest
+pair, because the top's registers and the partitions' together make the
+skew across partitions. A deeper source is taken only when it is needed,
+since a root on a leg's later stage loads the stage that drives a tap. With
+the hub's root on the parser leg's second stage, the routed 5.5:1 top had
+16.2 ps of tap spread at SS. With the lanes at 119.3 um, matching the two
 groups only to each other hung the AHB root on the pin's net, and the top's
 registers came about 70 ps before the lanes' (102.0 ps of skew across
 partitions at SS). Matched to the partitions, they come about 40 ps before

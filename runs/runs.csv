@@ -126,3 +126,42 @@ release_1_0_1_make_signoff,2026-12-24,96c0450,all,signoff,,,,,,,,,"make signoff 
 release_1_0_1_release,2026-12-24,96c0450,all,signoff,,,,,,,,,"signoff run --release at every level from the same clone: SIGNOFF PASS lane parser top, release true; lane survivor 109 (control) printed"
 release_1_0_1_handoff,2026-12-24,96c0450,all,handoff,,,,,,,,,"make handoff from the same clone: 55 files and MANIFEST.csv in 2 min 19 s; plain SDCs within 0.001 ps of the project's"
 release_1_0_1_ci,2026-12-24,96c0450,all,ci,,,,,,,,,".ci/run from a second fresh clone with an empty HOME: 15 passed 0 failed in 35 min beside make signoff"
+outline_aspect55_unchanged,2026-12-24,8ea03a1,all,power,,,,,,,,,"OUTLINE=aspect55 (default): DEF of 2_floorplan and 2_power of lane, parser and top identical to the scripts of 140085d; logs differ only in run times"
+outline_5to1_present_lane,2026-12-24,8ea03a1,ba_lane,place,,,,,,,,,"lane at 114.318 x 115.56 um with bank 3 R0 and a 26 um pin channel: GPL-0301, east guide 103.0%; present arrangement does not place at 5:1; outline file written for the trial and not kept"
+outline_5to1_first_redesign,2026-12-24,16f3850,ba_lane,place,,,,,,,,,"bank 3 MY, east channel 7 um, lengths macros 5 um from bank 3: east guide 102.6%, queue 3 guide 142% (rows under 6 um dropped); GPL-0301; tree had uncommitted changes"
+outline_5to1,2026-12-24,8ea03a1,ba_lane,place,63.8,0.0,,,,3571,,50.0,"OUTLINE=aspect50: 114.858 x 115.56 um, east guide 88%, entrance 80%; check-floorplan pass"
+outline_5to1,2026-12-24,8ea03a1,ba_lane,cts,1.5,0.0,6.9,,,,,,"tree stage: skew 33.5 ps SS, 756 hold cells; worst path bank 2 write data via a hold cell in the band"
+outline_5to1,2026-12-24,8ea03a1,ba_lane,groute,-192.8,-1064.6,,314,,,,,"on 4_cts: 0 over the real tracks, stage passes; 9 failing endpoints, 8 of them u_bank_b0_2/wd_in"
+outline_5to1,2026-12-24,8ea03a1,ba_parser,place,53.9,0.0,,,,2272,,48.9,"OUTLINE=aspect50: 63.936 x 73.71 um; check-floorplan pass"
+outline_5to1,2026-12-24,8ea03a1,ba_parser,cts,33.4,0.0,5.1,,,,,,"tree stage: skew 13.4 ps SS, 1,018 hold cells"
+outline_5to1,2026-12-24,8ea03a1,ba_parser,groute,62.6,0.0,,0,,,,,"on 4_cts: no overflow"
+outline_5to1,2026-12-24,8ea03a1,camden_ba,place,122.2,0.0,,,,4240,,,"581.85 x 115.56 um, aspect 5.035; check-floorplan: aspect and channels (11.934 um) pass, fails only on the VSS M8 pin as the 5.5:1 top does"
+outline_aspect_check,2026-12-24,c344185,camden_ba,place,,,,,,,,,"check-floorplan on the release's placed 5.5:1 top: FAIL aspect 5.540, limits 4.95 to 5.05; also FAIL VSS pins on {M9 M8}"
+outline_5to1_route_repair_trial,2026-12-24,8ea03a1,ba_lane,groute,-134.9,-134.9,5.6,597,,,,,"routing stage's steps up to its detailed route, on a copy outside the flow, on 4_cts: skew 107.3 ps SS on global routes (23.7 in the 5.5:1 lane); one endpoint u_bank_b0_2/wd_in[45]"
+outline_5to1_north_turned,2026-12-24,445007b,ba_lane,cts,28.4,0.0,7.2,,,,,,"north macro row turned; tree skew 29.4 ps SS (33.5 with the row as drawn)"
+outline_5to1_north_turned,2026-12-24,445007b,ba_lane,groute,-58.8,-93.3,,348,,,,,"make groute-ba_lane, ideal clocks: 0 over the real tracks"
+outline_5to1_north_turned_repair_trial,2026-12-24,445007b,ba_lane,groute,32.8,0.0,8.4,,,,,,"routing stage's steps up to its detailed route, on a copy outside the flow: skew 51.5 ps SS on global routes (107.3 with the row as drawn), 1,763 hold cells"
+outline_5to1_tree_distance_trial,2026-12-24,445007b,ba_lane,cts,42.1,0.0,7.9,,,,,,"trial outside the flow, a tree buffer at least every 30 um: depth 8 to 10, insertion +28 ps, routing's forecast skew unchanged; not kept"
+outline_5to1_tree_skew20_trial,2026-12-24,445007b,ba_lane,groute,28.4,0.0,8.4,,,,,,"trial outside the flow, tree skew bound 20 ps: skew 29.7 ps SS on global routes but latest register 304.0 ps (301.7) and mean +11 ps; not kept"
+outline_5to1_north_turned,2026-12-24,445007b,ba_lane,route,,,,,39,,,,"detailed route stopped after 16 rounds: passage between bank 3 and the south lengths macro (setback 7.2 um) and bank 3's pin edge at the band"
+outline_5to1,2026-12-24,e083377,ba_lane,cts,37.2,0.0,6.2,,,,,,"lengths macros 9.0 um from bank 3; tree skew 30.5 ps SS"
+outline_5to1,2026-12-24,e083377,ba_lane,groute,16.9,0.0,,158,,,,,"make groute-ba_lane, ideal clocks: 0 over the real tracks"
+outline_5to1,2026-12-24,e083377,ba_lane,route,37.4,0.0,8.4,167,0,,,,"routing stage: repaired global routes +32.3/+8.3 ps, skew 42.8 ps; extracted skew 42.5 ps SS, 1,682 hold cells"
+outline_5to1,2026-12-24,445007b,ba_parser,route,47.3,0.0,5.0,,0,,,,"insertion 235.2 to 251.5 ps SS, skew 16.3 ps"
+outline_5to1,2026-12-24,e083377,ba_lane,eco,34.6,0.0,11.4,,1,3814,,53.4,"ECO's reroute of 963 nets left one M5 short at bank 3's pin edge, (81.02, 41.75) um; signoff --only slack,electrical: setup +38.7 ps, hold +10.8 ps, electrical pass"
+outline_5to1,2026-12-24,445007b,ba_parser,eco,47.3,0.0,10.1,,0,2447,,52.7,"signoff --only slack,electrical: setup +46.6 ps, hold +9.2 ps, electrical pass"
+outline_5to1_leaf_by_name,2026-12-24,e083377,camden_ba,eco,40.8,0.0,9.1,,4,,,,"leaf roots on nets named for 5.5:1: top's own skew 86.3 ps at the tree stage and 73.5 ps routed (SS); tap report not run"
+outline_5to1,2026-12-24,5c7dcbb,camden_ba,cts,28.0,0.0,5.0,,,,,,"leaf roots' sources by position: top's own skew 43.2 ps SS, taps 195.9 to 198.4 ps SS"
+outline_5to1,2026-12-24,5c7dcbb,camden_ba,eco,45.3,0.0,8.3,,4,,,,"581.85 x 115.56 um; routing stage 4 router violations, ECO 4; tap report PASS: spread 7.1/2.9 ps, insertion 413.4/240.8 ps, across 64.9/42.1 ps (SS/FF), worst neighbour hold +17.4 ps FF"
+outline_5to1_signoff_timing,2026-12-24,5c7dcbb,camden_ba,signoff,34.4,,7.6,,,,,,"signoff --only slack,electrical on the partitions' views: both pass"
+outline_merge_1_0_1,2026-12-24,48b1d2b,all,power,,,,,,,,,"merge of release 1.0.1: DEF of the default lane's and parser's 2_floorplan and 2_power identical to the release build's databases"
+outline_default_leaf_by_position,2026-12-24,48b1d2b,camden_ba,eco,76.9,0.0,13.4,,0,,,,"OUTLINE=aspect55, leaf roots found by position: hub on the parser leg's second net; tap report FAIL, spread 16.2 ps SS (limit 15), insertion 397.4/235.1, across 36.1/31.5 (SS/FF)"
+outline_default_leaf_nearest,2026-12-24,0a524e1,camden_ba,eco,64.0,0.0,12.4,,0,,,,"OUTLINE=aspect55, nearest pair within 15 ps first: release 1.0.1's choice; tap report PASS and equal to the release's (13.2/4.8, 397.0/231.4, 53.6/36.1 SS/FF); 5_eco DEF identical to the release build's"
+outline_default_lane_eco,2026-12-24,d714ff0,ba_lane,eco,27.8,0.0,13.2,,0,,,,"OUTLINE=aspect55, ECO script with rounds on the release's routed lane: first call clean, no round; 5_eco DEF identical to the release's"
+outline_5to1_top_grid,2026-12-24,6176788,camden_ba,eco,0.0,0.0,12.8,,0,,,,"M6 tracks from y = 0.062 um: routing and ECO stages 0 router violations (4 before); worst setup a scan lock-up latch borrowing 1 ps"
+outline_5to1_lane_eco,2026-12-24,d714ff0,ba_lane,eco,34.6,0.0,11.4,,0,3814,23153,53.4,"ECO routes the nets of its violations again: 0 violations after two rounds (2, then 4 nets); 1 before"
+outline_5to1,2026-12-24,d714ff0,camden_ba,eco,68.4,0.0,9.5,,0,4446,28885,,"581.85 x 115.56 um; leaf match kept the closest pair (29.1 ps); tap report PASS: spread 10.2/5.8, insertion 413.9/242.0, across 66.1/43.9 ps (SS/FF), worst neighbour hold +2.9 ps FF"
+outline_5to1_checks,2026-12-24,d714ff0,all,checks,,,,,,,,,"utilisation lane 53.4% parser 52.7%; channels 11.934 um; SLVT 0%; hold buffers 3.47/4.00/5.42%; check-floorplan on the placed top pass; logic cells as placed 20073/12734/23209 (116235 in all)"
+outline_5to1_signoff_timing,2026-12-24,d714ff0,ba_lane,signoff,38.7,,10.8,,,,,,"signoff --only slack,electrical: slack 42 of 42, electrical 13 of 13"
+outline_5to1_signoff_timing,2026-12-24,e083377,ba_parser,signoff,46.6,,9.2,,,,,,"signoff --only slack,electrical: slack 36 of 36, electrical 13 of 13"
+outline_5to1_signoff_timing,2026-12-24,d714ff0,camden_ba,signoff,62.1,,9.9,,,,,,"signoff --only slack,electrical on the partitions' views: slack 42 of 42, electrical 13 of 13; partition-pins and abstract-pins pass"
