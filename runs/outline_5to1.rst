@@ -844,12 +844,84 @@ insertion in the tap report.
      - pass (whole sign-off)
      - not measured
 
+Whole sign-off of the 5:1 build
+-------------------------------
+
+``make signoff OUTLINE=aspect50`` ran once from a fresh clone of 7aa7e1f
+(whose layout inputs equal main's at the merge 18398df), rebuilding every
+level from synthesis. It ended ``make signoff: FAIL, 7 failed, 0 pending``.
+Every check of the design passed at every level: DRC, LVS, routing,
+timing in both modes at SS and FF, IR, electrical, equivalence, the bench,
+coverage, mutants and the outline goals. What failed is sign-off's record
+check, which holds a run's main figures within 2% of runs/signoff.csv, and
+that file holds release 1.0.1's figures of the other outline. The top's
+levels check then fails because the partitions' runs say FAIL::
+
+    SIGNOFF FAIL ba_lane (not signed off): 28 passed; failed: record; ...
+        fail wire_length_um: 2.4011e+05, recorded as 2.3094e+05 (within 4.62e+03)
+    SIGNOFF FAIL ba_parser (not signed off): 27 passed; failed: record; ...
+        fail wire_length_um: 93444, recorded as 89996 (within 1.8e+03)
+    SIGNOFF FAIL camden_ba (not signed off): 28 passed; failed: levels, record; ...
+        fail cell_area_um2: 4445.9, recorded as 4563.1 (within 91.3)
+        fail core_area_um2: 53560, recorded as 54856 (within 1.1e+03)
+        fail wire_length_um: 4.8978e+05, recorded as 4.7743e+05 (within 9.55e+03)
+
+The 5:1 figures are not recorded, because the record belongs to the
+default outline until the 5:1 outline becomes the default. Release 1.1
+will record them with ``--record`` and then run ``make signoff`` again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS (ps)
+     - Hold (ps)
+     - IR drop
+     - Die (um2), goal
+   * - ``ba_lane``
+     - +38.7
+     - +10.8
+     - 0.55%
+     - 13,273, 13,280
+   * - ``ba_parser``
+     - +46.6
+     - +9.2
+     - 0.24%
+     - 4,713, 4,736
+   * - ``camden_ba``
+     - +62.1
+     - +9.9
+     - 0.79%
+     - 67,239, 68,580
+
+Our own checks in the same run, every one passing::
+
+    utilisation ba_lane: PASS, 53.4% (3814 um2 of cells over 13223 um2 of core less 6086 um2 of macros)
+    utilisation ba_parser: PASS, 52.7% (2447 um2 of cells over 4647 um2 of core less 0 um2 of macros)
+    channels camden_ba: PASS, widest 11.934 um, limit 12 um
+    slvt: PASS, 0.0% at every level
+    hold buffers camden_ba: PASS, 5.42%; ba_parser: PASS, 4.00%; ba_lane: PASS, 3.47%
+    latency: PASS, worst 11 cycles
+    reset simulation: PASS, 0 of 10 control outputs unknown after release
+    abstract pins: PASS, all 673 pin shapes inside the 63.936 x 73.71 um outline (parser)
+    abstract pins: PASS, all 713 pin shapes inside the 114.858 x 115.56 um outline (lane)
+    partition pins: PASS, every pin shape of 5 partition instances joined by the top
+    scan shift of ba_lane, ba_parser, camden_ba: PASS
+    flat timing func SS: PASS, setup WNS 53.0 ps, hold WNS 25.5 ps
+    flat timing func FF: PASS, setup WNS 240.1 ps, hold WNS 9.2 ps
+    flat timing shift SS: PASS, setup WNS 4562.9 ps, hold WNS 25.5 ps
+    flat timing shift FF: PASS, setup WNS 4740.1 ps, hold WNS 9.2 ps
+    tap arrival spread 10.2 ps SS, 5.8 ps FF; insertion 413.9 ps; skew across partitions 66.1 ps SS, 43.9 ps FF
+
+This run also measured what the table above lists as not measured: flat
+timing, IR, DRC, LVS and antennas (antennas not applicable at every level,
+as in release 1.0.1).
+
 Not run
 -------
 
-No whole sign-off run at any level: only slack and electrical, so the
-routed 5:1 layouts have no DRC, LVS, IR, antenna or flat timing result, and
-no ``make flat-timing`` or hand-off. Of
+Before the whole sign-off above, only slack and electrical had run on the
+5:1 levels. No hand-off was built for the 5:1 outline. Of
 ``make targets`` only utilisation, channels, SLVT and hold buffers ran on
 the 5:1 build. The parser was not built again in this phase. The 5.5:1
 outline was built again only as far as its top's ECO stage (and its lane's

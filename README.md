@@ -173,8 +173,10 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   their channels' mouths at the utilisation target. That is 5.5:1 against
   the requirement of about 5:1, and the floorplan check fails the top on it.
   The 5:1 outline (`OUTLINE=aspect50`) reaches GDS at every level with no
-  router violation left after routing and ECO, but is not signed off
-  (runs/outline_5to1.rst). Its lane turns its north macro row so that every
+  router violation left after routing and ECO. Its one `make signoff` run
+  (fresh clone of 7aa7e1f) passed every design check and own check at every
+  level and failed only sign-off's record check, whose figures are release
+  1.0.1's, so it is not signed off (runs/outline_5to1.rst). Its lane turns its north macro row so that every
   bank's clock and control pins face the band.
 - The floorplan check fails the 5.5:1 top on its aspect ratio alone and
   passes the 5:1 top. CI runs the check on the lane only.
