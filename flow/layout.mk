@@ -9,9 +9,9 @@ $(error PNR_CMD is not set: the place-and-route command comes from tools/tools.m
 endif
 
 BUILD        ?= build
-# Floorplan choices of the outline: aspect55 is the 5.5:1 strip, aspect50
-# the 5:1 strip (flow/outline/)
-OUTLINE      ?= aspect55
+# Floorplan choices of the outline: aspect50 is the 5:1 strip of release 1.1,
+# aspect55 the 5.5:1 strip of release 1.0.1 (flow/outline/)
+OUTLINE      ?= aspect50
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 LAYOUT_LEVELS := ba_lane ba_parser camden_ba
