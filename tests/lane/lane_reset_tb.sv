@@ -65,6 +65,7 @@ module lane_reset_tb;
     int     drain_beats;
     int     subbatches_seen;
     int     expected_feature;
+    logic   drain_at_reset;
 
     function automatic void fail(input string message);
         errors++;
@@ -132,19 +133,30 @@ module lane_reset_tb;
         records_sent++;
     endtask
 
-    // Asserted between clock edges: ready falls at once and stays low
+    // Asserted between clock edges: ready and valid fall at once and stay low
     task automatic reset_pulse(input int cycles);
         @(posedge core_clk);
         #0.3;
+        reset_now(cycles);
+    endtask
+
+    task automatic reset_now(input int cycles);
+        drain_at_reset = drain_valid;
         core_rst_n = 1'b0;
         #0.1;
         if (scatter_ready !== 1'b0) begin
             fail("scatter_ready still high after core_rst_n fell");
         end
+        if (drain_valid !== 1'b0) begin
+            fail("drain_valid still high after core_rst_n fell");
+        end
         for (int c = 0; c < cycles; c++) begin
             @(negedge core_clk);
             if (scatter_ready !== 1'b0) begin
                 fail($sformatf("scatter_ready high in reset cycle %0d", c));
+            end
+            if (drain_valid !== 1'b0) begin
+                fail($sformatf("drain_valid high in reset cycle %0d", c));
             end
         end
     endtask
@@ -217,8 +229,13 @@ module lane_reset_tb;
         // Reset while the lane drains, which drops the rest of the drain
         send_records(32);
         idle();
+        // Drop the reset while a drain beat is offered, between clock edges
         wait (drain_valid === 1'b1);
-        reset_pulse(20);
+        #0.1;
+        reset_now(20);
+        if (drain_at_reset !== 1'b1) begin
+            fail("drain_valid was not high when core_rst_n fell in the drain");
+        end
         expected_feature = 0;
         release_reset();
         send_records(31);
