@@ -84,8 +84,9 @@ what = "unread_input"
 names = ["cfg_base[0]", "cfg_base[1]"]
 reason = "a feature's base is a multiple of 4 entries, so the FEATURE register's base bits 1:0 read as zero and the lane ignores them"
 
-# The lane's own reset test: scatter_ready stays low in reset and until the
-# second core_clk edge after release, and the first beats pass after it
+# The lane's own reset test: scatter_ready and drain_valid stay low in reset,
+# scatter_ready until the second core_clk edge after release, and the first
+# beats pass after it
 [[extra_bench]]
 top = "lane_reset_tb"
 files = ["tests/lane/lane_reset_tb.sv"]
