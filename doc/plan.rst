@@ -654,6 +654,9 @@ follows the netlist and has to be drawn again.
 Strip
 ~~~~~
 
+Releases 1.0 and 1.0.1 used the strip below (``OUTLINE=aspect55``). Release
+1.1 uses the 5:1 strip of the next section.
+
 .. list-table::
    :header-rows: 1
 
@@ -716,11 +719,11 @@ The 5:1 outline
 ~~~~~~~~~~~~~~~
 
 The neighbours fix the block as a strip of about 5:1, and the strip above is
-5.5:1. The next outline is held to 4.95 to 5.05 with its long edge west to
-east, inside the same die-area goals (68,580 um2 for the top, 13,280 um2 for
-a lane, 4,736 um2 for the parser), and it is chosen with ``OUTLINE=aspect50``
-(``OUTLINE=aspect55`` is the strip above and stays the default until the
-5:1 outline closes). The RTL, the utilisation targets and the routed cell
+5.5:1. Release 1.1 holds the outline to 4.95 to 5.05 with its long edge
+west to east, inside the same die-area goals (68,580 um2 for the top,
+13,280 um2 for a lane, 4,736 um2 for the parser). It is the default
+(``OUTLINE=aspect50``), and ``OUTLINE=aspect55`` still builds the strip
+above, which was release 1.0.1's. The RTL, the utilisation targets and the routed cell
 areas of the table above stand, so every partition keeps its core area and
 only its shape moves.
 
