@@ -248,7 +248,7 @@ SIGNOFF_BUILD_ba_lane   := gds-ba_lane
 SIGNOFF_BUILD_ba_parser := gds-ba_parser
 SIGNOFF_BUILD_camden_ba := $(foreach part,$(MODEL_PARTITIONS),abstract-$(part)) gds-camden_ba
 SIGNOFF_STATUS := $(BUILD)/checks_signoff/status.txt
-SIGNOFF_CHECKS := $(TARGET_CHECKS) abstract-pins partition-pins scan-shift-final flat-timing tap-report
+SIGNOFF_CHECKS := $(TARGET_CHECKS) check-floorplan-levels abstract-pins partition-pins scan-shift-final flat-timing tap-report
 # Only the status lines go to the status file; the builds' and checks' own
 # output stays on the console.
 signoff_build = if $(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(1)); then echo "build $(1) pass" >> $(SIGNOFF_STATUS); \

@@ -175,6 +175,17 @@ check-floorplan: $(BUILD)/$(CHECK_LEVEL)/3_place.odb flow/check_floorplan.tcl
 	$(call layout_env,$(CHECK_LEVEL)) $(PNR_CMD) flow/check_floorplan.tcl
 layout-always:
 
+# The floorplan check of every placed level, the top's aspect ratio included
+.PHONY: check-floorplan-levels
+check-floorplan-levels:
+	@status=0; for level in $(LAYOUT_LEVELS); do \
+	    if $(MAKE) --no-print-directory check-floorplan CHECK_LEVEL=$$level > $(BUILD)/$$level/check_floorplan.log 2>&1; then \
+	        echo "floorplan check $$level: PASS"; \
+	    else \
+	        grep -E '^FAIL|Error' $(BUILD)/$$level/check_floorplan.log; echo "floorplan check $$level: FAIL"; status=1; \
+	    fi; \
+	done; exit $$status
+
 # Global routing of a partition's tree stage database, which is what the
 # routing stage routes. The tree stage's repair places again the buffers that
 # placement leaves in the lane's channels, so the placed lane's 12 tracks over
