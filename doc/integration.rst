@@ -2,38 +2,39 @@ Camden-BA integration notes
 ===========================
 
 Camden-BA is the input batch assembler that sits between the host-interface
-block and the embedding-lookup cluster. It is an ASAP7 block of 616.302 x
-111.24 um with a 1.0 GHz core clock (``core_clk``) and a 400 MHz AHB-Lite
+block and the embedding-lookup cluster. It is an ASAP7 block of 581.85 x
+115.56 um with a 1.0 GHz core clock (``core_clk``) and a 400 MHz AHB-Lite
 clock (``fabric_clk``). The top level ``camden_ba`` holds the hub, the
 AHB-Lite registers and the clock tree around five hardened partitions, one
 parser (``u_parser``, cell ``ba_parser``) and four lanes (``u_lane0`` to
 ``u_lane3``, cell ``ba_lane``).
 
 Unless a table says otherwise, every figure here comes from the routed build
-of commit 32e4a20 and the runs made on it, which are the sign-off of each
-level (``build/signoff_LEVEL/report.json``), the tap report
-(``build/camden_ba/tap_report_SS.txt`` and ``_FF.txt``), flat timing
-(``build/checks_flat/``), the partitions' port arrival reports
+of release 1.1's layout inputs (commit 76d3d7e) and the runs made on it,
+which are the sign-off of each level (``build/signoff_LEVEL/report.json``),
+the tap report (``build/camden_ba/tap_report_SS.txt`` and ``_FF.txt``), flat
+timing (``build/checks_flat/``), the partitions' port arrival reports
 (``build/LEVEL/port_arrival.log``) and the layout itself
-(``build/camden_ba/6_final.def``). Each table names its file. Port behaviour
-is defined in the interface specification (Camden-BA interface), and the
-reasons behind the floorplan, grid and tree are in the plan (Camden-BA plan).
+(``build/camden_ba/6_final.def``). Each table names its file. The top's
+sign-off figures were not re-measured on this build, and the places that
+need them say so. Port behaviour is defined in the interface specification
+(Camden-BA interface), and the reasons behind the floorplan, grid and tree
+are in the plan (Camden-BA plan).
 
 Outline and neighbours
 ----------------------
 
-The die is 616.302 x 111.24 um. The core is inset by four sites (0.216 um) on
+The die is 581.85 x 115.56 um. The core is inset by four sites (0.216 um) on
 the west and east edges and runs the full height, so it spans x = 0.216 to
-616.086 um. The strip lies with its long side east to west. The
+581.634 um. The strip lies with its long side east to west. The
 host-interface block abuts the north edge, where records enter, and the
 lookup cluster abuts the south edge, where sub-batches leave. The AHB-Lite
 port, ``fabric_clk``, ``fabric_rst_n`` and the test pins are on the west
 edge, and the east edge has no pins.
 
-The next outline is a 5:1 strip of 581.85 x 115.56 um, with lanes of
-114.858 x 115.56 um and a parser of 63.936 x 73.71 um (the plan, section
-The 5:1 outline). It has been routed at every level but not signed off,
-and every figure in these notes is of the 616.302 um strip.
+The 5.5:1 outline of release 1.0.1 (616.302 x 111.24 um) is still
+selectable with ``OUTLINE=aspect55``, and its figures are those of release
+1.0.1.
 
 The partitions are placed as follows (``6_final.def``, COMPONENTS):
 
@@ -47,28 +48,28 @@ The partitions are placed as follows (``6_final.def``, COMPONENTS):
      - Orientation
    * - ``u_lane0``
      - ``ba_lane``
-     - 12.096 to 131.436
-     - 0 to 111.24
+     - 12.096 to 126.954
+     - 0 to 115.56
      - R0
    * - ``u_lane1``
      - ``ba_lane``
-     - 141.264 to 260.604
-     - 0 to 111.24
+     - 136.944 to 251.802
+     - 0 to 115.56
      - R0
    * - ``u_parser``
      - ``ba_parser``
-     - 272.592 to 353.052
-     - 50.49 to 109.08
+     - 263.52 to 327.456
+     - 39.69 to 113.4
      - R0
    * - ``u_lane2``
      - ``ba_lane``
-     - 364.716 to 484.056
-     - 0 to 111.24
+     - 339.39 to 454.248
+     - 0 to 115.56
      - MY
    * - ``u_lane3``
      - ``ba_lane``
-     - 493.884 to 613.224
-     - 0 to 111.24
+     - 464.238 to 579.096
+     - 0 to 115.56
      - MY
 
 Lanes 2 and 3 are mirrored so that every lane's pin edge faces the centre
@@ -79,7 +80,7 @@ Pin map
 
 The counts were taken from the PINS section of
 ``build/camden_ba/6_final.def``. Layers are as drawn. North pins lie at
-y = 111.198 um, south pins at y = 0.042 um and west pins at x = 0.042 um.
+y = 115.518 um, south pins at y = 0.042 um and west pins at x = 0.042 um.
 
 .. list-table::
    :header-rows: 1
@@ -94,57 +95,57 @@ y = 111.198 um, south pins at y = 0.042 um and west pins at x = 0.042 um.
      - north
      - M5
      - 259
-     - x = 280.812 to 341.964
+     - x = 265.740 to 322.284
    * - ``core_rst_n``
      - north
      - M5
      - 1
-     - x = 272.652
+     - x = 263.532
    * - ``core_clk``
      - north
      - M5
      - 1
-     - x = 312.828
+     - x = 295.500
    * - ``egress_*`` (268 out) and ``egress_ready``
      - south
      - M5
      - 269
-     - x = 279.180 to 347.244
+     - x = 264.300 to 327.372
    * - AHB-Lite (``ahb_*``, 59 in and 34 out)
      - west
      - M4
      - 93
-     - y = 2.124 to 109.164
+     - y = 2.220 to 113.484
    * - ``irq``
      - west
      - M4
      - 1
-     - y = 4.428
+     - y = 70.860
    * - ``fabric_clk``
      - west
      - M4
      - 1
-     - y = 8.652
+     - y = 69.900
    * - ``fabric_rst_n``
      - west
      - M4
      - 1
-     - y = 4.812
+     - y = 68.940
    * - ``scan_en``, ``test_mode``
      - west
      - M4
      - 2
-     - y = 46.572 and 54.348
+     - y = 48.204 and 56.172
    * - ``scan_in[8:0]``
      - west
      - M4
      - 9
-     - y = 50.220 to 108.300
+     - y = 2.124 to 40.044
    * - ``scan_out[8:0]``
      - west
      - M4
      - 9
-     - y = 2.028 to 99.660
+     - y = 2.028 to 81.132
 
 That makes 261 pins on the north edge, 269 on the south edge and 116 on the
 west edge, 646 signal pins in all, plus the two supply pins described
@@ -169,25 +170,25 @@ against the PINS and SPECIALNETS sections of ``6_final.def``):
      - Centres (x, um)
    * - VSS
      - M9, vertical
-     - 62
+     - 58
      - 1.6
      - 10.0
-     - 4.216 to 614.216
+     - 4.216 to 574.216
    * - VDD
      - M9, vertical
-     - 61
+     - 58
      - 1.6
      - 10.0
-     - 7.416 to 607.416
+     - 7.416 to 577.416
 
 The chip's grid must land on these straps at the same pitch and offset.
 They are the block's only supply pins.
 
 Under M9 the top has horizontal M8 pairs, each a VSS and a VDD strap of
 0.6 um with 0.5 um between them (VSS below). There are 13 pairs: one along
-each long edge (VSS at y = 0.4 and 109.54 um) and eleven every 10 um
-between them (VSS at y = 5.07 to 105.07 um), one of which crosses the lanes
-at their mid-height (55.07 and 56.17 um). The M8 straps drop to the top's
+each long edge (VSS at y = 0.4 and 113.86 um) and eleven every 10 um
+between them (VSS at y = 7.23 to 107.23 um), one of which crosses the lanes
+at their mid-height (57.23 and 58.33 um). The M8 straps drop to the top's
 own M5 straps and to every partition M5 strap that they cross. The top
 routes its signals on M2 to M7, so M8 and M9 carry power only.
 
@@ -196,7 +197,7 @@ their drops add. Each partition may drop 2% from its own M5 supply pins, and
 the top 1% from the M9 straps to the partitions' M5 pins. The figures below
 are sign-off's static analysis with ideal supplies at the pins
 (``ir_drop_pct`` and the ``ir`` check's items of each level's
-``report.json``, sign-off of the build of commit 32e4a20):
+``report.json``):
 
 .. list-table::
    :header-rows: 1
@@ -209,47 +210,47 @@ are sign-off's static analysis with ideal supplies at the pins
    * - ``ba_lane``
      - 2%
      - M5 straps
-     - 0.369% (2.58 mV)
-     - 0.349% (2.44 mV)
+     - 0.550% (3.85 mV)
+     - 0.538% (3.77 mV)
    * - ``ba_parser``
      - 2%
      - M5 straps
-     - 1.042% (7.29 mV)
-     - 0.183% (1.28 mV)
+     - 0.181% (1.27 mV)
+     - 0.240% (1.68 mV)
    * - ``camden_ba``
      - 1%
      - M9 straps
-     - 0.774% (5.42 mV)
-     - 0.726% (5.08 mV)
+     - not re-measured
+     - not re-measured
 
 Sign-off states the drop as a share of the nominal 0.7 V. Against the 0.63 V
 of the slow corner the limits are 12.6 mV in a partition and 6.3 mV in the
-top, and every figure is inside them. The worst VDD drops of the top and the
-parser add to 12.7 mV, under the 18.9 mV that 3% allows at 0.63 V. The top's
-worst VDD point is over ``u_lane3`` at its mid-height (555.8, 55.6).
+top, and both partitions' figures are inside them. The top's drop, its worst
+point and the sum of its worst VDD drop with a partition's, against the
+18.9 mV that 3% allows at 0.63 V, were not re-measured on this build.
 
-On the bench workload at TT the block draws 166.64 mW (sign-off's ``power_mw``
-of ``camden_ba``, which counts each lane at the 38.79 mW and the parser at
-the 4.29 mW of their own runs). The SRAMs' power is what their Liberty views
-state, 33.63 mW in each lane on the workload (``macro_power_mw`` of
-``ba_lane``), where the plan's IR drop section takes 23 mW. The power and IR
-figures are therefore estimates.
+On the bench workload at TT a lane draws 38.84 mW and the parser 4.31 mW
+(sign-off's ``power_mw`` of each). The block's total, the ``power_mw`` of
+``camden_ba``, was not re-measured on this build. The SRAMs' power is what
+their Liberty views state, 33.65 mW in each lane on the workload
+(``macro_power_mw`` of ``ba_lane``), where the plan's IR drop section takes
+23 mW. The power and IR figures are therefore estimates.
 
 Clocks
 ------
 
 ``core_clk`` enters on M5 at the middle of the north edge, at
-(312.828, 111.198), above the centre column. It drives an H-tree on M6 and
+(295.5, 115.518), above the centre column. It drives an H-tree on M6 and
 M7 that ends in one tap per partition, the partition's own ``core_clk`` pin
 at the middle of its north edge. The top's own registers hang on two leaf
 roots that take the clock ahead of the taps. ``fabric_clk`` enters on M4 at
-the west edge (y = 8.652 um) and has a small tree of its own in the AHB
+the west edge (y = 69.9 um) and has a small tree of its own in the AHB
 region. The two clocks are asynchronous. The plan, section Clocking,
 describes the tree.
 
 The tap report times the tree on the routed top with extracted wires and
 the partitions' timing views (``build/camden_ba/tap_report_SS.txt`` and
-``tap_report_FF.txt``, tap report of the build of commit 32e4a20). Arrivals
+``tap_report_FF.txt``). Arrivals
 are midway between early and late, in ps after the ``core_clk`` pin:
 
 .. list-table::
@@ -260,24 +261,24 @@ are midway between early and late, in ps after the ``core_clk`` pin:
      - FF
      - Limit
    * - taps (the five partition clock pins)
-     - 178.1 to 184.6
-     - 99.3 to 102.7
+     - 164.0 to 174.2
+     - 91.6 to 97.4
      -
    * - tap arrival spread
-     - 6.6
-     - 3.4
+     - 10.2
+     - 5.8
      - 15
    * - insertion delay to any register
-     - 413.0
-     - 238.8
+     - 413.9
+     - 242.0
      - 595
    * - skew across partitions
-     - 79.1
-     - 49.6
+     - 66.1
+     - 43.9
      - 100
    * - worst neighbour hold slack (top to parser)
-     - +36.7
-     - +7.6
+     - +37.7
+     - +2.9
      - 0
 
 Latency assumed by the port budgets
@@ -289,8 +290,7 @@ timing). For the block's own ports that is the mean arrival at the top's
 registers, measured from the block's clock pin. The chip is expected to
 balance its tree to that latency, so that its registers next to the block's
 ports are clocked near the same mean. Sign-off measures the means as
-``clock_arrival_CLOCK_func_CORNER_ns`` (``report.json`` of each level,
-sign-off of the build of commit 32e4a20):
+``clock_arrival_CLOCK_func_CORNER_ns`` (``report.json`` of each level):
 
 .. list-table::
    :header-rows: 1
@@ -302,32 +302,34 @@ sign-off of the build of commit 32e4a20):
      - FF (ps)
    * - ``camden_ba``
      - ``core_clk``, the block's pin
-     - 354.3
-     - 258.1
-     - 204.8
+     - not re-measured
+     - not re-measured
+     - not re-measured
    * - ``camden_ba``
      - ``fabric_clk``, the block's pin
-     - 115.7
-     - 82.5
-     - 64.5
+     - not re-measured
+     - not re-measured
+     - not re-measured
    * - ``ba_parser``
      - ``core_clk``, the parser's own pin
-     - 217.5
-     - 150.1
-     - 113.3
+     - 239.7
+     - 166.7
+     - 126.5
    * - ``ba_lane``
      - ``core_clk``, the lane's own pin
-     - 237.1
-     - 172.6
-     - 137.4
+     - 243.5
+     - 178.3
+     - 142.5
 
-The block's port budgets therefore assume a ``core_clk`` latency of
-354.3 ps at SS and 204.8 ps at FF, and a ``fabric_clk`` latency of 115.7 ps
-and 64.5 ps. As an example, the ingress budget gives the host-interface
+The top's two rows were not re-measured on this build. Flat timing takes
+the same mean over the top's own registers, on sign-off's parasitics, and
+puts it at 371.1 ps at SS and 214.4 ps at FF (see the next table). We use
+those figures below until sign-off's are in. The ``fabric_clk`` latency was
+not re-measured. As an example, the ingress budget gives the host-interface
 block 450 ps from its register to the pin, and a minimum of 0 ps. With its
-register clocked 354.3 ps after the ``core_clk`` pin edge at SS,
-``ingress_data`` must reach the pin by 804.3 ps after that edge, and must
-not change before 354.3 ps after it. The egress example is worked in the
+register clocked 371.1 ps after the ``core_clk`` pin edge at SS,
+``ingress_data`` must reach the pin by 821.1 ps after that edge, and must
+not change before 371.1 ps after it. The egress example is worked in the
 interface specification, section Port timing.
 
 Boundary registers referred to the pin
@@ -337,7 +339,7 @@ An integrator who references the budgets to the ``core_clk`` pin instead
 needs the latency of the block's boundary registers. Flat timing reads every
 level's routed netlist with its extracted parasitics and reports them in
 ps after the ``core_clk`` pin (``build/checks_flat/func_SS_arrival.txt`` and
-``func_FF_arrival.txt``, flat timing of the build of commit 32e4a20):
+``func_FF_arrival.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -348,28 +350,27 @@ ps after the ``core_clk`` pin (``build/checks_flat/func_SS_arrival.txt`` and
      - FF (ps)
    * - ingress input registers (in the parser)
      - 516
-     - 375.9 to 385.0 (mean 380.5)
-     - 203.3 to 213.3 (mean 206.3)
+     - 396.0 to 403.6 (mean 398.9)
+     - 216.5 to 223.7 (mean 218.9)
    * - ``ingress_ready`` register (in the parser)
      - 1
-     - 377.6
-     - 213.2
+     - 398.3
+     - 218.3
    * - egress registers (in the hub)
      - 258
-     - 341.1 to 358.1 (mean 353.4)
-     - 195.9 to 228.8 (mean 208.7)
+     - 359.9 to 373.7 (mean 365.8)
+     - 206.4 to 219.7 (mean 211.4)
    * - all of the top's own registers
      - 6,302
-     - 339.2 to 384.8 (mean 354.4)
-     - 191.4 to 241.7 (mean 204.8)
+     - 349.0 to 389.3 (mean 371.1)
+     - 199.3 to 243.2 (mean 214.4)
 
-The same run passed in both modes at both corners, with setup at +27.3 ps
-(func SS) and hold at +7.1 ps (func FF) as its worst slacks
+The same run passed in both modes at both corners, with setup at +53.0 ps
+(func SS) and hold at +9.2 ps (func FF) as its worst slacks
 (``build/checks_flat/func_SS.log`` and ``func_FF.log``).
 
 The partitions' own port registers, in ps after the partition's clock pin,
-are reported by ``make port-arrival-LEVEL`` (``build/LEVEL/port_arrival.log``,
-build of commit 32e4a20):
+are reported by ``make port-arrival-LEVEL`` (``build/LEVEL/port_arrival.log``):
 
 .. list-table::
    :header-rows: 1
@@ -380,12 +381,12 @@ build of commit 32e4a20):
      - FF (ps)
    * - ``ba_parser``
      - 839
-     - 213.2 to 223.1 (mean 217.0)
-     - 110.0 to 121.8 (mean 114.9)
+     - 235.2 to 242.8 (mean 238.3)
+     - 124.5 to 135.6 (mean 127.9)
    * - ``ba_lane``
      - 810
-     - 227.1 to 249.6 (mean 234.5)
-     - 129.0 to 141.3 (mean 135.0)
+     - 226.2 to 256.5 (mean 244.1)
+     - 132.8 to 149.9 (mean 141.4)
 
 Resets
 ------
@@ -403,11 +404,11 @@ interface specification, section Resets.
      - Domain
      - Minimum length
    * - ``core_rst_n``
-     - north edge, M5, x = 272.652 um
+     - north edge, M5, x = 263.532 um
      - ``core_clk``
      - 20 ``core_clk`` cycles and 8 ``fabric_clk`` cycles
    * - ``fabric_rst_n``
-     - west edge, M4, y = 4.812 um
+     - west edge, M4, y = 68.94 um
      - ``fabric_clk``
      - 20 ``core_clk`` cycles and 8 ``fabric_clk`` cycles
 
@@ -428,8 +429,8 @@ Scan is full, with one chain set per clock domain. Chains 0 to 7 run on
 lock-up latch at each of the five steps between partitions and the top.
 Chain 8 runs on ``fabric_clk`` through the AHB slave and the fabric half of
 the register bridge. The SRAMs are not in the chains. The lengths below were
-counted from the scan stage's logs of each level (``build/LEVEL/3_place.log``,
-build of commit 32e4a20), whose segment lengths add up as shown.
+counted from the scan stage's logs of each level (``build/LEVEL/3_place.log``),
+whose segment lengths add up as shown.
 
 .. list-table::
    :header-rows: 1
@@ -549,18 +550,18 @@ partition's routed database (``build/LEVEL/views/``).
      - ``ba_lane``
      - ``ba_parser``
    * - LEF outline
-     - 119.34 x 111.24 um
-     - 80.46 x 58.59 um
+     - 114.858 x 115.56 um
+     - 63.936 x 73.71 um
    * - LEF signal pins
      - 580 on M4 at the east edge as drawn, ``core_clk`` on M5 at the north
        edge
      - 260 on M5 at the north edge, 341 on M5 at the south edge
    * - LEF supply pins
      - VDD and VSS, 22 full-height M5 straps each
-     - VDD and VSS, 15 full-height M5 straps each
+     - VDD and VSS, 12 full-height M5 straps each
    * - LEF pin shapes
      - 713, every one inside the outline
-     - 691, every one inside the outline
+     - 673, every one inside the outline
    * - LEF obstructions
      - M1 to M5 and the device layers, cut back to the outline
      - as the lane
@@ -678,13 +679,13 @@ The hand-off SPEF is written by the flow's own extraction, the
 place-and-route tool's extractor with the platform's extraction rules, from
 each level's final database in one session a corner (``make spef-LEVEL``,
 ``flow/common/spef.tcl``). It is not the extraction that sign-off times
-with. On the nets that both hold, at SS, the hand-off SPEF reads 8.7% more
-capacitance than sign-off's in the lane (47,562 against 43,773 fF), 10.2%
-more in the parser (15,259 against 13,841 fF) and 4.8% more in the top (79,201 against 75,604 fF) (``make
-spef-compare``, build of release 1.0.1). Timing on the hand-off SPEF is
-therefore somewhat pessimistic against the signed-off figures, and the
-flow's own slacks, which come from the same extractor, read lower than
-sign-off's.
+with. On the nets that both hold, at SS, the hand-off SPEF reads 8.6% more
+capacitance than sign-off's in the lane (50,508 against 46,525 fF) and 9.8%
+more in the parser (15,527 against 14,146 fF), by ``checks/spef_compare.py``,
+the comparison that ``make spef-compare`` makes at every level. Timing on
+the hand-off SPEF is therefore somewhat pessimistic against the signed-off
+figures, and the flow's own slacks, which come from the same extractor, read
+lower than sign-off's. The top's SPEF was not compared on this build.
 
 Hand-off SDCs
 ~~~~~~~~~~~~~
@@ -716,9 +717,9 @@ bounds to the gated outputs (``scatter_ready``, ``drain_valid``,
 exception of its own that keeps its requirement. Each file's header names
 the reference register of each clock with both arrivals.
 
-The arrivals below are those of the build of release 1.0.1, in ps after
-the level's own clock pin, with each reference register as the SS file names
-it. The ``shift`` files take the same registers and arrivals as ``func``.
+The arrivals below are in ps after the level's own clock pin, with each
+reference register as the SS file names it. The ``shift`` files take the
+same registers and arrivals as ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -731,33 +732,33 @@ it. The ``shift`` files take the same registers and arrivals as ``func``.
      - FF early, late
    * - ``ba_lane``
      - ``core_clk``
-     - ``g_bank[2].u_queue.g_entry[5].value[13]``
-     - 211.0, 250.0
-     - 154.5, 180.9
-     - 122.7, 143.1
+     - ``u_feature_table.fill_count[84]``
+     - 225.0, 263.8
+     - 164.0, 193.2
+     - 131.3, 153.7
    * - ``ba_parser``
      - ``core_clk``
-     - ``u_tag.skid_data[68]``
-     - 202.9, 247.9
-     - 140.1, 169.1
-     - 105.1, 126.3
+     - ``u_framing.framed_data[159]``
+     - 217.6, 264.4
+     - 151.8, 183.0
+     - 115.9, 137.8
    * - ``camden_ba``
      - ``core_clk``
-     - ``u_merge.g_lane[1].u_stage.out_data[23]``
-     - 337.6, 395.8
-     - 247.8, 287.8
-     - 197.3, 229.7
+     - ``u_merge.g_lane[2].u_stage.skid_data[221]``
+     - 341.4, 398.0
+     - 247.4, 288.4
+     - 195.6, 227.5
    * - ``camden_ba``
      - ``fabric_clk``
-     - ``u_ahb.hrdata[20]``
-     - 108.7, 130.0
-     - 77.3, 92.2
-     - 60.7, 71.7
+     - ``u_ahb.hrdata[8]``
+     - 103.9, 125.1
+     - 74.4, 88.6
+     - 58.2, 68.8
 
 The register nearest the mean is chosen at each corner on its own, so TT
 and FF may name another register than SS (the lane takes
-``u_feature_table.fill_base[59]`` at TT and
-``u_input.u_slice.skid_data[200]`` at FF). The numbers hold for the
+``u_feature_table.origin[95]`` at TT and
+``u_feature_table.room[114]`` at FF). The numbers hold for the
 build that they were taken from, which the header names by the SHA-256 of its
 netlist and SPEF. A partition that is routed again moves its tree and with
 it every arrival above, so the hand-off SDCs must be written again from the
@@ -769,8 +770,8 @@ modes at SS and FF, once under the project's SDC and once under the hand-off
 SDC, and fails when a worst setup or hold slack, the worst slack from the
 inputs or to the outputs, or the worst slack of any path group differs by
 more than 0.5 ps, or when a session gives no figure. ``make handoff`` runs it
-and stops on a failure. On the build of release 1.0.1 it gave these worst
-slacks in ps (``build/handoff_sdc_timing/table.txt``):
+and stops on a failure. On this build it gave these worst slacks in ps
+(``build/handoff_sdc_timing/table.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -786,98 +787,98 @@ slacks in ps (``build/handoff_sdc_timing/table.txt``):
    * - ``ba_lane``
      - ``func``
      - SS
-     - 27.711
-     - 27.711
-     - 40.640
-     - 40.640
+     - 36.669
+     - 36.669
+     - 32.892
+     - 32.892
      - 0.000
    * - ``ba_lane``
      - ``func``
      - FF
-     - 174.084
-     - 174.084
-     - 13.195
-     - 13.195
+     - 166.844
+     - 166.844
+     - 11.242
+     - 11.242
      - 0.000
    * - ``ba_lane``
      - ``shift``
      - SS
-     - 3710.226
-     - 3710.226
-     - 40.640
-     - 40.640
+     - 3693.550
+     - 3693.550
+     - 32.892
+     - 32.892
      - 0.000
    * - ``ba_lane``
      - ``shift``
      - FF
-     - 3826.278
-     - 3826.279
-     - 13.195
-     - 13.195
+     - 3836.952
+     - 3836.953
+     - 11.242
+     - 11.242
      - 0.001
    * - ``ba_parser``
      - ``func``
      - SS
-     - 50.796
-     - 50.796
-     - 16.005
-     - 16.005
+     - 45.953
+     - 45.953
+     - 25.248
+     - 25.248
      - 0.000
    * - ``ba_parser``
      - ``func``
      - FF
-     - 177.307
-     - 177.308
-     - 8.168
-     - 8.168
-     - 0.001
+     - 173.655
+     - 173.655
+     - 10.114
+     - 10.114
+     - 0.000
    * - ``ba_parser``
      - ``shift``
      - SS
-     - 3720.274
-     - 3720.275
-     - 16.005
-     - 16.005
-     - 0.001
+     - 3706.375
+     - 3706.375
+     - 25.248
+     - 25.248
+     - 0.000
    * - ``ba_parser``
      - ``shift``
      - FF
-     - 3848.436
-     - 3848.437
-     - 8.168
-     - 8.168
-     - 0.001
+     - 3840.876
+     - 3840.876
+     - 10.114
+     - 10.114
+     - 0.000
    * - ``camden_ba``
      - ``func``
      - SS
-     - 64.076
-     - 64.076
-     - 28.937
-     - 28.937
+     - 68.401
+     - 68.401
+     - 28.702
+     - 28.702
      - 0.000
    * - ``camden_ba``
      - ``func``
      - FF
-     - 230.797
-     - 230.797
-     - 12.361
-     - 12.361
+     - 249.284
+     - 249.284
+     - 9.669
+     - 9.669
      - 0.000
    * - ``camden_ba``
      - ``shift``
      - SS
-     - 4574.254
-     - 4574.254
-     - 28.937
-     - 28.937
+     - 4568.401
+     - 4568.401
+     - 28.702
+     - 28.702
      - 0.000
    * - ``camden_ba``
      - ``shift``
      - FF
-     - 4741.373
-     - 4741.373
-     - 12.361
-     - 12.361
+     - 4749.284
+     - 4749.284
+     - 9.669
+     - 9.669
      - 0.000
 
 The port paths and every path group agreed within 0.001 ps in the same run.
@@ -889,46 +890,47 @@ timer on each level alone, and are not sign-off's figures.
 Open items and limitations
 --------------------------
 
-On the build of release 1.0.1 each level gives SIGNOFF PASS with its
-outline goal (lane 28 checks passed, parser 27, top 29,
-``build/signoff_LEVEL/report.json``), flat timing, the tap report, the scan
-shift simulation and our own checks pass, and ``signoff/pending`` is empty.
-These items are recorded as in the README:
+On this build the lane gives SIGNOFF PASS with 28 checks passed and the
+parser with 27 (``build/signoff_LEVEL/report.json``). The top's sign-off
+was not re-measured on this build. Flat timing, the tap
+report, the scan shift simulation, the latency check and our own target
+checks pass, and ``signoff/pending`` is empty. These items are recorded as
+in the README:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (build of release 1.0.1)
+     - Figure
    * - At a release the lane's own bench misses one control mutant, the lane
        reset synchroniser's first stage stuck at 1, whose early release is
        invisible at the block's ports. ``lane_reset_tb`` catches it.
      - lane's own bench 19 of 20 control mutants (bar 14)
    * - Two mutants survive in the parser's and the top's draws, because the
        specification makes their effect invisible at the ports.
-     - parser ``rtl/ba_parser_framing.sv`` line 114, top ``rtl/ba_sync.sv``
-       line 15
+     - parser ``rtl/ba_parser_framing.sv`` line 114 (the top's draw was not
+       re-measured on this build)
    * - ``ingress_valid`` still reaches the clock gates of the parser's
        ingress slice.
-     - setup slack at SS 93.4 ps in the parser's timing on sign-off's
-       parasitics (``make ingress-gates``), 121.9 ps in flat timing
+     - setup slack at SS 93.0 ps in the parser's timing on sign-off's
+       parasitics (``make ingress-gates``), 126.8 ps in flat timing
    * - The DRC deck runs on a drawn subset of each level's windows.
-     - top 149 of 744, lane 36 of 144, parser 36 of 54
+     - lane 36 of 144, parser 36 of 56, top not re-measured on this build
    * - The block's logic cells as placed are near the first estimate of
        114,000, with the parser under its share and the top over its own
        (``make cell-counts``).
-     - 4 x 20,068 + 12,639 + 22,643 = 115,554 as placed, 137,712 as
+     - 4 x 20,073 + 12,734 + 23,209 = 116,235 as placed, 136,511 as
        routed
    * - The worst ingress beat to bank write latency is exactly the limit.
      - 11 cycles, limit 11 (``make latency``)
    * - The strip is longer than the architecture's first 560 um.
-     - 616.302 um, lanes 119.34 um wide
+     - 581.85 um, lanes 114.858 um wide
 
 The documents also record these limitations:
 
 * Paths through the SRAMs rest on typical-only SRAM views with a 10%
   derate, so they are estimates. The SRAMs' power comes from the same
-  views (33.6 mW a lane in the workload, above the 23 mW that the
+  views (33.7 mW a lane in the workload, above the 23 mW that the
   requirement's 2.5 and 1.5 mW a macro give), so the power and IR figures
   are estimates, on the high side for the macros.
 * Power comes from a zero-delay simulation of the bench workload, so glitch
