@@ -15,9 +15,7 @@ which are the sign-off of each level (``build/signoff_LEVEL/report.json``),
 the tap report (``build/camden_ba/tap_report_SS.txt`` and ``_FF.txt``), flat
 timing (``build/checks_flat/``), the partitions' port arrival reports
 (``build/LEVEL/port_arrival.log``) and the layout itself
-(``build/camden_ba/6_final.def``). Each table names its file. The top's
-sign-off figures were not re-measured on this build, and the places that
-need them say so. Port behaviour is defined in the interface specification
+(``build/camden_ba/6_final.def``). Each table names its file. Port behaviour is defined in the interface specification
 (Camden-BA interface), and the reasons behind the floorplan, grid and tree
 are in the plan (Camden-BA plan).
 
@@ -220,18 +218,18 @@ are sign-off's static analysis with ideal supplies at the pins
    * - ``camden_ba``
      - 1%
      - M9 straps
-     - not re-measured
-     - not re-measured
+     - 0.791% (5.53 mV)
+     - 0.770% (5.39 mV)
 
 Sign-off states the drop as a share of the nominal 0.7 V. Against the 0.63 V
 of the slow corner the limits are 12.6 mV in a partition and 6.3 mV in the
-top, and both partitions' figures are inside them. The top's drop, its worst
-point and the sum of its worst VDD drop with a partition's, against the
-18.9 mV that 3% allows at 0.63 V, were not re-measured on this build.
+top, and every figure is inside them. The top's worst VDD point is over
+``u_lane1`` at its mid-height (194.4, 57.8), and its drop there adds to the
+lane's worst to 9.4 mV, under the 18.9 mV that 3% allows at 0.63 V.
 
-On the bench workload at TT a lane draws 38.84 mW and the parser 4.31 mW
-(sign-off's ``power_mw`` of each). The block's total, the ``power_mw`` of
-``camden_ba``, was not re-measured on this build. The SRAMs' power is what
+On the bench workload at TT the block draws 167.24 mW (sign-off's
+``power_mw`` of ``camden_ba``, which counts each lane at the 38.84 mW and
+the parser at the 4.31 mW of their own runs). The SRAMs' power is what
 their Liberty views state, 33.65 mW in each lane on the workload
 (``macro_power_mw`` of ``ba_lane``), where the plan's IR drop section takes
 23 mW. The power and IR figures are therefore estimates.
@@ -302,14 +300,14 @@ ports are clocked near the same mean. Sign-off measures the means as
      - FF (ps)
    * - ``camden_ba``
      - ``core_clk``, the block's pin
-     - not re-measured
-     - not re-measured
-     - not re-measured
+     - 371.2
+     - 270.4
+     - 214.4
    * - ``camden_ba``
      - ``fabric_clk``, the block's pin
-     - not re-measured
-     - not re-measured
-     - not re-measured
+     - 114.1
+     - 81.3
+     - 63.4
    * - ``ba_parser``
      - ``core_clk``, the parser's own pin
      - 239.7
@@ -321,15 +319,13 @@ ports are clocked near the same mean. Sign-off measures the means as
      - 178.3
      - 142.5
 
-The top's two rows were not re-measured on this build. Flat timing takes
-the same mean over the top's own registers, on sign-off's parasitics, and
-puts it at 371.1 ps at SS and 214.4 ps at FF (see the next table). We use
-those figures below until sign-off's are in. The ``fabric_clk`` latency was
-not re-measured. As an example, the ingress budget gives the host-interface
+The block's port budgets therefore assume a ``core_clk`` latency of
+371.2 ps at SS and 214.4 ps at FF, and a ``fabric_clk`` latency of 114.1 ps
+and 63.4 ps. As an example, the ingress budget gives the host-interface
 block 450 ps from its register to the pin, and a minimum of 0 ps. With its
-register clocked 371.1 ps after the ``core_clk`` pin edge at SS,
-``ingress_data`` must reach the pin by 821.1 ps after that edge, and must
-not change before 371.1 ps after it. The egress example is worked in the
+register clocked 371.2 ps after the ``core_clk`` pin edge at SS,
+``ingress_data`` must reach the pin by 821.2 ps after that edge, and must
+not change before 371.2 ps after it. The egress example is worked in the
 interface specification, section Port timing.
 
 Boundary registers referred to the pin
@@ -672,7 +668,7 @@ commit and its SHA-256.
      - ``MANIFEST.csv`` and ``sdc_timing.txt``, the comparison described
        below
 
-The run record Release 1.0.1 gives the manifest of the hand-off folder
+The run record Release 1.1 gives the manifest of the hand-off folder
 written from a fresh clone.
 
 The hand-off SPEF is written by the flow's own extraction, the
@@ -680,12 +676,12 @@ place-and-route tool's extractor with the platform's extraction rules, from
 each level's final database in one session a corner (``make spef-LEVEL``,
 ``flow/common/spef.tcl``). It is not the extraction that sign-off times
 with. On the nets that both hold, at SS, the hand-off SPEF reads 8.6% more
-capacitance than sign-off's in the lane (50,508 against 46,525 fF) and 9.8%
-more in the parser (15,527 against 14,146 fF), by ``checks/spef_compare.py``,
-the comparison that ``make spef-compare`` makes at every level. Timing on
+capacitance than sign-off's in the lane (50,508 against 46,525 fF), 9.8%
+more in the parser (15,527 against 14,146 fF) and 4.4% more in the top
+(84,596 against 81,047 fF) (``make spef-compare``). Timing on
 the hand-off SPEF is therefore somewhat pessimistic against the signed-off
 figures, and the flow's own slacks, which come from the same extractor, read
-lower than sign-off's. The top's SPEF was not compared on this build.
+lower than sign-off's.
 
 Hand-off SDCs
 ~~~~~~~~~~~~~
@@ -890,9 +886,9 @@ timer on each level alone, and are not sign-off's figures.
 Open items and limitations
 --------------------------
 
-On this build the lane gives SIGNOFF PASS with 28 checks passed and the
-parser with 27 (``build/signoff_LEVEL/report.json``). The top's sign-off
-was not re-measured on this build. Flat timing, the tap
+On this build each level gives SIGNOFF PASS with its outline goal (lane
+28 checks passed, parser 27, top 29, with the record written,
+``build/signoff_LEVEL/report.json``). Flat timing, the floorplan check, the tap
 report, the scan shift simulation, the latency check and our own target
 checks pass, and ``signoff/pending`` is empty. These items are recorded as
 in the README:
@@ -908,14 +904,14 @@ in the README:
      - lane's own bench 19 of 20 control mutants (bar 14)
    * - Two mutants survive in the parser's and the top's draws, because the
        specification makes their effect invisible at the ports.
-     - parser ``rtl/ba_parser_framing.sv`` line 114 (the top's draw was not
-       re-measured on this build)
+     - parser ``rtl/ba_parser_framing.sv`` line 114, top ``rtl/ba_sync.sv``
+       line 15
    * - ``ingress_valid`` still reaches the clock gates of the parser's
        ingress slice.
      - setup slack at SS 93.0 ps in the parser's timing on sign-off's
        parasitics (``make ingress-gates``), 126.8 ps in flat timing
    * - The DRC deck runs on a drawn subset of each level's windows.
-     - lane 36 of 144, parser 36 of 56, top not re-measured on this build
+     - top 142 of 708, lane 36 of 144, parser 36 of 56
    * - The block's logic cells as placed are near the first estimate of
        114,000, with the parser under its share and the top over its own
        (``make cell-counts``).

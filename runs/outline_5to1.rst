@@ -926,3 +926,88 @@ Before the whole sign-off above, only slack and electrical had run on the
 the 5:1 build. The parser was not built again in this phase. The 5.5:1
 outline was built again only as far as its top's ECO stage (and its lane's
 ECO outside the flow), on the release's routed partitions.
+
+Release 1.0.1 against release 1.1
+---------------------------------
+
+The 5:1 outline became the default (76d3d7e), and ``signoff run --record``
+wrote its figures at each level on the build of that commit's layout inputs
+(``SIGNOFF PASS ba_lane: 28 passed``, ``ba_parser: 27 passed``,
+``camden_ba: 29 passed``, the record check not compared while it writes).
+Release 1.1 was then built and signed off from a fresh clone
+(runs/release_1_1.rst), whose figures equal the recorded build's. The table
+closes this record. Release 1.0.1's figures are those of its release run
+(runs/release_1_0_1.rst), setup and hold are sign-off's at SS and FF, and
+skew within a level is the spread of its own insertion in the tap report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0.1 (5.5:1)
+     - release 1.1 (5:1)
+   * - top die, aspect ratio
+     - 616.302 x 111.24 um (68,557 um2), 5.540
+     - 581.85 x 115.56 um (67,239 um2), 5.035
+   * - lane die, parser die
+     - 119.34 x 111.24 um (13,275 um2), 80.46 x 58.59 um (4,714 um2)
+     - 114.858 x 115.56 um (13,273 um2), 63.936 x 73.71 um (4,713 um2)
+   * - lane setup, hold (ps)
+     - +40.9, +12.4
+     - +38.7, +10.8
+   * - parser setup, hold (ps)
+     - +52.7, +7.3
+     - +46.6, +9.2
+   * - top setup, hold (ps)
+     - +59.7, +10.2
+     - +62.1, +9.9
+   * - flat timing, func SS setup and FF hold (ps)
+     - +40.6, +9.6
+     - +53.0, +9.2
+   * - tap arrival spread SS, FF (ps)
+     - 13.2, 4.8
+     - 10.2, 5.8
+   * - insertion to any register SS, FF (ps)
+     - 397.0, 231.4
+     - 413.9, 242.0
+   * - skew within lane, parser, top at SS (ps)
+     - 20.9, 14.4, 47.3
+     - 31.8, 14.5, 35.6
+   * - skew across partitions SS, FF (ps)
+     - 53.6, 36.1
+     - 66.1, 43.9
+   * - worst neighbour hold at the taps SS, FF (ps)
+     - +30.6, +18.0 (top to parser)
+     - +37.7, +2.9 (top to parser)
+   * - static IR drop, lane, parser, top
+     - 0.65%, 0.16%, 0.78%
+     - 0.55%, 0.24%, 0.79%
+   * - utilisation routed, lane and parser
+     - 53.6%, 52.5%
+     - 53.4%, 52.7%
+   * - widest top channel
+     - 11.988 um
+     - 11.934 um
+   * - hold buffers, lane, parser, top (share of cell area)
+     - 3.68%, 4.05%, 7.85%
+     - 3.47%, 4.00%, 5.42%
+   * - wire length, lane, parser, top (um)
+     - 230,999, 90,750, 477,432
+     - 240,113, 93,444, 489,780
+   * - power on the workload at TT, lane, parser, block (mW)
+     - 38.82, 4.28, 166.79
+     - 38.84, 4.31, 167.24
+   * - logic cells as placed, lane, parser, top, block
+     - 20,068, 12,639, 22,643, 115,554
+     - 20,073, 12,734, 23,209, 116,235
+   * - logic cells as routed, block
+     - 137,712
+     - 136,511
+
+The lane's wire grows by 4%, since its columns are taller and its north
+macro row now turns every bank's pins to the band, and the top's by 2.6%.
+Power moves by 0.3%, almost all of it in the SRAMs, which do not change.
+The price of the shape is in the lane's tree, whose skew within rises from
+20.9 to 31.8 ps, and in the hold margin from the top into the parser at FF,
+which falls from +18.0 to +2.9 ps in the tap report. Flat timing, which
+times those paths on the routed netlists, keeps +9.2 ps of hold at FF.

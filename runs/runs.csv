@@ -167,3 +167,7 @@ outline_5to1_signoff_timing,2026-12-24,e083377,ba_parser,signoff,46.6,,9.2,,,,,,
 outline_5to1_signoff_timing,2026-12-24,d714ff0,camden_ba,signoff,62.1,,9.9,,,,,,"signoff --only slack,electrical on the partitions' views: slack 42 of 42, electrical 13 of 13; partition-pins and abstract-pins pass"
 outline_5to1_make_signoff,2026-12-24,7aa7e1f,all,signoff,53.0,0.0,9.2,,0,,,,"make signoff OUTLINE=aspect50 from a fresh clone: every design check and own check passes at every level; FAIL only on sign-off's record (figures of release 1.0.1's outline) and the top's levels check that follows from it; flat func SS setup 53.0 ps, FF hold 9.2 ps; tap spread 10.2/5.8 ps, skew across 66.1/43.9 ps"
 ci_18398df,2026-12-24,18398df,all,ci,,,,,,,,,".ci/run from a fresh clone with an empty HOME after the 5:1 outline merged: 15 passed 0 failed in 35 min"
+outline_5to1_record,2026-12-24,76d3d7e,ba_lane,signoff,38.7,,10.8,,0,3813.9,23153,53.4,"signoff run --record on the build of the 5:1 default's layout inputs: SIGNOFF PASS, 28 passed, 15 figures written to runs/signoff.csv"
+outline_5to1_record,2026-12-24,76d3d7e,ba_parser,signoff,46.6,,9.2,,0,2446.7,15014,52.7,"signoff run --record: SIGNOFF PASS, 27 passed, 15 figures written"
+outline_5to1_record,2026-12-24,76d3d7e,camden_ba,signoff,62.1,,9.9,,0,4445.9,28885,,"signoff run --record: SIGNOFF PASS, 29 passed, 15 figures written; IR 0.79%, power 167.24 mW"
+ci_e1e7c56,2026-12-24,e1e7c56,all,ci,,,,,,,,,".ci/run from a fresh clone with an empty HOME, 5:1 outline the default: 15 passed 0 failed in 35 min"

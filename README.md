@@ -11,7 +11,7 @@ AHB-Lite registers and the clock tree, around one parser partition
 ![Assembled top level from its GDS](doc/images/camden_ba_gds.png)
 
 The picture is drawn from the assembled GDS (`build/camden_ba/6_final.gds`
-of the build of release 1.0.1) by `make doc/images/camden_ba_gds.png`. It
+of the build of release 1.1) by `make doc/images/camden_ba_gds.png`. It
 shows the partitions' outlines (lanes blue, parser orange), the lanes' 40
 macros at their LEF size, the top's own cells in the channels (grey), the
 top's own wires on M6 (green) and M7 (purple), and the M8 and M9 straps as
@@ -20,18 +20,21 @@ wires are drawn in red at 0.6 um, and they and the partitions' names and
 orientations are taken from the top's DEF. No green crosses u_lane3 because
 the top runs no wires over the east end lane (runs/layout_picture.rst).
 
-**Status: release 1.0.1, commit 96c0450 (tag `v1.0.1`), signed off.** From a fresh clone of
-the release commit, placed where sign-off compares the locked limits,
-`make signoff` gave SIGNOFF PASS at every level, lock check included, with
-its outline goal, the scan shift simulation and every own check passing,
-`signoff run --release` passed at every level, `make handoff` built the
-hand-off views with plain SDCs, and CI passed (runs/release_1_0_1.rst).
-`signoff/pending` is empty. Release 1.0.1 changes no RTL: the partitions
-keep their rows off the north and south edges so that every LEF pin shape
-lies inside its outline, the top's south M8 pair stands off the edge, and
-the hand-off SDCs are plain SDC. The figures below are those of that run.
-Integration notes are in doc/integration.rst. The RTL is frozen at commit
-5651fe6 (runs/rtl_freeze.rst).
+**Status: release 1.1 candidate, signed off on its development build; the
+fresh-clone release run follows.** The block is a 5:1 strip of 581.85 x
+115.56 um (5.035:1). On the build of the 5:1 default's layout inputs
+(76d3d7e), sign-off gave SIGNOFF PASS at every level while it wrote its
+records (`signoff run --record`), and the same inputs' whole `make signoff`
+from a fresh clone of 7aa7e1f passed every design check and own check
+(runs/outline_5to1.rst). `signoff/pending` is empty. Release 1.1 changes no
+RTL. It redraws the lane for the taller strip (bank 3 faces the pin
+channel, the north macro row is turned), narrows the parser and the centre
+column, and regenerates the pins, the grid and the core_clk H-tree from the
+new floorplan by the same scripts. The 5.5:1 strip of release 1.0.1 (tag
+`v1.0.1`, signed off) still builds with `OUTLINE=aspect55`. The figures
+below are those of the development build. Integration notes are in
+doc/integration.rst. The RTL is frozen at commit 5651fe6
+(runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -44,37 +47,42 @@ Port timing).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, 28 checks | `make signoff`, release 1.0.1 |
-| sign-off, parser | SIGNOFF PASS | PASS, 27 checks | same |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks | same |
-| outline (die area) | lane 13,280, parser 4,736, top 68,580 um2 | 13,275, 4,714, 68,557 um2 | same |
-| core clock 1.0 GHz, setup | no negative slack | lane +40.9 ps, parser +52.7 ps, top +59.7 ps | same |
-| hold, under OCV | no negative slack | lane +12.4 ps, parser +7.3 ps, top +10.2 ps | same |
-| flat timing across the levels | no negative slack | setup +40.6 ps (func SS), hold +9.6 ps (FF), both modes | `make flat-timing` in the same run |
-| tap arrival spread | 15 ps | 13.2 ps SS, 4.8 ps FF | `make tap-report` in the same run |
-| insertion delay | 595 ps | 397.0 ps SS | same |
-| skew within a partition | 80 ps | lane 20.9 ps, parser 14.4 ps, top 47.3 ps (SS) | same |
-| skew across partitions | 100 ps | 53.6 ps SS, 36.1 ps FF | same |
-| static IR drop | 2% in a partition, 1% in the top | lane 0.65%, parser 0.16%, top 0.78% | sign-off in the same run |
-| hold buffers | under 10% of cell area | lane 3.68%, parser 4.05%, top 7.85% | `make hold-buffers` in the same run |
-| utilisation, routed (our own) | 54% lanes, 52% parser, one point either side | lane 53.6%, parser 52.5% | `make utilisation` in the same run |
-| top channels (our own) | at most 12 um | 11.988 um | `make channels` in the same run |
+| sign-off, lane | SIGNOFF PASS | PASS, 28 checks, record written | `signoff run --record`, build of 76d3d7e |
+| sign-off, parser | SIGNOFF PASS | PASS, 27 checks, record written | same |
+| sign-off, top | SIGNOFF PASS | PASS, 29 checks, record written | same |
+| outline (die area) | lane 13,280, parser 4,736, top 68,580 um2 | 13,273, 4,713, 67,239 um2 | same |
+| top aspect ratio (our own floorplan check) | 4.95 to 5.05 | 5.035 (581.85 x 115.56 um) | `make check-floorplan` on the placed top |
+| core clock 1.0 GHz, setup | no negative slack | lane +38.7 ps, parser +46.6 ps, top +62.1 ps | same |
+| hold, under OCV | no negative slack | lane +10.8 ps, parser +9.2 ps, top +9.9 ps | same |
+| flat timing across the levels | no negative slack | setup +53.0 ps (func SS), hold +9.2 ps (FF), both modes | `make flat-timing` in the same run |
+| tap arrival spread | 15 ps | 10.2 ps SS, 5.8 ps FF | `make tap-report` in the same run |
+| insertion delay | 595 ps | 413.9 ps SS | same |
+| skew within a partition | 80 ps | lane 31.8 ps, parser 14.5 ps, top 35.6 ps (SS) | same |
+| skew across partitions | 100 ps | 66.1 ps SS, 43.9 ps FF | same |
+| neighbour hold at the taps | no negative slack | worst +37.7 ps SS, +2.9 ps FF | same |
+| static IR drop | 2% in a partition, 1% in the top | lane 0.55%, parser 0.24%, top 0.79% | sign-off in the same run |
+| hold buffers | under 10% of cell area | lane 3.47%, parser 4.00%, top 5.42% | `make hold-buffers` in the same run |
+| utilisation, routed (our own) | 54% lanes, 52% parser, one point either side | lane 53.4%, parser 52.7% | `make utilisation` in the same run |
+| top channels (our own) | at most 12 um | 11.934 um | `make channels` in the same run |
 | SLVT share of cells (our own) | at most 35% | 0% at every level | `make slvt` in the same run |
 | ingress beat to bank write (our own) | at most 11 cycles | 11 cycles worst | `make latency` in the same run |
 | sustained ingress rate | at least 90% | 96% (`FIGURE throughput_pct 96`) | bench workload, every sign-off run |
-| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 (own bench alone 20/20 and 19/20), parser 29/30 and 20/20, top 29/30 and 20/20 | sign-off in the same run |
+| mutants | 26 of 30 and 14 of 20 | lane 30/30 and 20/20 (own bench alone 30/30 and 19/20), parser 29/30 and 20/20, top 29/30 and 20/20 | sign-off in the same run |
 | coverage | 90% lines and branches | lane 100% and 99.0%, parser 99.0% and 97.2%, top 99.7% and 99.1% | sign-off in the same run; in CI |
 | scan shift through every chain (our own) | every chain, exact length, the scan stage's order | pass on the routed lane (8), parser (8) and top (9) | `make scan-shift-final` in the same run |
 | control outputs after reset from unknown (our own) | none unknown | 0 of 10 unknown on the routed netlists | `make xreset` in the same run |
-| partition pin shapes (our own) | inside the outline, every one joined by the top | lane 713 and parser 691 inside; every full-height strap reached, every signal pin on a net | `make abstract-pins`, `make partition-pins` in the same run |
-| cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 18,022, 12,150, 15,120 at synthesis; 20,068, 12,639, 22,643 as placed | sign-off and `make cell-counts` in the same run |
-| power (workload, TT) | recorded | lane 38.82 mW, parser 4.27 mW, top 166.79 mW | sign-off in the same run |
+| partition pin shapes (our own) | inside the outline, every one joined by the top | lane 713 and parser 673 inside; every full-height strap reached, every signal pin on a net | `make abstract-pins`, `make partition-pins` in the same run |
+| cells (limit is the ceiling) | lane 40,000, parser 36,000, top 32,000 | 18,022, 12,150, 15,120 at synthesis; 20,073, 12,734, 23,209 as placed | sign-off and `make cell-counts` in the same run |
+| power (workload, TT) | recorded | lane 38.84 mW, parser 4.31 mW, top 167.24 mW | sign-off in the same run |
 
-The lane is 119.34 x 111.24 um, its pin channel widened to 31 um so that it
-routes at its utilisation target, and the strip is 616.3 x 111.24 um
-(runs/closure.rst, runs/lane_routability.rst). The top's core_clk H-tree is
-the script `flow/camden_ba/htree.tcl` (runs/top_clock.rst); the top's grid
-and ECO stage are in runs/top_grid_and_eco.rst.
+The lane is 114.858 x 115.56 um and the parser 63.936 x 73.71 um. The
+lane's floorplan at 5:1, the strip and the centre column are derived in the
+plan (The 5:1 outline, Lane floorplan at 5:1), and runs/outline_5to1.rst
+records every run that decided them, with a table of release 1.0.1 against
+the 5:1 build; runs/release_1_1.rst closes it with the release's figures.
+The top's core_clk H-tree is the script `flow/camden_ba/htree.tcl`
+(runs/top_clock.rst); the top's grid and ECO stage are in
+runs/top_grid_and_eco.rst.
 
 ## What is where
 
@@ -120,25 +128,29 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   checks and `make port-arrival-LEVEL` reports a partition's register and
   port-register arrivals. `make signoff` rebuilds every level to GDS, runs
   the sign-off command on each and then our checks (the target checks, the
+  floorplan check of every placed level with the top's aspect ratio, the
   scan shift simulation of every level's routed netlist, flat timing, the
   tap report, and `make abstract-pins` and `make partition-pins`, which hold
   every partition pin shape inside its outline and joined by the top) and
   reports (port arrivals, `make cell-counts`, `make ingress-gates`, `make
-  spef-compare`), and prints what passed and what is pending. From a clean checkout of d162c2a it took 37 minutes
-  (runs/release_1_0.rst).
+  spef-compare`), and prints what passed and what is pending. From a clean
+  clone of release 1.0.1 it took 72 minutes (runs/release_1_0_1.rst).
 - The test command is `make ci` (what `.ci/run` calls). It runs the model's
   tests, our own lane tests, `signoff run --only lock,design,bench,coverage,mutants`
   on every level, synthesis, layout through global placement, the floorplan
   check, the constraint check, equivalence of the placed lane against the RTL,
   the scan shift and reset simulations of the placed netlists, and
   `signoff run --early` on every level's placed layout, and closes with a count
-  of passed and failed steps. From a clean clone of d162c2a with an empty
-  HOME it passed 15 of 15 steps in 19 minutes, beside a make signoff.
-- `OUTLINE` selects the floorplan's choices (`flow/outline/`): `aspect55`,
-  the default, is the 616.3 x 111.24 um strip that was signed off, and
-  `aspect50` the 5:1 strip of 581.85 x 115.56 um, built to GDS at every
-  level (runs/outline_5to1.rst). Build the two side by side with
-  `BUILD=build/aspect50`.
+  of passed and failed steps. From a clean clone of e1e7c56 with an empty
+  HOME it passed 15 of 15 steps in 35 minutes.
+- `OUTLINE` selects the floorplan's choices (`flow/outline/`): `aspect50`,
+  the default, is release 1.1's 5:1 strip of 581.85 x 115.56 um, and
+  `aspect55` release 1.0.1's 616.3 x 111.24 um strip. Build the 5.5:1 strip
+  beside the default with `make OUTLINE=aspect55 BUILD=build/aspect55 ...`.
+  Its sign-off records are those of release 1.0.1 (tag `v1.0.1`), so
+  `make signoff` on it fails sign-off's record check against release
+  1.1's figures, and our floorplan check fails its top on the aspect
+  ratio (5.540).
 - `make groute-LEVEL` global-routes a partition's tree-stage database and
   fails when it needs more than the real tracks away from the macros' pin
   edges; the routing stage is judged by its detailed route, which must end
@@ -157,26 +169,25 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   estimates. The DRC deck runs on a drawn subset of each level's windows, as
   the sign-off command does.
 - `ingress_valid` still reaches the clock gates of the parser's ingress
-  slice, with 93.4 ps to spare at SS in the parser's timing on sign-off's
-  parasitics (`make ingress-gates`) and 121.9 ps in flat timing, on the
-  build of release 1.0.1.
-- As placed, the block holds 115,554 logic cells against the estimate of
-  114,000: the lanes 20,068 each (estimate 20,000), the parser 12,639
-  (18,000) and the top 22,643 (16,000), build of release 1.0.1 (`make
+  slice, with 93.0 ps to spare at SS in the parser's timing on sign-off's
+  parasitics (`make ingress-gates`) and 126.8 ps in flat timing, on the
+  build of release 1.1.
+- As placed, the block holds 116,235 logic cells against the estimate of
+  114,000: the lanes 20,073 each (estimate 20,000), the parser 12,734
+  (18,000) and the top 23,209 (16,000), build of release 1.1 (`make
   cell-counts`; the plan, Throughput). The worst ingress-to-bank
   latency is 11 cycles, exactly the limit.
-- The hand-off SPEF comes from the flow's own extraction and reads 8.7%
-  (lane) to 10.2% (parser) more capacitance than sign-off's on the same nets
-  (`make spef-compare`; integration notes, Hand-off views).
-- The strip is 616.3 um long rather than the architecture's first 560 um,
-  because the lanes grew to hold their queues at depth 8 and the width of
-  their channels' mouths at the utilisation target. That is 5.5:1 against
-  the requirement of about 5:1, and the floorplan check fails the top on it.
-  The 5:1 outline (`OUTLINE=aspect50`) reaches GDS at every level with no
-  router violation left after routing and ECO. Its one `make signoff` run
-  (fresh clone of 7aa7e1f) passed every design check and own check at every
-  level and failed only sign-off's record check, whose figures are release
-  1.0.1's, so it is not signed off (runs/outline_5to1.rst). Its lane turns its north macro row so that every
-  bank's clock and control pins face the band.
-- The floorplan check fails the 5.5:1 top on its aspect ratio alone and
-  passes the 5:1 top. CI runs the check on the lane only.
+- The hand-off SPEF comes from the flow's own extraction and reads 8.6%
+  (lane), 9.8% (parser) and 4.4% (top) more capacitance than
+  sign-off's on the same nets (`make spef-compare`; integration notes,
+  Hand-off views).
+- The strip is 581.85 um long rather than the architecture's first 560 um,
+  because the lanes hold their queues at depth 8 at the utilisation target,
+  and 5:1 at that length takes a height of 115.56 um. The 5:1 lane is
+  redrawn from its data flow, with bank 3 facing its pin channel and the
+  north macro row turned so that every bank's clock and control pins face
+  the band (the plan, Lane floorplan at 5:1). Its skew within is 31.8 ps
+  at SS, against 20.9 ps in the 5.5:1 lane, and the top's worst neighbour
+  hold at the taps is +2.9 ps at FF.
+- CI runs the floorplan check on the placed lane only, since the top needs
+  the routed partitions; `make signoff` runs it on every level.
