@@ -10,7 +10,8 @@ parser (``u_parser``, cell ``ba_parser``) and four lanes (``u_lane0`` to
 ``u_lane3``, cell ``ba_lane``).
 
 Unless a table says otherwise, every figure here comes from the routed build
-of release 1.1's layout inputs (commit 76d3d7e) and the runs made on it,
+of release 1.1 (commit 0728e91, built from a fresh clone) and the runs made
+on it,
 which are the sign-off of each level (``build/signoff_LEVEL/report.json``),
 the tap report (``build/camden_ba/tap_report_SS.txt`` and ``_FF.txt``), flat
 timing (``build/checks_flat/``), the partitions' port arrival reports
@@ -886,8 +887,8 @@ timer on each level alone, and are not sign-off's figures.
 Open items and limitations
 --------------------------
 
-On this build each level gives SIGNOFF PASS with its outline goal (lane
-28 checks passed, parser 27, top 29, with the record written,
+On the release build each level gives SIGNOFF PASS with its outline goal
+(lane 29 checks passed, parser 28, top 30,
 ``build/signoff_LEVEL/report.json``). Flat timing, the floorplan check, the tap
 report, the scan shift simulation, the latency check and our own target
 checks pass, and ``signoff/pending`` is empty. These items are recorded as

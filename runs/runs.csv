@@ -171,3 +171,9 @@ outline_5to1_record,2026-12-24,76d3d7e,ba_lane,signoff,38.7,,10.8,,0,3813.9,2315
 outline_5to1_record,2026-12-24,76d3d7e,ba_parser,signoff,46.6,,9.2,,0,2446.7,15014,52.7,"signoff run --record: SIGNOFF PASS, 27 passed, 15 figures written"
 outline_5to1_record,2026-12-24,76d3d7e,camden_ba,signoff,62.1,,9.9,,0,4445.9,28885,,"signoff run --record: SIGNOFF PASS, 29 passed, 15 figures written; IR 0.79%, power 167.24 mW"
 ci_e1e7c56,2026-12-24,e1e7c56,all,ci,,,,,,,,,".ci/run from a fresh clone with an empty HOME, 5:1 outline the default: 15 passed 0 failed in 35 min"
+release_1_1,2026-12-24,0728e91,all,signoff,53.0,0.0,9.2,,0,,,,"make signoff from a fresh clone beside the locked limits, 87 min: SIGNOFF PASS lane 29, parser 28, top 30; own checks pass; flat func SS setup 53.0 ps, FF hold 9.2 ps; figures equal the recorded build's"
+release_1_1,2026-12-24,0728e91,ba_lane,release,38.7,,10.8,,0,3813.9,23153,53.4,"signoff --release: SIGNOFF PASS, 29 passed; survivor 109 (control)"
+release_1_1,2026-12-24,0728e91,ba_parser,release,46.6,,9.2,,0,2446.7,15014,52.7,"signoff --release: SIGNOFF PASS, 28 passed; survivor 18"
+release_1_1,2026-12-24,0728e91,camden_ba,release,62.1,,9.9,,0,4445.9,28885,,"signoff --release: SIGNOFF PASS, 30 passed; survivor 20"
+release_1_1_handoff,2026-12-24,0728e91,all,handoff,,,,,,,,,"make handoff: 55 files, SDC timing within 0.001 ps"
+ci_0728e91,2026-12-24,0728e91,all,ci,,,,,,,,,".ci/run from a second fresh clone with an empty HOME, beside make signoff: 15 passed 0 failed in 34 min"

@@ -20,21 +20,22 @@ wires are drawn in red at 0.6 um, and they and the partitions' names and
 orientations are taken from the top's DEF. No green crosses u_lane3 because
 the top runs no wires over the east end lane (runs/layout_picture.rst).
 
-**Status: release 1.1 candidate, signed off on its development build; the
-fresh-clone release run follows.** The block is a 5:1 strip of 581.85 x
-115.56 um (5.035:1). On the build of the 5:1 default's layout inputs
-(76d3d7e), sign-off gave SIGNOFF PASS at every level while it wrote its
-records (`signoff run --record`), and the same inputs' whole `make signoff`
-from a fresh clone of 7aa7e1f passed every design check and own check
-(runs/outline_5to1.rst). `signoff/pending` is empty. Release 1.1 changes no
-RTL. It redraws the lane for the taller strip (bank 3 faces the pin
-channel, the north macro row is turned), narrows the parser and the centre
-column, and regenerates the pins, the grid and the core_clk H-tree from the
-new floorplan by the same scripts. The 5.5:1 strip of release 1.0.1 (tag
-`v1.0.1`, signed off) still builds with `OUTLINE=aspect55`. The figures
-below are those of the development build. Integration notes are in
-doc/integration.rst. The RTL is frozen at commit 5651fe6
-(runs/rtl_freeze.rst).
+**Status: release 1.1, commit 0728e91 (tag `v1.1`), signed off.** The block
+is a 5:1 strip of 581.85 x 115.56 um (5.035:1). From a fresh clone of the
+release commit, placed where sign-off compares the locked limits,
+`make signoff` gave SIGNOFF PASS at every level, lock and record checks
+included, with its outline goal, the floorplan check, the scan shift
+simulation and every own check passing, `signoff run --release` passed at
+every level, `make handoff` built the hand-off views with plain SDCs, and
+CI passed (runs/release_1_1.rst). `signoff/pending` is empty. Release 1.1
+changes no RTL. It redraws the lane for the taller strip (bank 3 faces the
+pin channel, the north macro row is turned), narrows the parser and the
+centre column, and regenerates the pins, the grid and the core_clk H-tree
+from the new floorplan by the same scripts (runs/outline_5to1.rst). The
+5.5:1 strip of release 1.0.1 (tag `v1.0.1`) still builds with
+`OUTLINE=aspect55`. The figures below are those of the release run.
+Integration notes are in doc/integration.rst. The RTL is frozen at commit
+5651fe6 (runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -47,11 +48,11 @@ Port timing).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off, lane | SIGNOFF PASS | PASS, 28 checks, record written | `signoff run --record`, build of 76d3d7e |
-| sign-off, parser | SIGNOFF PASS | PASS, 27 checks, record written | same |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks, record written | same |
+| sign-off, lane | SIGNOFF PASS | PASS, 29 checks | `make signoff`, release 1.1 |
+| sign-off, parser | SIGNOFF PASS | PASS, 28 checks | same |
+| sign-off, top | SIGNOFF PASS | PASS, 30 checks | same |
 | outline (die area) | lane 13,280, parser 4,736, top 68,580 um2 | 13,273, 4,713, 67,239 um2 | same |
-| top aspect ratio (our own floorplan check) | 4.95 to 5.05 | 5.035 (581.85 x 115.56 um) | `make check-floorplan` on the placed top |
+| top aspect ratio (our own floorplan check) | 4.95 to 5.05 | 5.035 (581.85 x 115.56 um) | `make check-floorplan-levels` in the same run |
 | core clock 1.0 GHz, setup | no negative slack | lane +38.7 ps, parser +46.6 ps, top +62.1 ps | same |
 | hold, under OCV | no negative slack | lane +10.8 ps, parser +9.2 ps, top +9.9 ps | same |
 | flat timing across the levels | no negative slack | setup +53.0 ps (func SS), hold +9.2 ps (FF), both modes | `make flat-timing` in the same run |
@@ -134,15 +135,15 @@ project's sign-off. `build/` may be a link to a folder elsewhere.
   every partition pin shape inside its outline and joined by the top) and
   reports (port arrivals, `make cell-counts`, `make ingress-gates`, `make
   spef-compare`), and prints what passed and what is pending. From a clean
-  clone of release 1.0.1 it took 72 minutes (runs/release_1_0_1.rst).
+  clone of release 1.1 it took 87 minutes beside CI (runs/release_1_1.rst).
 - The test command is `make ci` (what `.ci/run` calls). It runs the model's
   tests, our own lane tests, `signoff run --only lock,design,bench,coverage,mutants`
   on every level, synthesis, layout through global placement, the floorplan
   check, the constraint check, equivalence of the placed lane against the RTL,
   the scan shift and reset simulations of the placed netlists, and
   `signoff run --early` on every level's placed layout, and closes with a count
-  of passed and failed steps. From a clean clone of e1e7c56 with an empty
-  HOME it passed 15 of 15 steps in 35 minutes.
+  of passed and failed steps. From a clean clone of release 1.1 with an empty
+  HOME it passed 15 of 15 steps in 34 minutes.
 - `OUTLINE` selects the floorplan's choices (`flow/outline/`): `aspect50`,
   the default, is release 1.1's 5:1 strip of 581.85 x 115.56 um, and
   `aspect55` release 1.0.1's 616.3 x 111.24 um strip. Build the 5.5:1 strip
