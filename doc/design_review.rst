@@ -432,3 +432,168 @@ went to review again with the requirements. The findings:
      - Corrected. One ``HB4xp67`` (about 36 ps) on a path of about 10 ps
        still covers 37 ps.
      - sign-off of the parser (hold at FF)
+
+Review of OVERFLOW_FIRST (release 1.2)
+--------------------------------------
+
+The functional ECO of release 1.2 adds the core-side register
+``OVERFLOW_FIRST`` at 0x038. The changed interface specification (the register
+table and the sections First overflow, Resets and Register bridge) went to
+design review with the requirements and the register's definition as it was
+requested, and its claims on the status path were checked in the release 1.1
+RTL. That path is as stated: every lane registers its drops once after the
+address stage and the register block registers them once more, so a drop is
+seen two cycles after its lane took the entry, in every lane. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Features 17 and 18 (lanes 1 and 2) have limit equal to base, and one
+       entry beat holds two entries of each, so all four drop. Lane 1 is
+       behind on bank conflicts, so lane 2 takes the beat in cycle 100 and
+       lane 1 in cycle 102. The register block sees feature 18 in cycle 102
+       and loads 0x8000_0012, and feature 17 in cycle 104 is ignored. The
+       request counts two drops of one ingress beat as one cycle in every
+       case and expects 0x8000_0011. Because a lane can hold four beats that
+       the others have taken, the register can even show a drop that came
+       three beats later at ingress than another.
+     - serious
+     - The frozen lanes cannot meet the requested rule, because each lane
+       takes beats from its own stage in the hub and its own input slice.
+       The rule must be settled with the ECO's requester before the patch is
+       signed off. Keeping the request needs a change to ``ba_lane``, a pulse
+       for every entry beat taken beside ``status_overflow``, so that the
+       register block pairs the four lanes' reports by beat in a queue of
+       four per lane. The section then says that two drops count as the same
+       cycle when they come from one ingress beat. Keeping the lanes frozen
+       needs the request changed to the per-cycle rule, and the section must
+       then say that the register can show a feature that dropped up to
+       three beats later at ingress than another drop.
+     - needs a new case: the beat above with lane 1 held by features 1, 5,
+       9 and 13 falling in one bank of every entry beat, and a second run
+       with feature 17 in beat n and feature 22 in beat n+3. It checks
+       0x8000_0011 in both runs under the beat rule (0x8000_0012 and
+       0x8000_0016 under the per-cycle rule) and both bits in
+       ``OVERFLOW_LO``.
+   * - F2
+     - The section says lanes take a beat together unless one still holds
+       earlier beats in its scatter stage. With nothing held for lane 1 in
+       the hub, lane 1 still takes beat n in cycle 101 while lanes 0, 2 and
+       3 take it in cycle 100, because three of beat n-1's four lane-1
+       entries wait on one full bank queue. A lane whose lengths FIFO is
+       full at a header, or that waits for its swap, is late in the same
+       way. No bound is given, so the testbench cannot predict the outcome.
+     - minor
+     - Needed only if the per-cycle rule of F1 stays. The section should
+       say: "A lane takes a beat late while its address stage waits on a
+       full bank queue, while its lengths FIFO is full at a header, or while
+       it waits for its swap. The hub offers a beat only when every lane's
+       stage has room, so a lane can hold at most four beats that the other
+       lanes have taken."
+     - the new case of F1, run also with lane 1 held by a longer drain
+       before its swap at a sub-batch boundary
+   * - F3
+     - The register is clear. A polling loop reads 0x038 (0) and then writes
+       0x8000_0000 without looking at ``valid``. The register block sees a
+       drop of feature 7 ten cycles before the bridge performs the write, so
+       the register reads 0x8000_0007 for ten cycles and then 0. No read
+       ever returns feature 7, although it was the first drop. The section
+       gives the outcome only for a drop with ``valid`` already set.
+     - serious
+     - The section should say: "A drop that the register block sees before
+       the cycle in which the clearing write is performed is lost, whether
+       ``valid`` was set before it or the drop itself set it, and the
+       register then reads 0 until the next drop. Software should clear the
+       register only after a read that returned ``valid`` set."
+     - needs a new case: with ``valid`` clear, and again with it set, a drop
+       seen one to three cycles before the perform of a clearing write. It
+       checks that ``OVERFLOW_FIRST`` reads 0 afterwards and that the
+       feature's bit is set in ``OVERFLOW_LO`` or ``OVERFLOW_HI``.
+   * - F4
+     - ``valid`` is set with feature 5, and the bridge performs a clear in
+       cycle P. Lane 2 takes an entry of feature 6 that drops in cycle P-1.
+       In the lane's time the drop happened while the write crossed the
+       bridge, which the section says is not recorded, but the register block
+       sees it in P+1 and loads 0x8000_0006. "A drop in the same cycle as
+       that write" does not say in whose cycle, and neither cycle can be
+       seen at the pins.
+     - minor
+     - Count the drop in the register block's cycle, as for two drops. The
+       section should say: "A drop that the register block sees in the cycle
+       in which the bridge performs the write, two cycles after its lane
+       took the entry, loads the lowest feature among that cycle's drops and
+       leaves ``valid`` set. A drop seen in a later cycle loads in the same
+       way." It should add that the perform cycle cannot be placed from the
+       pins, so the testbench aligns the drop to the bridge's perform strobe.
+     - ``+test=overflow_first`` (case ``clear_with_drop``), which must place
+       the drop, as the register block sees it, in P-1, P and P+1 of the
+       perform strobe, with ``valid`` set before, and expect 0, 0x8000_0006
+       and 0x8000_0006
+   * - F5
+     - Feature 5 loaded the register in cycle 1,000 and feature 9 dropped in
+       cycle 1,200, so ``OVERFLOW_LO`` holds bits 5 and 9. The clear is
+       performed in cycle 5,000 and feature 40 drops, seen in cycle 4,997.
+       After the clear ``OVERFLOW_FIRST`` reads 0, ``OVERFLOW_LO``
+       0x0000_0220 and ``OVERFLOW_HI`` 0x0000_0100. Reading them after the
+       clear, as the section advises, cannot tell the drop that the clear
+       hid from the older ones.
+     - minor
+     - The section should say: "Software that must not miss such a drop
+       writes 0xFFFF_FFFF to ``OVERFLOW_LO`` and ``OVERFLOW_HI`` before it
+       clears ``OVERFLOW_FIRST``, and afterwards reads ``OVERFLOW_LO`` and
+       ``OVERFLOW_HI`` first and ``OVERFLOW_FIRST`` last. A bit that is set
+       while ``OVERFLOW_FIRST`` reads ``valid`` clear belongs to a drop that
+       the register missed. When ``valid`` reads set, bits of other features
+       can belong to missed drops or to later ones."
+     - needs a new case: that sequence with one drop (feature 40) seen
+       between the clear of ``OVERFLOW_HI`` and the perform of the
+       ``OVERFLOW_FIRST`` clear. It checks ``OVERFLOW_HI`` at 0x0000_0100,
+       ``OVERFLOW_LO`` at 0 and ``OVERFLOW_FIRST`` at 0.
+   * - F6
+     - The register is clear, and a read of 0x038 is performed in the cycle
+       in which the register block sees a drop of feature 12. The read
+       returns 0 and the next read 0x8000_000C. The section does not say
+       which value a read in that cycle returns.
+     - minor
+     - The section should say: "A read returns the register as it stood
+       before the drops that the register block sees in the read's own
+       cycle."
+     - needs a new case: a read performed in the cycle in which the drop is
+       seen returns 0, and one performed a cycle later returns 0x8000_000C,
+       both aligned to the perform strobe
+   * - F7
+     - The register holds 0x8000_0005. The host writes 0x8000_0000 to 0x038
+       and ``fabric_rst_n`` falls one ``fabric_clk`` cycle after the request
+       rises. The core still sees the request and the fabric out of reset
+       for about two more core cycles, captures it and performs the clear, so
+       after the fabric reset the register reads 0. The First overflow
+       section says only that a fabric reset keeps the register.
+     - minor
+     - The section should say: "A fabric reset leaves the register as it
+       is. A clearing write in flight when the fabric reset arrives is
+       performed once or not at all, so the register then holds its old
+       value, or 0, or a feature that dropped after the clear." Software
+       that needs to know reads the register again after the fabric reset.
+     - needs a new case: a fabric reset of the minimum length starting in
+       each ``fabric_clk`` cycle of a clearing write to 0x038 with ``valid``
+       set. It checks the old value where the perform strobe did not fire,
+       0 or a later drop where it fired once, and that it never fires twice
+   * - F8
+     - A driver for both releases sees bit 3 in ``OVERFLOW_LO`` and reads
+       0x038. On a release 1.1 part the address is unmapped and reads 0, as
+       on a release 1.2 part whose clear hid the drop, and ``ID`` reads
+       0x0BA7_0001 on both, so the driver cannot tell whether the register
+       exists.
+     - minor
+     - Raise ``ID`` to 0x0BA7_0002 with the ECO, or state in First overflow
+       that ``ID`` is unchanged and the release must be known from
+       elsewhere.
+     - needs a new case if ``ID`` changes: ``ID`` reads the new value after
+       a core reset and after a fabric reset

@@ -334,6 +334,13 @@ are behind the register bridge and take several ``fabric_clk`` wait states.
      - W1C
      - 0
      - bit ``f``: feature ``32+f`` dropped an entry
+   * - 0x038
+     - ``OVERFLOW_FIRST``
+     - core
+     - RO, W1C
+     - 0
+     - bits 5:0 ``feature``, bit 31 ``valid``; other bits read 0. Added by
+       the ECO of release 1.2, see below
    * - 0x100 + 4f
      - ``FEATURE[f]``
      - core
@@ -358,6 +365,65 @@ W1C bits are cleared by writing 1. A set event and a clearing write to the
 same bit in one cycle leave the bit set. ``irq`` follows
 ``IRQ_STATUS & IRQ_ENABLE`` through a two-flop synchroniser and a register,
 so it changes about three ``fabric_clk`` cycles after the status.
+
+First overflow
+--------------
+
+``OVERFLOW_FIRST`` was added by the functional ECO of release 1.2. It tells
+software which feature dropped an entry first, where ``OVERFLOW_LO`` and
+``OVERFLOW_HI`` give only the set of features that dropped one. ``ID`` is
+unchanged, so software learns from the release whether the register is there.
+On release 1.1 the address reads 0.
+
+Drops reach the register block as one-cycle pulses from each lane's address
+stage, through one register in the lane and one in the register block. That
+path has the same two cycles of latency in every lane, and the register block
+takes all 64 features' pulses of one cycle together. Two drops count as the
+same cycle when the register block sees them in the same ``core_clk`` cycle,
+which is the case exactly when their lanes took the entries in the same cycle.
+
+* Two drops of one ingress beat in one lane always count as the same cycle,
+  because a lane takes the whole beat at once. Features ``f`` and ``f + 32``
+  belong to the same lane, so one beat can drop a feature of ``OVERFLOW_LO``
+  and one of ``OVERFLOW_HI`` in one cycle.
+* Drops of one ingress beat in different lanes count as the same cycle only
+  when the lanes take the beat in the same cycle. A lane takes a beat late
+  while its address stage waits on a full bank queue, while its lengths FIFO
+  is full at a header, or while it waits for its swap. The hub offers a beat
+  only when every lane's stage has room, so a lane can hold at most four
+  beats that the other lanes have taken, and the register can show a feature
+  that dropped up to three beats later at ingress than another drop.
+
+The register loads when ``valid`` is clear and one or more features drop an
+entry in a cycle. It takes the lowest feature number among the drops of that
+cycle and sets ``valid``. While ``valid`` is set, later drops change nothing.
+The drops still set their bits in ``OVERFLOW_LO`` and ``OVERFLOW_HI`` and the
+overflow bit of ``IRQ_STATUS`` as before. A read returns the register as it
+stood before the drops that the register block sees in the read's own cycle.
+
+Writing 1 to bit 31 clears the register, so both fields read 0. A drop that
+the register block sees in the cycle in which the bridge performs the write,
+two cycles after its lane took the entry, loads the lowest feature among that
+cycle's drops and leaves ``valid`` set, as for any W1C bit. A drop seen in a
+later cycle loads in the same way. A write with bit 31 clear has no effect.
+
+The clearing write is performed several cycles after the host issued it, and
+the perform cycle cannot be seen at the pins. A drop that the register block
+sees before the cycle in which the clearing write is performed is lost,
+whether ``valid`` was set before it or the drop itself set it, and the
+register then reads 0 until the next drop. Software should clear the register
+only after a read that returned ``valid`` set. Software that must not miss
+such a drop writes 0xFFFF_FFFF to ``OVERFLOW_LO`` and ``OVERFLOW_HI`` before
+it clears ``OVERFLOW_FIRST``, and afterwards reads ``OVERFLOW_LO`` and
+``OVERFLOW_HI`` first and ``OVERFLOW_FIRST`` last. A bit that is set while
+``OVERFLOW_FIRST`` reads ``valid`` clear belongs to a drop that the register
+missed. When ``valid`` reads set, bits of other features can belong to missed
+drops or to later ones.
+
+A core reset clears the register. A fabric reset leaves it as it is, but a
+clearing write in flight when the fabric reset arrives is performed once or
+not at all, so the register then holds its old value, or 0, or a feature that
+dropped after the clear.
 
 Resets
 ------
