@@ -177,3 +177,4 @@ release_1_1,2026-12-24,0728e91,ba_parser,release,46.6,,9.2,,0,2446.7,15014,52.7,
 release_1_1,2026-12-24,0728e91,camden_ba,release,62.1,,9.9,,0,4445.9,28885,,"signoff --release: SIGNOFF PASS, 30 passed; survivor 20"
 release_1_1_handoff,2026-12-24,0728e91,all,handoff,,,,,,,,,"make handoff: 55 files, SDC timing within 0.001 ps"
 ci_0728e91,2026-12-24,0728e91,all,ci,,,,,,,,,".ci/run from a second fresh clone with an empty HOME, beside make signoff: 15 passed 0 failed in 34 min"
+neighbour_hold,2026-12-24,0728e91,camden_ba,tap_report,,,2.9,,,,,,"read the release build of 0728e91 (make signoff from a fresh clone), no change: tap report +2.9 ps FF is ingress_data[108] into u_parser/ingress_data[108] against a reference register picked before extraction (+10.7 extracted first); flat +9.2 is the parser-internal scan path u_ingress.skid_data[53] to u_offsets.g_quad[9].value[7], the same port path reads +10.4 flat; HB4xp67 on input12381 +33.7 as a what-if"
