@@ -884,6 +884,249 @@ lane's ``func`` SS file raised by 1 ps, the check failed with a difference
 of 1.000 ps and the hand-off stopped. These slacks are the check's own, taken with the flow's
 timer on each level alone, and are not sign-off's figures.
 
+Release 1.1
+-----------
+
+Release 1.1 (commit 0728e91, tag ``v1.1``) changes no RTL, which has been
+frozen since commit 5651fe6. It redraws the lane for the taller 5:1 strip,
+with bank 3 facing the pin channel and the north macro row turned so that
+every bank's clock and control pins face the band. It narrows the parser and
+the centre column, and the same scripts regenerate the pins, the grid and
+the ``core_clk`` H-tree from the new floorplan. The plan derives the lane's
+floorplan, the strip and the centre column (Camden-BA plan, sections The 5:1
+outline and Lane floorplan at 5:1).
+
+The release was checked on a fresh clone of its commit, placed where
+sign-off compares the locked limits. The figures of this document and of
+the README come from that clone:
+
+* ``make signoff`` gave SIGNOFF PASS at every level, the lock and record
+  checks and the outline goal included. The floorplan check, the scan shift
+  simulation and every one of our own checks passed. It took 87 minutes,
+  with CI running on the other cores.
+* ``signoff run --release`` passed at every level.
+* ``make handoff`` built the hand-off views with plain SDCs.
+* CI passed on a second fresh clone.
+
+Each figure of the README's target table is sign-off's, from the report of
+that level's run, or comes from the make target that the table names, which
+``make signoff`` ran. The sustained ingress rate is the bench workload's
+``FIGURE throughput_pct 96``, which every sign-off run measures, and CI
+measures coverage too. The reset simulation found 0 of 10 control outputs
+unknown on the routed netlists. The table leaves out these figures of the
+same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1
+     - Source
+   * - logic cells, lane, parser, top
+     - 40,000, 36,000 and 32,000 at most
+     - 18,022, 12,150 and 15,120 at synthesis; 20,073, 12,734 and 23,209
+       as placed
+     - sign-off, ``make cell-counts``
+   * - mutants caught by the lane's own bench alone, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 19 of 20
+     - sign-off of ``ba_lane``
+   * - partition pin shapes
+     - inside the outline, each joined by the top
+     - lane 713 and parser 673 inside, every full-height strap reached,
+       every signal pin on a net
+     - ``make abstract-pins``, ``make partition-pins``
+
+The power figures are those of section Power.
+
+Building and checking
+---------------------
+
+The tools that each step needs, with their versions, are listed in
+``tools/`` (Tools). The ``build/`` folder may be a link to a folder
+elsewhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make synth``
+     - synthesises every level
+   * - ``make layout``
+     - takes every level through global placement, with scan
+   * - ``make check-floorplan``
+     - holds the placed lane to its floorplan and scan targets
+   * - ``make gds-LEVEL``
+     - takes a level through its clock tree, routing and the ECO stage on
+       the routed database to GDS. The top's GDS merges the partitions'.
+   * - ``make abstract-LEVEL``
+     - writes a partition's LEF and its Liberty views, one corner a session
+   * - ``make groute-LEVEL``
+     - global-routes a partition's tree-stage database, and fails when it
+       needs more than the real tracks away from the macros' pin edges
+   * - ``make handoff``
+     - gathers the hand-off views (see Hand-off views)
+   * - ``make bench``
+     - builds the top-level testbench and runs every bench run of
+       ``design.json`` on ``rtl/``. ``tests/run_bench.sh -r DIR`` runs
+       them on a modified copy.
+   * - ``make tap-report``
+     - reports the top's taps and neighbour hold slacks at SS and FF
+   * - ``make flat-timing``
+     - times the routed levels flat and writes each level's clock arrival
+       after the pin
+   * - ``make targets``
+     - runs our own target checks
+   * - ``make port-arrival-LEVEL``
+     - reports a partition's register and port-register arrivals
+   * - ``make signoff``
+     - rebuilds every level to GDS and runs sign-off on each, then our own
+       checks and reports, and prints what passed and what is pending
+   * - ``make ci``
+     - the checks of every landing, which ``.ci/run`` calls
+
+The routing stage is judged by its detailed route, which must end with no
+violation (run record Lane routability).
+
+Our own checks in ``make signoff`` are the target checks, the floorplan
+check of every placed level with the top's aspect ratio, the scan shift
+simulation of every level's routed netlist, flat timing, the tap report,
+and ``make abstract-pins`` and ``make partition-pins``, which hold every
+partition pin shape inside its outline and joined by the top. Its reports
+are the port arrivals, ``make cell-counts``, ``make ingress-gates`` and
+``make spef-compare``.
+
+``make ci`` runs these steps, each with a result line and a log in
+``build/ci/``, and closes with a count of passed and failed steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Steps
+   * - tests, synthesis and layout, in this order
+     - the reference model's tests, our own lane tests, synthesis, layout
+       through global placement, the floorplan check of the placed lane, the
+       constraint check, equivalence of the placed lane with the RTL, the
+       scan shift and reset simulations of the placed netlists, and
+       ``signoff run --early`` on every level's placed layout
+   * - sign-off of the function, one stream a level
+     - ``signoff run --only lock,design,bench,coverage,mutants``, which reads
+       only the sources
+   * - ECO of release 1.2
+     - ``make eco-source``, then the model's tests and the function run of
+       ``signoff/camden_ba_eco.toml`` on the patched copy
+
+The streams run side by side, and ``tests/ci.sh`` pins the threads of every
+tool and the cores of every sign-off run so that together they stay within
+the CI machine's 15 cores.
+
+CI runs the floorplan check on the placed lane only, because the top's check
+needs the routed partitions. ``make signoff`` runs it on every level. At
+release 1.1, CI ran its 15 steps one after another. On a fresh clone of the
+release with an empty ``HOME`` they passed in 34 minutes.
+
+``OUTLINE`` selects the floorplan's choices (``flow/outline/``). The default,
+``aspect50``, is release 1.1's 5:1 strip of 581.85 x 115.56 um, and
+``aspect55`` is release 1.0.1's strip of 616.3 x 111.24 um (tag
+``v1.0.1``). The older strip builds beside the default with
+``make OUTLINE=aspect55 BUILD=build/aspect55`` and a target. Its sign-off
+records are those of release 1.0.1, so ``make signoff`` on it fails
+sign-off's record check against release 1.1's figures, and our floorplan
+check fails its top on the aspect ratio (5.540).
+
+Layout picture
+--------------
+
+The README's picture (``doc/images/camden_ba_gds.png``) is drawn from the
+assembled GDS of the release build (``build/camden_ba/6_final.gds``) by
+``make doc/images/camden_ba_gds.png``. It shows the partitions' outlines
+(lanes blue, parser orange), the lanes' 40 macros at their LEF size, the
+top's own cells in the channels (grey), the top's own wires on M6 (green) and
+M7 (purple), and the M8 and M9 straps as grey outlines. The partitions' own
+metal is not drawn. The H-tree's M6 and M7 wires are drawn in red at 0.6 um.
+They and the partitions' names and orientations are taken from the top's
+DEF. No green wire crosses ``u_lane3``, because the top runs no wires over
+the east end lane (run record Layout picture of the assembled top).
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``doc/``
+     - the plan (specification, pipelines, derived sizes, floorplan,
+       clocking), the interface specification (ports, formats, registers,
+       resets), the design review table and these notes
+   * - ``rtl/``
+     - the SystemVerilog RTL, one module per file
+   * - ``models/``
+     - our simulation models of the two memory macros and the clock-gate
+       cell
+   * - ``model/``
+     - the Python reference model and its cycle estimate
+   * - ``tests/``
+     - the vectors that the model generates (``tests/cases/``), our own lane
+       and latency tests (``tests/lane/``), the scan and reset simulations
+       and the CI script
+   * - ``tb/``
+     - the self-checking top-level testbench
+   * - ``sdc/``
+     - constraints by mode (``func``, ``shift``) for each level
+   * - ``flow/``
+     - the layout stages (floorplan, power grid, scan swap, macro and pin
+       placement, placement, scan stitching, clock trees with the top's
+       H-tree, routing, the ECO stage, final views and GDS), the tap report,
+       the floorplan check and the hand-off
+   * - ``checks/``
+     - our own checks of the targets that sign-off does not measure
+       (utilisation, channels, SLVT, hold buffers), flat timing, the
+       partition pin checks, and the reports of cell counts, ingress gate
+       slack and SPEF capacitance
+   * - ``tools/``
+     - everything that names the team's synthesis, layout, simulation and
+       equivalence tools: the make include, the synthesis script, the
+       equivalence job, and a README with their versions and the tool of
+       each step
+   * - ``signoff/``
+     - the sign-off configuration of each level with its limits, and
+       ``signoff/pending``
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something
+
+Run records
+-----------
+
+These records in ``runs/`` explain the figures of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Contents
+   * - Release 1.1
+     - the release runs on fresh clones, with their verdicts and figures
+   * - Outline at 5:1
+     - every run that decided the 5:1 strip, the lane's floorplan and the
+       centre column, with a table of release 1.0.1 against the 5:1 build
+   * - RTL freeze
+     - the frozen RTL (commit 5651fe6)
+   * - Top clock tree and first route of the top
+     - the top's ``core_clk`` H-tree (``flow/camden_ba/htree.tcl``)
+   * - Top routing beside the grid, IR drop and slew
+     - the top's grid and its ECO stage
+   * - Testbench, mutants and coverage
+     - the benches, the surviving mutants and ``lane_reset_tb``
+   * - Lane routability
+     - the global route check and why the detailed route judges routing
+   * - Layout picture of the assembled top
+     - the README's picture
+
 Open items and limitations
 --------------------------
 
@@ -891,17 +1134,18 @@ On the release build each level gives SIGNOFF PASS with its outline goal
 (lane 29 checks passed, parser 28, top 30,
 ``build/signoff_LEVEL/report.json``). Flat timing, the floorplan check, the tap
 report, the scan shift simulation, the latency check and our own target
-checks pass, and ``signoff/pending`` is empty. These items are recorded as
-in the README:
+checks pass, and ``signoff/pending`` is empty. These items are recorded,
+and the README lists them in short:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - At a release the lane's own bench misses one control mutant, the lane
-       reset synchroniser's first stage stuck at 1, whose early release is
-       invisible at the block's ports. ``lane_reset_tb`` catches it.
+   * - The lane's extra bench does not count at a release, and the lane's
+       own bench misses one control mutant, the lane reset synchroniser's
+       first stage stuck at 1, whose early release is invisible at the
+       block's ports. ``lane_reset_tb`` catches it.
      - lane's own bench 19 of 20 control mutants (bar 14)
    * - Two mutants survive in the parser's and the top's draws, because the
        specification makes their effect invisible at the ports.
@@ -915,13 +1159,21 @@ in the README:
      - top 142 of 708, lane 36 of 144, parser 36 of 56
    * - The block's logic cells as placed are near the first estimate of
        114,000, with the parser under its share and the top over its own
-       (``make cell-counts``).
+       (``make cell-counts``). The estimates are 20,000 a lane, 18,000 for
+       the parser and 16,000 for the top (Camden-BA plan, section
+       Throughput).
      - 4 x 20,073 + 12,734 + 23,209 = 116,235 as placed, 136,511 as
        routed
    * - The worst ingress beat to bank write latency is exactly the limit.
      - 11 cycles, limit 11 (``make latency``)
-   * - The strip is longer than the architecture's first 560 um.
+   * - The strip is longer than the architecture's first 560 um, because
+       the lanes hold their queues at depth 8 at the utilisation target,
+       and 5:1 at that length takes a height of 115.56 um.
      - 581.85 um, lanes 114.858 um wide
+   * - The 5:1 lane's skew within is larger than the 5.5:1 lane's, and the
+       top's worst neighbour hold at the taps is small.
+     - lane skew 31.8 ps at SS against 20.9 ps, neighbour hold +2.9 ps
+       at FF
 
 The documents also record these limitations:
 
