@@ -1,25 +1,42 @@
 #!/bin/bash
-# Every check of a landing, in order; prints one result line per step and a closing count
+# Every check of a landing; prints one result line per step and a closing count
 set -u
 
 cd "$(dirname "$0")/.."
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
+results=$log_dir/results.txt
+: > "$results"
+
+# Thread counts
+# The streams below share the CI machine's 15 cores: 4 for the tests and the
+# synthesis and layout chain, and 11 for the function runs of sign-off. A
+# function run builds its benches one at a time when it has fewer than 5
+# cores, and each build waits about 5 minutes on one compiler process, so
+# the runs of the top, whose mutant proofs take the most cores, get the most.
+export SYNTH_THREADS=4 PNR_THREADS=4 EQ_THREADS=4
+export JOBS=4
+chain_cores=4
+top_function_cores=4
+eco_function_cores=3
+lane_function_cores=2
+parser_function_cores=2
 
 step() {
     local name=$1
     shift
     local started=$SECONDS
+    local verdict report
     if "$@" > "$log_dir/$name.log" 2>&1; then
-        echo "PASS  $name ($((SECONDS - started)) s)"
-        passed=$((passed + 1))
+        verdict=PASS
+        report="PASS  $name ($((SECONDS - started)) s)"
     else
-        echo "FAIL  $name ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
-        tail -n 15 "$log_dir/$name.log" | sed 's/^/      /'
-        failed=$((failed + 1))
+        verdict=FAIL
+        report="FAIL  $name ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+        report+=$'\n'$(tail -n 15 "$log_dir/$name.log" | sed 's/^/      /')
     fi
+    echo "$verdict $name $started $SECONDS" >> "$results"
+    printf '%s\n' "$report"
 }
 
 # A sign-off run passes here only on a PARTIAL or PASS verdict
@@ -32,29 +49,51 @@ signoff_step() {
     [ $status -eq 0 ] && tail -n 1 "$log" | grep -qE '^SIGNOFF (PASS|PARTIAL)'
 }
 
-# Model and own tests
-step model python3 -m pytest -q tests/test_model.py
-step own_tests bash tests/run_tests.sh
+# Sign-off of the function of one configuration, with its coverage figures
+function_step() {
+    local name=$1
+    local cores=$2
+    step "signoff_function_$name" signoff_step "$log_dir/signoff_function_$name.out" \
+        "signoff/$name.toml" --only "${CI_SIGNOFF_FUNCTION:-lock,design,bench}" -v -j "$cores" \
+        --out "build/ci_function_$name"
+    grep -E '^ +(pass|fail) (lines|branches|toggles):' "$log_dir/signoff_function_$name.out" 2>/dev/null |
+        sed "s/^ */      $name /"
+}
 
-# Sign-off of the function at every level, with the coverage figures shown
-for level in ba_lane ba_parser camden_ba; do
-    step "signoff_function_$level" signoff_step "$log_dir/signoff_function_$level.out" \
-        "signoff/$level.toml" --only "${CI_SIGNOFF_FUNCTION:-lock,design,bench}" -v --out "build/ci_function_$level"
-    grep -E '^ +(pass|fail) (lines|branches|toggles):' "$log_dir/signoff_function_$level.out" 2>/dev/null | sed "s/^ */      $level /"
-done
+# Model and own tests, then synthesis, layout through global placement, and
+# its checks
+tests_and_chain() {
+    step model python3 -m pytest -q tests/test_model.py
+    step own_tests bash tests/run_tests.sh
+    step synthesis make synth
+    step layout make layout
+    step floorplan_check make check-floorplan CHECK_LEVEL=ba_lane
+    step constraints make sdc-check
+    step equivalence_placed_lane make equiv LEVEL=ba_lane NETLIST=build/ba_lane/3_place.v
+    step scan_shift make scan-shift-all
+    step reset_from_unknown make xreset XRESET_NETLIST=3_place
+    for level in ba_lane ba_parser camden_ba; do
+        step "signoff_early_$level" signoff_step "$log_dir/signoff_early_$level.out" \
+            "signoff/$level.toml" --early "build/$level/3_place.def" -j "$chain_cores" --out "build/ci_early_$level"
+    done
+}
 
-# Synthesis, layout through global placement, and its checks
-step synthesis make synth
-step layout make layout
-step floorplan_check make check-floorplan CHECK_LEVEL=ba_lane
-step constraints make sdc-check
-step equivalence_placed_lane make equiv LEVEL=ba_lane NETLIST=build/ba_lane/3_place.v
-step scan_shift make scan-shift-all
-step reset_from_unknown make xreset XRESET_NETLIST=3_place
-for level in ba_lane ba_parser camden_ba; do
-    step "signoff_early_$level" signoff_step "$log_dir/signoff_early_$level.out" \
-        "signoff/$level.toml" --early "build/$level/3_place.def" --out "build/ci_early_$level"
-done
+# The ECO's patched copy, its model tests and its function run
+eco() {
+    step eco_source make eco-source
+    step eco_model python3 -m pytest -q build/eco/src/tests/test_model.py
+    function_step camden_ba_eco "$eco_function_cores"
+}
 
+# The function runs read only the sources
+tests_and_chain &
+eco &
+function_step camden_ba "$top_function_cores" &
+function_step ba_lane "$lane_function_cores" &
+function_step ba_parser "$parser_function_cores" &
+wait
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
