@@ -242,33 +242,41 @@ flat-timing:
 
 # Every level from the netlist to GDS, its whole sign-off run, then our own
 # checks, with a table of what passed and what is pending. A failed step does
-# not stop the rest. The build and check lines recurse under make -n, and the
-# sign-off runs stand on lines of their own, which make -n only prints.
+# not stop the rest.
 SIGNOFF_BUILD_ba_lane   := gds-ba_lane
 SIGNOFF_BUILD_ba_parser := gds-ba_parser
 SIGNOFF_BUILD_camden_ba := $(foreach part,$(MODEL_PARTITIONS),abstract-$(part)) gds-camden_ba
 SIGNOFF_STATUS := $(BUILD)/checks_signoff/status.txt
-SIGNOFF_CHECKS := $(TARGET_CHECKS) check-floorplan-levels abstract-pins partition-pins scan-shift-final flat-timing tap-report
-# Only the status lines go to the status file; the builds' and checks' own
+SIGNOFF_CHECKS = $(TARGET_CHECKS) check-floorplan-levels abstract-pins partition-pins scan-shift-final flat-timing tap-report \
+    $(ECO_CHECKS) eco-equiv-fault
+# The ECO of release 1.2 on the routed top (flow/eco.mk)
+SIGNOFF_BUILD_camden_ba_eco := eco-gds
+# Only the status lines go to the status file. The builds' and checks' own
 # output stays on the console.
-signoff_build = if $(MAKE) --no-print-directory $(SIGNOFF_BUILD_$(1)); then echo "build $(1) pass" >> $(SIGNOFF_STATUS); \
+# The sub-makes are called through signoff_make and no line carries a +,
+# because make runs a line that names its own MAKE variable even under -n.
+# That way make -n signoff prints the recipe and writes nothing.
+signoff_make = $(MAKE) --no-print-directory
+signoff_build = if $(signoff_make) $(SIGNOFF_BUILD_$(1)); then echo "build $(1) pass" >> $(SIGNOFF_STATUS); \
     else echo "build $(1) fail" >> $(SIGNOFF_STATUS); fi
 signoff_run = if grep -qx "build $(1) pass" $(SIGNOFF_STATUS); then \
     signoff run signoff/$(1).toml --out $(BUILD)/signoff_$(1); echo "signoff $(1) $$?" >> $(SIGNOFF_STATUS); fi
 signoff:
-	+@mkdir -p $(dir $(SIGNOFF_STATUS)) && : > $(SIGNOFF_STATUS)
-	+@$(call signoff_build,ba_lane)
+	@mkdir -p $(dir $(SIGNOFF_STATUS)) && : > $(SIGNOFF_STATUS)
+	@$(call signoff_build,ba_lane)
 	@$(call signoff_run,ba_lane)
-	+@$(call signoff_build,ba_parser)
+	@$(call signoff_build,ba_parser)
 	@$(call signoff_run,ba_parser)
-	+@$(call signoff_build,camden_ba)
+	@$(call signoff_build,camden_ba)
 	@$(call signoff_run,camden_ba)
-	+@for check in $(SIGNOFF_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then echo "check $$check pass" >> $(SIGNOFF_STATUS); \
+	@$(call signoff_build,camden_ba_eco)
+	@$(call signoff_run,camden_ba_eco)
+	@for check in $(SIGNOFF_CHECKS); do \
+	    if $(signoff_make) $$check; then echo "check $$check pass" >> $(SIGNOFF_STATUS); \
 	    else echo "check $$check fail" >> $(SIGNOFF_STATUS); fi; \
 	done
-	+@for report in $(addprefix port-arrival-,$(MODEL_PARTITIONS)) cell-counts ingress-gates spef-compare; do \
-	    if $(MAKE) --no-print-directory $$report; then echo "report $$report pass" >> $(SIGNOFF_STATUS); \
+	@for report in $(addprefix port-arrival-,$(MODEL_PARTITIONS)) cell-counts ingress-gates spef-compare; do \
+	    if $(signoff_make) $$report; then echo "report $$report pass" >> $(SIGNOFF_STATUS); \
 	    else echo "report $$report fail" >> $(SIGNOFF_STATUS); fi; \
 	done
 	@python3 checks/signoff_table.py $(SIGNOFF_STATUS) signoff/pending $(BUILD)
@@ -287,3 +295,4 @@ $(foreach level,$(LEVELS),$(eval $(call input_record,$(BUILD)/$(level)/synth.inp
 $(foreach part,$(MODEL_PARTITIONS),$(eval $(call input_record,$(BUILD)/$(part)/model.inputs, \
     $(BUILD)/$(part)/synth.v sdc/$(part).func.sdc sdc/partition_model.tcl, $(STA_CMD))))
 include tests/tests.mk
+include flow/eco.mk

@@ -1656,3 +1656,111 @@ both clocks keeps it valid in the shift mode too. Every pipeline register of
 the domain in reset sees at least two clock edges with its reset asserted,
 because the synchroniser's output stays low for two edges after the pin
 rises.
+
+The ECO of release 1.2
+----------------------
+
+Release 1.2 adds ``OVERFLOW_FIRST`` (see the interface specification, First
+overflow) as a functional ECO on the routed top of release 1.1. The register
+lives in a new module, ``ba_overflow_first``, inside ``ba_core_regs``. It
+takes the 64 registered drop pulses that already feed ``OVERFLOW_LO`` and
+``OVERFLOW_HI``, the bridge's perform, write, address and bit 31 of the write
+data, and ORs its word into the block's read data in front of the bridge's
+response register. The old read multiplexer gives 0 at 0x038, so no gate of
+the register block changes its function. The AHB slave's address decode also
+changes, because 0x038 must now go to the core side: the fan-in cones of the
+slave's registers that read the address are rebuilt, and their old cells are
+deleted.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/``, the model and every script that builds release 1.1 stay as
+released, so ``make`` still builds release 1.1's databases, and ``rtl/`` is
+held equal to release 1.1 by sign-off's lock. The RTL, testbench and model
+changes are one patch, ``eco/overflow_first.patch``, which ``make
+eco-source`` applies to a copy in ``build/eco/src``. The partitions are not
+touched: their databases, GDS, LEF and Liberty are release 1.1's.
+
+Release 1.1 has no spare cells, so the ECO is not metal-only. It places new
+cells in the top's rows, where fill now stands, and routes them on M2 to M7
+as the top's signals are. M8 and M9 carry only the top's straps and stay as
+they are.
+
+The stage
+~~~~~~~~~
+
+The stage runs on the top's final routed database and keeps every existing
+cell where it is:
+
+#. The patched top is synthesised as the top is. Its netlist is the
+   reference for the ECO's equivalence check and sign-off. The new module is
+   also synthesised alone, and that netlist is the logic that goes in.
+#. Each input of the new module is found in the database by query. The drops
+   and the bridge's fields are registers found by name. These have a QN
+   output only, so an input arrives inverted: where the new logic's own
+   inverter takes it, that inverter is left out, and otherwise an inverter
+   is added. The core reset is taken after the reset synchroniser's test-mode
+   multiplexer, which the script finds by walking from the synchroniser and
+   checks against ``test_mode``. The clock is the leaf that clocks the
+   register block's nearest clock gate, and the scan enable is that of its
+   nearest scan flop.
+#. The changed cones of the AHB slave (25 register and clock gate pins, 48
+   cells) are taken from the patched top's netlist by ``flow/eco/cones.py``.
+   The cones start at registers and ports found by name, the register pins
+   move to the new cones, and every old cell that then drives nothing is
+   deleted, back through its inputs.
+#. The new flops become scan flops and go into the core clock chain of the
+   top's register nearest the site, right after it, and the chain order file
+   takes them.
+#. The read path (address decode and the OR into seven of the 32 read-data
+   bits) goes beside the response registers in the west strip, and the rest
+   beside the drop registers in the channel between lanes 0 and 1. The
+   synthesised netlist's 25 feedthrough buffers of the other read bits are
+   left out. The slave's cones go beside the slave's registers. The nets on
+   new cells are repaired for slew and capacitance with every other net and
+   cell held, and the repair's buffers get room where it puts them. Fill in a window around each site is taken out, the new cells
+   are placed legally with every other cell locked, and fill that no new
+   cell covers is put back under its own name.
+#. Every net on a new cell loses its wires and is routed again
+   incrementally, then detailed routing, fill of the gaps, extraction and
+   timing. The top's GDS is merged with the partitions' GDS as for the top.
+#. The stage's netlist is proved equal to the patched RTL. A copy with two
+   inputs of one new gate swapped must fail that proof (``make
+   eco-equiv-fault``).
+
+Goals
+~~~~~
+
+The goals come from the synthesised netlists alone, the new module's and the
+cones' in the patched top and in release 1.1. None is taken from an ECO
+database. They were written after the first development builds of the ECO
+database, which added the slave's cones and the slew repair to the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - every existing cell is locked
+   * - ``cells_added``
+     - 734
+     - the new module's 204 cells less 25 feedthrough buffers is 179. Of its
+       87 input bits, 77 come from registers with a QN output only, so up to
+       77 inverters can be added (256). The slave's rebuilt cones have 48
+       cells. The slew repair adds at most one buffer to each net on a new
+       cell (430, below).
+   * - ``cells_removed``
+     - 96
+     - the slave's old cones had 48 cells in release 1.1's synthesised
+       netlist, and the layout can have put one buffer on each. Fill is not
+       counted.
+   * - ``nets_rerouted``
+     - 860
+     - every net on a new cell: 172 nets inside the new module, its 87 input
+       nets, 7 read-data outputs and up to 77 inverter outputs (343), the
+       slave's cones with 48 outputs and 39 start nets (87), and one more net
+       for each repair buffer (430)

@@ -1,0 +1,518 @@
+OVERFLOW_FIRST (release 1.2) against release 1.1's rtl/, tb/, model/, design.json and tests/test_model.py; apply with patch -p1
+
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -15,6 +15,7 @@
+     "rtl/ba_lane_feature_table.sv",
+     "rtl/ba_lane_input.sv",
+     "rtl/ba_lane_lengths_fifo.sv",
++    "rtl/ba_overflow_first.sv",
+     "rtl/ba_parser.sv",
+     "rtl/ba_parser_framing.sv",
+     "rtl/ba_parser_offsets.sv",
+@@ -91,7 +92,8 @@
+       "+test=stall_idle",
+       "+test=core_reset +seed=3",
+       "+test=fabric_reset +seed=4",
+-      "+test=reset_min +seed=5"
++      "+test=reset_min +seed=5",
++      "+test=overflow_first"
+     ]
+   },
+   "flow": {
+diff -ruN a/model/camden_model.py b/model/camden_model.py
+--- a/model/camden_model.py
++++ b/model/camden_model.py
+@@ -240,6 +240,7 @@
+         self.memory = [[{}, {}] for _ in range(LANES)]
+         self.subbatches = []
+         self.bank_trace = []
++        self.drop_trace = []
+         self._start_subbatch(0)
+ 
+     def _start_subbatch(self, index):
+@@ -264,6 +265,7 @@
+             self.record_lengths[32:] = tag.lengths
+ 
+         buffer = self.subbatch % 2
++        drops = 0
+         for slot, feature, k, value in tag.slots:
+             lane = feature % LANES
+             local = feature // LANES
+@@ -271,11 +273,13 @@
+             address = config.base + self.counts[feature] + k
+             if address >= min(config.limit, BUFFER_ENTRIES):
+                 self.overflow |= 1 << feature
++                drops |= 1 << feature
+                 continue
+             location = physical(address, local)
+             self.memory[lane][buffer][location] = (value, self.subbatch)
+             banks[lane].append(location[1])
+         self.bank_trace.append(banks)
++        self.drop_trace.append(drops)
+ 
+         if tag.end:
+             if tag.error:
+@@ -338,6 +342,7 @@
+     tags: list
+     bank_trace: list
+     ingress_count: int
++    drop_trace: list = field(default_factory=list)
+ 
+     def overflow_status(self):
+         status = 0
+@@ -345,6 +350,16 @@
+             status |= subbatch.overflow
+         return status
+ 
++    def overflow_first(self):
++        """OVERFLOW_FIRST after the run, from a cleared register: the lowest
++        feature dropped by the first tag beat that drops. Drops of one beat in
++        different lanes are taken as one cycle, which holds while no lane is
++        behind in its scatter stage."""
++        for drops in self.drop_trace:
++            if drops:
++                return 1 << 31 | ((drops & -drops).bit_length() - 1)
++        return 0
++
+     def framing_status(self):
+         return any(subbatch.framing for subbatch in self.subbatches)
+ 
+@@ -363,7 +378,7 @@
+     tags = parse(beats)
+     for tag in tags:
+         assembler.take(tag)
+-    return Result(assembler.subbatches, tags, assembler.bank_trace, len(beats))
++    return Result(assembler.subbatches, tags, assembler.bank_trace, len(beats), assembler.drop_trace)
+ 
+ 
+ def effective_subbatch(filling):
+diff -ruN a/rtl/ba_ahb_slave.sv b/rtl/ba_ahb_slave.sv
+--- a/rtl/ba_ahb_slave.sv
++++ b/rtl/ba_ahb_slave.sv
+@@ -52,6 +52,7 @@
+                        (word == 10'h00A) ||
+                        (word == 10'h00C) ||
+                        (word == 10'h00D) ||
++                       (word == 10'h00E) ||
+                        (word[9:6] == 4'd1);
+ 
+     // Fabric-side read value
+diff -ruN a/rtl/ba_core_regs.sv b/rtl/ba_core_regs.sv
+--- a/rtl/ba_core_regs.sv
++++ b/rtl/ba_core_regs.sv
+@@ -154,24 +154,40 @@
+     end
+ 
+     // Read multiplexer
++    logic [31:0] register_read;
++
+     always_comb begin
+-        read_data = 32'd0;
++        register_read = 32'd0;
+         if (feature_hit) begin
+-            read_data[10:2]  = feature_base[feature_index];
+-            read_data[26:16] = feature_limit[feature_index];
+-            read_data[31]    = feature_weighted[feature_index];
++            register_read[10:2]  = feature_base[feature_index];
++            register_read[26:16] = feature_limit[feature_index];
++            register_read[31]    = feature_weighted[feature_index];
+         end else begin
+             case (word_address)
+-                IRQ_STATUS_WORD:  read_data[2:0]  = irq_status;
+-                IRQ_ENABLE_WORD:  read_data[2:0]  = irq_enable;
+-                BATCH_COUNT_WORD: read_data[15:0] = batch_count;
+-                OVERFLOW_LO_WORD: read_data       = overflow[31:0];
+-                OVERFLOW_HI_WORD: read_data       = overflow[63:32];
+-                default:          read_data       = 32'd0;
++                IRQ_STATUS_WORD:  register_read[2:0]  = irq_status;
++                IRQ_ENABLE_WORD:  register_read[2:0]  = irq_enable;
++                BATCH_COUNT_WORD: register_read[15:0] = batch_count;
++                OVERFLOW_LO_WORD: register_read       = overflow[31:0];
++                OVERFLOW_HI_WORD: register_read       = overflow[63:32];
++                default:          register_read       = 32'd0;
+             endcase
+         end
+     end
+ 
++    // First overflow, added by the ECO of release 1.2
++    ba_overflow_first u_overflow_first (
++        .clk          (clk),
++        .rst_n        (rst_n),
++        .test_enable  (test_enable),
++        .drops        (overflow_seen),
++        .perform      (perform),
++        .write        (write),
++        .word_address (word_address),
++        .write_data   (write_data),
++        .read_in      (register_read),
++        .read_out     (read_data)
++    );
++
+     // Configuration pipeline, stage 1
+     logic        stage_valid;
+     logic [5:0]  stage_feature;
+diff -ruN a/rtl/ba_overflow_first.sv b/rtl/ba_overflow_first.sv
+--- a/rtl/ba_overflow_first.sv
++++ b/rtl/ba_overflow_first.sv
+@@ -0,0 +1,69 @@
++// OVERFLOW_FIRST: the first feature to drop an entry since the register was
++// last cleared. While valid is clear, or in the cycle of a clearing write, a
++// cycle with drops loads the lowest dropping feature. A clear with no drop
++// empties the register. Its word is ORed into the block's read data, which
++// is zero at this address otherwise.
++
++module ba_overflow_first (
++    input  logic        clk,
++    input  logic        rst_n,
++    input  logic        test_enable,
++
++    input  logic [63:0] drops,
++
++    input  logic        perform,
++    input  logic        write,
++    input  logic [9:0]  word_address,
++    input  logic [31:0] write_data,
++    input  logic [31:0] read_in,
++    output logic [31:0] read_out
++);
++
++    localparam logic [9:0] OVERFLOW_FIRST_WORD = 10'h00E;
++
++    logic       valid;
++    logic [5:0] feature;
++    logic       hit;
++    logic       clear;
++    logic       any_drop;
++    logic       load;
++    logic [5:0] lowest;
++
++    assign hit      = word_address == OVERFLOW_FIRST_WORD;
++    assign clear    = perform && write && hit && write_data[31];
++    assign any_drop = |drops;
++    assign load     = any_drop && (!valid || clear);
++
++    always_comb begin
++        lowest = 6'd0;
++        for (int f = 63; f >= 0; f--) begin
++            if (drops[f]) begin
++                lowest = 6'(f);
++            end
++        end
++    end
++
++    // The gate opens only to load, to clear or in reset, so a clear without
++    // a drop takes the empty value: no drop gives lowest = 0.
++    logic first_clk;
++
++    ba_clock_gate u_gate (
++        .clk         (clk),
++        .enable      (!rst_n || load || clear),
++        .test_enable (test_enable),
++        .gated_clk   (first_clk)
++    );
++
++    always_ff @(posedge first_clk) begin
++        if (!rst_n) begin
++            valid   <= 1'b0;
++            feature <= 6'd0;
++        end else begin
++            valid   <= any_drop;
++            feature <= lowest;
++        end
++    end
++
++    assign read_out = read_in | (hit ? {valid, 25'd0, feature} : 32'd0);
++
++endmodule
+diff -ruN a/tb/camden_ba_tb.sv b/tb/camden_ba_tb.sv
+--- a/tb/camden_ba_tb.sv
++++ b/tb/camden_ba_tb.sv
+@@ -203,6 +203,7 @@
+             "core_reset":   test_core_reset();
+             "fabric_reset": test_fabric_reset();
+             "reset_min":    test_reset_min();
++            "overflow_first": test_overflow_first();
+             default:        fail($sformatf("unknown test %s", test_name));
+         endcase
+ 
+diff -ruN a/tb/camden_ba_tb_ahb.svh b/tb/camden_ba_tb_ahb.svh
+--- a/tb/camden_ba_tb_ahb.svh
++++ b/tb/camden_ba_tb_ahb.svh
+@@ -7,6 +7,7 @@
+ localparam logic [11:0] ADDR_BATCH_COUNT = 12'h028;
+ localparam logic [11:0] ADDR_OVERFLOW_LO = 12'h030;
+ localparam logic [11:0] ADDR_OVERFLOW_HI = 12'h034;
++localparam logic [11:0] ADDR_OVERFLOW_FIRST = 12'h038;
+ localparam logic [11:0] ADDR_FEATURE     = 12'h100;
+ localparam logic [31:0] ID_VALUE         = 32'h0BA7_0001;
+ 
+@@ -71,7 +72,7 @@
+ end
+ 
+ function automatic bit is_core_address(input logic [11:0] addr);
+-    return (addr >= 12'h020 && addr <= 12'h037) || (addr >= 12'h100 && addr <= 12'h1FF);
++    return (addr >= 12'h020 && addr <= 12'h03B) || (addr >= 12'h100 && addr <= 12'h1FF);
+ endfunction
+ 
+ // Fabric reset behaviour of the slave and irq
+@@ -226,7 +227,7 @@
+         mask = 32'h0000_0007;
+         return 1'b1;
+     end
+-    if (addr == ADDR_BRIDGE || (addr >= 12'h020 && addr <= 12'h034 && addr != 12'h02C)) begin
++    if (addr == ADDR_BRIDGE || (addr >= 12'h020 && addr <= 12'h038 && addr != 12'h02C)) begin
+         return 1'b0;
+     end
+     return 1'b1;
+diff -ruN a/tb/camden_ba_tb_tests.svh b/tb/camden_ba_tb_tests.svh
+--- a/tb/camden_ba_tb_tests.svh
++++ b/tb/camden_ba_tb_tests.svh
+@@ -1032,3 +1032,218 @@
+     end
+     check_status("reset_min");
+ endtask
++
++// overflow_first: the first feature to drop an entry, its clear and both resets
++
++// One sub-batch whose first record gives each feature in features length
++// entries, packed into as few beats as the record format allows
++function automatic void drop_subbatch(input logic [63:0] features, input int length);
++    logic [7:0] lengths [64];
++    /*verilator unroll_disable*/
++    for (int f = 0; f < 64; f++) begin
++        lengths[f] = features[f] ? 8'(length) : 8'd0;
++    end
++    generator.record(lengths, -1, 0);
++    generator.empty_records(31);
++endfunction
++
++// Every entry of the feature is dropped
++task automatic drop_all(input int feature);
++    feature_write(feature, feature_value(64 * (feature / 4), 64 * (feature / 4), 1'b0));
++endtask
++
++task automatic check_overflow_first(input string what, input logic [31:0] first, input logic [31:0] low,
++                                    input logic [31:0] high);
++    reg_check_value(ADDR_OVERFLOW_FIRST, first, what);
++    reg_check_value(ADDR_OVERFLOW_LO, low, what);
++    reg_check_value(ADDR_OVERFLOW_HI, high, what);
++endtask
++
++// Feature f drops all four entries of entry beat f of the record, so the
++// register block sees feature f + 1 one cycle after feature f. The stream
++// starts at a fixed phase of fabric_clk against core_clk, and the write to
++// addr starts once twelve entry beats have entered, so two calls perform
++// their writes in the same cycle of the stream.
++task automatic clear_during_stream(input logic [11:0] addr, input logic [31:0] value, input string what);
++    logic [7:0] lengths [64];
++    longint     stream_start;
++    /*verilator unroll_disable*/
++    foreach (lengths[f]) lengths[f] = 8'd4;
++    fabric_phase(1'b0);
++    stream_start = ingress_accepted + 2;
++    generator.record(lengths, -1, 0);
++    generator.empty_records(31);
++    while (ingress_accepted < stream_start + 12) begin
++        @(posedge core_clk);
++    end
++    reg_write(addr, value);
++    if (ingress_accepted - stream_start >= 32) begin
++        fail($sformatf("%s: the write ended after entry beat %0d, past the features of OVERFLOW_LO", what,
++                       ingress_accepted - stream_start));
++    end
++    wait_idle(20000, what);
++endtask
++
++task automatic test_overflow_first();
++    logic [31:0] data;
++    bit          error;
++    bit          aborted;
++    bit          clean;
++    realtime     start_time;
++    longint      stream_start;
++    longint      write_start;
++    longint      write_end;
++    logic [7:0]  lengths [64];
++    int          perform_feature;
++    initial_reset();
++    min_subbatches = 8;
++    light_traffic();
++    egress_ready_pct = 100;
++    reg_check_value(ADDR_OVERFLOW_FIRST, 32'd0, "reset value");
++
++    // one_drop
++    drop_all(45);
++    drop_subbatch(64'd1 << 45, 1);
++    wait_idle(20000, "one_drop");
++    check_overflow_first("one_drop", 32'h8000_002D, 32'd0, 32'h0000_2000);
++
++    // second_drop
++    drop_all(2);
++    drop_subbatch(64'd1 << 2, 1);
++    wait_idle(20000, "second_drop");
++    check_overflow_first("second_drop", 32'h8000_002D, 32'h0000_0004, 32'h0000_2000);
++
++    // write_bit31_clear
++    reg_write(ADDR_OVERFLOW_FIRST, 32'h7FFF_FFFF);
++    check_overflow_first("write_bit31_clear", 32'h8000_002D, 32'h0000_0004, 32'h0000_2000);
++
++    // read_no_clear: hwdata is not read in a read transfer, so a read with
++    // bit 31 of hwdata high must leave the register as it is
++    ahb_access(1'b0, ADDR_OVERFLOW_FIRST, 32'hFFFF_FFFF, 3'd2, 1'b0, data, error, aborted, clean, start_time);
++    if (aborted || error || data !== 32'h8000_002D) begin
++        fail($sformatf("read_no_clear: register %h reads %h, expected %h", ADDR_OVERFLOW_FIRST, data, 32'h8000_002D));
++    end
++    check_overflow_first("read_no_clear", 32'h8000_002D, 32'h0000_0004, 32'h0000_2000);
++
++    // clear_reload
++    clear_status();
++    reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++    reg_check_value(ADDR_OVERFLOW_FIRST, 32'd0, "clear_reload, after the clear");
++    drop_subbatch(64'd1 << 2, 1);
++    wait_idle(20000, "clear_reload");
++    check_overflow_first("clear_reload", 32'h8000_0002, 32'h0000_0004, 32'd0);
++
++    // same_cycle: features 6, 38, 42 and 50 all belong to lane 2 and share
++    // the record's only entry beat
++    clear_status();
++    reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++    reg_check_value(ADDR_OVERFLOW_FIRST, 32'd0, "same_cycle, after the clear");
++    drop_all(6);
++    drop_all(38);
++    drop_all(42);
++    drop_all(50);
++    drop_subbatch((64'd1 << 6) | (64'd1 << 38) | (64'd1 << 42) | (64'd1 << 50), 1);
++    wait_idle(20000, "same_cycle");
++    check_overflow_first("same_cycle", 32'h8000_0006, 32'h0000_0040, 32'h0004_0440);
++
++    // clear_with_drop: the clear is performed while feature 19 drops every
++    // entry of 64 entry beats, which reach the register block one a cycle
++    // about ten cycles after ingress. The write starts once 24 of those beats
++    // have entered and must end before the last one enters, so every cycle in
++    // which the bridge can perform it carries a drop of feature 19, whatever
++    // the phase of fabric_clk.
++    clear_status();
++    drop_all(19);
++    stream_start = ingress_accepted + 2;
++    drop_subbatch(64'd1 << 19, 255);
++    while (ingress_accepted < stream_start + 24) begin
++        @(posedge core_clk);
++    end
++    write_start = ingress_accepted;
++    reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++    write_end = ingress_accepted;
++    if (write_end - stream_start >= 64) begin
++        fail($sformatf("clear_with_drop: the clear ran from entry beat %0d to %0d, outside the drops of feature 19",
++                       write_start - stream_start, write_end - stream_start));
++    end
++    wait_idle(20000, "clear_with_drop");
++    check_overflow_first("clear_with_drop", 32'h8000_0013, 32'h0008_0000, 32'd0);
++
++    // clear_with_drop, timed: the first stream clears OVERFLOW_LO, whose bits
++    // stay set from the feature of the perform cycle on. That feature is then
++    // the one that the clear of the second stream must load, not the next.
++    // An empty sub-batch between them fills the same lane buffers both times.
++    /*verilator unroll_disable*/
++    for (int f = 0; f < 64; f++) begin
++        drop_all(f);
++    end
++    clear_status();
++    clear_during_stream(ADDR_OVERFLOW_LO, 32'hFFFF_FFFF, "clear_with_drop, OVERFLOW_LO stream");
++    reg_read(ADDR_OVERFLOW_LO, data);
++    perform_feature = 0;
++    while (perform_feature < 32 && !data[perform_feature]) begin
++        perform_feature++;
++    end
++    if (perform_feature == 0 || perform_feature == 32 || data !== ~((32'd1 << perform_feature) - 32'd1)) begin
++        fail($sformatf("clear_with_drop: OVERFLOW_LO reads %h after a clear during the stream, which does not mark one perform cycle",
++                       data));
++    end
++    reg_check_value(ADDR_OVERFLOW_FIRST, 32'h8000_0013, "clear_with_drop, after clearing OVERFLOW_LO");
++    clear_status();
++    generator.empty_records(32);
++    wait_idle(20000, "clear_with_drop, empty sub-batch");
++    clear_during_stream(ADDR_OVERFLOW_FIRST, 32'h8000_0000, "clear_with_drop, OVERFLOW_FIRST stream");
++    reg_check_value(ADDR_OVERFLOW_FIRST, 32'h8000_0000 | 32'(perform_feature), "clear_with_drop, timed");
++
++    // core_reset: feature 19 keeps dropping in the records cut off by the
++    // reset, and the traffic after it stays within the reset limits
++    clear_status();
++    /*verilator unroll_disable*/
++    repeat (32) begin
++        generator.random_lengths(lengths);
++        lengths[19] = 8'd4;
++        generator.record(lengths, -1, 0);
++    end
++    wait_core(300);
++    core_off_edge();
++    core_reset_pulse(min_reset_ns, 1'b1);
++    @(posedge fabric_clk);
++    ahb_access(1'b0, ADDR_OVERFLOW_FIRST, '0, 3'd2, 1'b1, data, error, aborted, clean, start_time);
++    if (aborted || (!error && data !== 32'd0)) begin
++        fail($sformatf("core_reset: register %h reads %h in the first cycle after the reset, expected %h or ERROR",
++                       ADDR_OVERFLOW_FIRST, data, 32'd0));
++    end
++    if (error) begin
++        $display("overflow_first: access in the first cycle after the core reset ended with ERROR");
++    end else begin
++        $display("overflow_first: access in the first cycle after the core reset ended OKAY");
++    end
++    wait_bridge_ready();
++    check_overflow_first("core_reset", 32'd0, 32'd0, 32'd0);
++    wait_idle(20000, "core_reset");
++    check_overflow_first("core_reset, after traffic", 32'd0, 32'd0, 32'd0);
++
++    // fabric_reset
++    drop_all(58);
++    drop_subbatch(64'd1 << 58, 1);
++    wait_idle(20000, "fabric_reset, loading");
++    check_overflow_first("fabric_reset, before", 32'h8000_003A, 32'd0, 32'h0400_0000);
++    generator.subbatch();
++    wait_core(200);
++    @(posedge fabric_clk);
++    #(0.4);
++    fabric_reset_pulse(min_reset_ns);
++    ahb_access(1'b0, ADDR_OVERFLOW_FIRST, '0, 3'd2, 1'b1, data, error, aborted, clean, start_time);
++    if (aborted) begin
++        fail("fabric_reset: the first transfer after the reset was cut off by a fabric reset");
++    end else if (error) begin
++        fail($sformatf("fabric_reset: the first transfer to %h after the reset ended with ERROR, expected OKAY and %h",
++                       ADDR_OVERFLOW_FIRST, 32'h8000_003A));
++    end else if (data !== 32'h8000_003A) begin
++        fail($sformatf("fabric_reset: register %h reads %h at the first transfer after the reset, expected %h",
++                       ADDR_OVERFLOW_FIRST, data, 32'h8000_003A));
++    end
++    wait_idle(20000, "fabric_reset");
++    check_overflow_first("fabric_reset", 32'h8000_003A, 32'd0, 32'h0400_0000);
++    check_status("overflow_first");
++endtask
+diff -ruN a/tests/test_model.py b/tests/test_model.py
+--- a/tests/test_model.py
++++ b/tests/test_model.py
+@@ -140,6 +140,24 @@
+     assert subbatch.overflow == 1 << 63
+ 
+ 
++def test_overflow_first_takes_lowest_of_first_dropping_beat():
++    registers = cm.reset_registers()
++    for feature in (2, 6, 38, 50):
++        registers[feature] = cm.register_value(64 * (feature // 4), 64 * (feature // 4))
++    empty = [record({}) for _ in range(32)]
++    assert cm.run(empty, registers).overflow_first() == 0
++
++    # Features 38 and 50 share feature 6's entry beat, and feature 2 drops a beat later
++    records = [record({6: 1, 38: 1, 50: 1})] + [record({2: 1})] + [record({}) for _ in range(30)]
++    result = cm.run(empty + records, registers)
++    assert result.overflow_status() == 1 << 2 | 1 << 6 | 1 << 38 | 1 << 50
++    assert result.overflow_first() == 0x8000_0006
++
++    # A later beat keeps the earlier drop, even of a higher feature
++    records = [record({50: 1}), record({2: 1})] + [record({}) for _ in range(30)]
++    assert cm.run(empty + records, registers).overflow_first() == 0x8000_0032
++
++
+ # R5: every sample's lengths
+ 
+ def test_r5_lengths_of_every_sample():
