@@ -184,8 +184,7 @@ except = ["u_regs.u_overflow_first.*", "u_ahb.eco_*",
     "rebuffer5614", "_24873_", "_17772_", "_17715_", "_24901_", "_23868_",
     "_24870_", "_24872_", "_17771_", "_17709_", "_17713_", "_23867_",
     "_17770_", "_24869_", "_24871_", "_17714_", "_17691_", "_17711_",
-    "_17712_", "input12336", "input12332", "input12331", "_17689_", "_17690_",
-    "_17710_", "input12322", "input12333", "input12319", "input12335", "input12334"]
+    "_17712_", "_17689_", "_17690_", "_17710_"]
 reason = "u_regs.u_overflow_first.* are the new cells of OVERFLOW_FIRST: its seven scan flops and their clock gate join the clock tree on the register block's leaf, with the gates of their load, clear and read logic and the buffers of their slew repair. u_ahb.eco_* are the rebuilt fan-in cones of the AHB slave's registers that read the address, whose decode now also sends 0x038 to the core side; the cells listed by name are the old cells of those cones, deleted because they drove nothing else."
 
 # Goals derived from the new logic's cones (doc/plan.rst, The ECO of release 1.2)

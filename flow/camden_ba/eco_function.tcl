@@ -462,7 +462,12 @@ foreach start $cone_starts {
         if {$bterm eq "NULL"} {
             error "eco: no port $name"
         }
-        dict set cone_net $net [lindex [best_copy [copies [$bterm getNet] 1] $cone_point] 0]
+        # A port keeps its input buffer, so the cone takes a buffered copy
+        set candidates [copies [$bterm getNet] 1]
+        if {[llength $candidates] > 1} {
+            set candidates [lrange $candidates 1 end]
+        }
+        dict set cone_net $net [lindex [best_copy $candidates $cone_point] 0]
     } else {
         if {![dict exists $cell_named $name]} {
             error "eco: cone start $name is not in the start database"
