@@ -597,3 +597,18 @@ seen two cycles after its lane took the entry, in every lane. The findings:
        elsewhere.
      - needs a new case if ``ID`` changes: ``ID`` reads the new value after
        a core reset and after a fabric reset
+
+The specification's section First overflow takes the wording fixes of F2 to
+F8 as given, with ``ID`` left unchanged (F8). F1 is not resolved: the lanes
+are frozen in release 1.2, so the specification states the per-cycle rule,
+and the requested rule that two drops of one ingress beat always count as
+one cycle holds only within a lane. Making it hold across lanes needs the
+change to ``ba_lane`` that F1 describes.
+
+The directed cases of ``+test=overflow_first`` cover one drop, the lowest of
+four drops of one beat in one lane (features 6, 38, 42 and 50), a second
+drop, a write with bit 31 clear, a read with every write-data bit high
+(which must not clear), clear and reload, a clear performed among a run of
+drops and a clear timed against a stream whose feature number marks the
+cycle (F4), a core reset and a fabric reset. The new cases that F1, F3, F5,
+F6 and F7 ask for are not written yet.

@@ -642,7 +642,13 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of every level into ``build/handoff/``
-(``flow/handoff.mk``). It first removes the old folder, builds whatever is
+(``flow/handoff.mk``). From release 1.2 the top in the hand-off is the ECO'd
+top (``build/eco/layout/camden_ba``), which adds ``OVERFLOW_FIRST`` to
+release 1.1's routed top, and the partitions are release 1.1's. The top's
+netlist, SPEF, SDCs and tap reports are written from the ECO'd database, and
+the folder ``camden_ba/eco/`` holds the patch and the ECO stage's script.
+``rtl/`` still holds release 1.1's RTL, so the released function is
+``rtl/`` with ``eco/overflow_first.patch`` applied (``make eco-source``). It first removes the old folder, builds whatever is
 missing, runs the tap report so that a missed limit stops it, and writes
 ``MANIFEST.csv`` with each file's source, the target that wrote it, the
 commit and its SHA-256.
@@ -657,6 +663,9 @@ commit and its SHA-256.
        ``camden_ba.v``, SPEF at SS, TT and FF, SDCs of ``func`` and
        ``shift`` at SS, TT and FF, ``tap_report_SS.txt`` and
        ``tap_report_FF.txt``
+   * - ``camden_ba/eco/``
+     - ``overflow_first.patch`` (RTL, testbench and model change of release
+       1.2) and ``eco_function.tcl`` (the ECO stage)
    * - ``camden_ba/clock/``
      - the tree scripts in their places under ``flow/`` (the top's tree
        stage, ``htree.tcl``, ``taps.tcl``, ``leaf_match.tcl``,

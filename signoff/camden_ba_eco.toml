@@ -176,7 +176,7 @@ reason = "the AHB-Lite slave accepts and ignores the burst and protection signal
 start = "build/camden_ba/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["u_regs.u_overflow_first.*", "u_ahb.eco_*",
+except = ["u_regs.u_overflow_first.*",
     # the AHB slave's old cells that fed only the moved register pins
     "_24909_", "_24921_", "_24903_", "_23869_", "_23870_", "_23871_",
     "_24904_", "_23874_", "_23875_", "_23876_", "_24907_", "_24922_",
@@ -185,7 +185,7 @@ except = ["u_regs.u_overflow_first.*", "u_ahb.eco_*",
     "_24870_", "_24872_", "_17771_", "_17709_", "_17713_", "_23867_",
     "_17770_", "_24869_", "_24871_", "_17714_", "_17691_", "_17711_",
     "_17712_", "_17689_", "_17690_", "_17710_"]
-reason = "u_regs.u_overflow_first.* are the new cells of OVERFLOW_FIRST: its seven scan flops and their clock gate join the clock tree on the register block's leaf, with the gates of their load, clear and read logic and the buffers of their slew repair. u_ahb.eco_* are the rebuilt fan-in cones of the AHB slave's registers that read the address, whose decode now also sends 0x038 to the core side; the cells listed by name are the old cells of those cones, deleted because they drove nothing else."
+reason = "u_regs.u_overflow_first.* are the new cells of OVERFLOW_FIRST: its seven scan flops and their clock gate join the clock tree on the register block's leaf, with the gates of their load, clear and read logic and the buffers of their slew repair. The cells listed by name are the old cells of the AHB slave's fan-in cones that read the address, deleted because they drove nothing else once the cones were rebuilt (u_ahb.eco_*) so that the decode also sends 0x038 to the core side."
 
 # Goals derived from the new logic's cones (doc/plan.rst, The ECO of release 1.2)
 [[goal]]
