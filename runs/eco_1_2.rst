@@ -1,0 +1,145 @@
+ECO of release 1.2: OVERFLOW_FIRST
+==================================
+
+Release 1.2 adds ``OVERFLOW_FIRST`` at 0x038 as a functional ECO on the
+routed top of release 1.1 (the plan, section The ECO of release 1.2). This
+record covers the development build: release 1.1's databases, copied from
+the build of its release run, with the ECO stage and its sign-off run on
+them. The release runs of 1.2 (``make signoff`` from a fresh clone,
+``--release`` on every configuration, ``make handoff`` and CI) have not been
+run, and there is no tag ``v1.2``.
+
+The patch
+---------
+
+``eco/overflow_first.patch`` adds ``ba_overflow_first`` inside
+``ba_core_regs``, ORs its word into the read data, adds 0x038 to the AHB
+slave's core-side decode, adds ``+test=overflow_first`` to the testbench with
+the register in its address map, and adds the register to the model with a
+test of its own. The first patch left out the slave's decode, so 0x038 was
+answered on the fabric side and read 0. The new directed test caught it on
+its first run (``one_drop: register 038 reads 00000000, expected
+8000002d``), and the decode went into the patch. The testbench was written
+from the specification by an engineer who had not written the RTL, and 13 of
+14 hand mutants of the new logic fail it. The one that passes removes the
+clear term from the load condition, which the clock gate already covers, so
+it changes no output.
+
+The stage
+---------
+
+The first builds placed all new logic in one window at the centre of the
+drop registers. That centre falls on lane 0, so the window went to the
+nearest rows, and the read path ran 120 um out to the channel and back: the
+response register's input missed setup by 447 ps. The new module had also
+been synthesised with too short a budget on the drops, which arrive late
+through the register block's long buffered nets, and came out as a ripple
+chain of 16 gates (732 ps over). The read path now has a window of its own
+beside the response registers, the drops have a 500 ps input budget in the
+module's constraints, and the polarity walk no longer takes hold buffers as
+copies of a register's output.
+
+Sign-off then found 41 pins over the slew limit on the new nets and on
+existing nets that took new loads far from their drivers. The stage now
+repairs slew and capacitance on the nets of new cells only, with every other
+net and cell held. The repair also buffered the existing drop nets that feed
+both the new logic and the interrupt status, which costs that path most of
+its margin (below).
+
+Stage log of the build that sign-off ran (commit a332469):
+
+.. code-block:: text
+
+    eco: inputs taken as their complement: 29 inverters of the new logic left out, 68 added
+    eco: changed cones: 48 cells from cones.txt, 15 register pins moved, 40 old cells deleted
+    eco: scan: 7 flops on chain 2 after u_regs.g_feature\[7\].base\[7\]$_SDFF_PP0_
+    eco: repair of the new nets: 42 buffers added
+    eco: router violations: 0
+    eco function SS: setup 2.3 ps (TNS 0.0), hold 30.7 ps (TNS 0.0)
+
+Sign-off's frozen check and goals on that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - ECO
+   * - ``cells_added``
+     - at most 734
+     - 308
+   * - ``cells_removed``
+     - at most 96
+     - 40
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_resized``
+     - (none)
+     - 0
+   * - ``nets_rerouted``
+     - at most 860
+     - 573
+
+Ports, pins, pin order, outline, placement, clock tree (with the seven new
+flops and their clock gate listed) and the M8 and M9 layers show no change.
+
+Checks
+------
+
+The stage's equivalence check proves the ECO'd netlist equal to the patched
+RTL. On a copy with the A1 and B inputs of ``u_regs.u_overflow_first._190_``
+swapped it fails (``Verdict: NOT-EQUIVALENT (exit 1)``, ``make
+eco-equiv-fault``). The scan shift simulation passes on all nine chains of the
+ECO'd netlist, chain 2 with the seven new flops, and the reset simulation
+leaves 0 of 10 control outputs unknown. Hold buffers, channels, partition
+pins and the tap report pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ECO (development build)
+   * - top setup, sign-off (SS)
+     - +62.1 ps
+     - +10.0 ps
+   * - top hold, sign-off (FF)
+     - +9.9 ps
+     - +10.8 ps
+   * - flat timing, func SS setup / FF hold
+     - +53.0 / +9.2 ps
+     - +4.3 / +9.2 ps
+   * - tap spread SS / FF
+     - 10.2 / 5.8 ps
+     - 10.2 / 5.8 ps
+   * - skew across partitions SS / FF
+     - 66.1 / 43.9 ps
+     - 87.4 / 55.2 ps
+   * - hold buffers, top
+     - 5.42%
+     - 5.40%
+   * - power, block
+     - 167.24 mW
+     - 167.25 mW
+   * - wire length, top
+     - 489,780 um
+     - 500,141 um
+
+The worst flat path at SS runs from ``u_regs.overflow_seen[6]`` through
+three repair buffers (``u_regs.u_overflow_first.repair_10`` to ``_12``) into
+``u_regs.irq_status[1]``. The repair put its buffers in front of the existing
+loads as well as the new ones. The fix is to isolate each existing net that
+takes new loads with one buffer beside its driver, and to hold every net
+that an existing cell drives in the repair, so that only the new branch is
+buffered. It is not made yet. The skew across partitions grew because the
+new flops sit behind their own clock gate on the register block's leaf.
+
+What was not run
+----------------
+
+``make signoff`` from a fresh clone, ``signoff run --release`` on the four
+configurations, ``make handoff`` with the ECO'd top, and CI on the landed
+commit were not run for release 1.2. The IR and DRC figures of the ECO'd top
+are sign-off's on the development build only. The review's new cases for F1,
+F3, F5, F6 and F7 are not written.

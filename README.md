@@ -20,6 +20,16 @@ the parser in orange and the `core_clk` H-tree in red. The integration notes
 | Release | Commit | Status |
 |---|---|---|
 | 1.1 | 0728e91 (tag `v1.1`) | signed off, `signoff/pending` empty |
+| 1.2 | in work, no tag | `OVERFLOW_FIRST` added by a functional ECO on 1.1's routed top; not released |
+
+Release 1.2 adds the register `OVERFLOW_FIRST` at 0x038 by a functional ECO
+(the plan, section The ECO of release 1.2). `rtl/` holds release 1.1's
+frozen RTL, and the released function is `rtl/` with
+`eco/overflow_first.patch` applied (`make eco-source`). On the development
+build of release 1.1's databases, the ECO configuration `camden_ba_eco` ran
+its whole sign-off with every check passing but `frozen`, whose list named a
+pattern that matched nothing (fixed since; run record ECO of release 1.2).
+The release runs of 1.2 have not been made, so 1.2 is not signed off.
 
 On a fresh clone of 0728e91, `make signoff` gave SIGNOFF PASS at every level
 with every one of our own checks passing, the release runs of sign-off
@@ -73,6 +83,20 @@ each step. `build/` may be a link to a folder elsewhere.
 The integration notes (section Building and checking) describe every target.
 
 ## Open items
+
+Release 1.2 (run record ECO of release 1.2):
+
+- The release runs are not made: `make signoff` from a fresh clone,
+  `signoff run --release` on the four configurations, `make handoff` with
+  the ECO'd top, and CI on the landed commit.
+- The ECO's slew repair buffers existing drop nets, and the top's sign-off
+  setup slack falls from +62.1 to +10.0 ps (flat timing +53.0 to +4.3 ps).
+- Across lanes, two drops of one ingress beat count as one cycle only when
+  the lanes take the beat together (design review F1); the lanes are frozen.
+- The review's new test cases for F1, F3, F5, F6 and F7 are not written.
+- CI takes 33 minutes under load against an aim of 20.
+
+Release 1.1:
 
 `signoff/pending` is empty. The integration notes (section Open items and
 limitations) record these limitations with their figures:
