@@ -57,7 +57,21 @@ Stage log of the build that sign-off ran (commit a332469):
     eco: router violations: 0
     eco function SS: setup 2.3 ps (TNS 0.0), hold 30.7 ps (TNS 0.0)
 
-Sign-off's frozen check and goals on that build:
+The whole sign-off run of the ECO configuration on that build, with the
+configuration of commit 3d21a09, ended:
+
+.. code-block:: text
+
+    PASS  frozen       9 of 9 items passed, 294 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS camden_ba_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its record row in runs/signoff.csv came from the run before, with
+``--record``, which failed only ``frozen`` on a list entry that matched no
+change. ``make handoff`` on the same build wrote 57 files with the ECO'd
+top's GDS and netlist, the patch and the stage's script, and its SDC timing
+comparison passed. Sign-off's frozen check and goals:
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +153,7 @@ What was not run
 ----------------
 
 ``make signoff`` from a fresh clone, ``signoff run --release`` on the four
-configurations, ``make handoff`` with the ECO'd top, and CI on the landed
-commit were not run for release 1.2. The IR and DRC figures of the ECO'd top
+configurations, and ``make handoff`` from a fresh clone were not run for
+release 1.2. The IR and DRC figures of the ECO'd top
 are sign-off's on the development build only. The review's new cases for F1,
 F3, F5, F6 and F7 are not written.

@@ -26,10 +26,12 @@ Release 1.2 adds the register `OVERFLOW_FIRST` at 0x038 by a functional ECO
 (the plan, section The ECO of release 1.2). `rtl/` holds release 1.1's
 frozen RTL, and the released function is `rtl/` with
 `eco/overflow_first.patch` applied (`make eco-source`). On the development
-build of release 1.1's databases, the ECO configuration `camden_ba_eco` ran
-its whole sign-off with every check passing but `frozen`, whose list named a
-pattern that matched nothing (fixed since; run record ECO of release 1.2).
-The release runs of 1.2 have not been made, so 1.2 is not signed off.
+build of release 1.1's databases, with the scripts of commit a332469 and the
+configuration of 3d21a09, the ECO configuration gave `SIGNOFF PASS
+camden_ba_eco: 31 passed`, with `frozen` and the ECO's goals passing
+(308 cells added, 40 removed, 0 moved, 573 nets rerouted; run record ECO of
+release 1.2). The release runs of 1.2 have not been made, so 1.2 is not
+signed off.
 
 On a fresh clone of 0728e91, `make signoff` gave SIGNOFF PASS at every level
 with every one of our own checks passing, the release runs of sign-off
