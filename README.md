@@ -89,8 +89,8 @@ The integration notes (section Building and checking) describe every target.
 Release 1.2 (run record ECO of release 1.2):
 
 - The release runs are not made: `make signoff` from a fresh clone,
-  `signoff run --release` on the four configurations, `make handoff` with
-  the ECO'd top, and CI on the landed commit.
+  `signoff run --release` on the four configurations, `make handoff` from a
+  fresh clone, and CI on the landed commit.
 - The ECO's slew repair buffers existing drop nets, and the top's sign-off
   setup slack falls from +62.1 to +10.0 ps (flat timing +53.0 to +4.3 ps).
 - Across lanes, two drops of one ingress beat count as one cycle only when
