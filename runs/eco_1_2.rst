@@ -143,11 +143,89 @@ pins and the tap report pass.
 The worst flat path at SS runs from ``u_regs.overflow_seen[6]`` through
 three repair buffers (``u_regs.u_overflow_first.repair_10`` to ``_12``) into
 ``u_regs.irq_status[1]``. The repair put its buffers in front of the existing
-loads as well as the new ones. The fix is to isolate each existing net that
-takes new loads with one buffer beside its driver, and to hold every net
-that an existing cell drives in the repair, so that only the new branch is
-buffered. It is not made yet. The skew across partitions grew because the
+loads as well as the new ones. The skew across partitions grew because the
 new flops sit behind their own clock gate on the register block's leaf.
+
+Isolating the existing nets (trial after release 1.2)
+-----------------------------------------------------
+
+The fix for that path was tried on a copy of the development build after
+the release runs of 1.2 had started, so release 1.2 does not hold it. In the
+trial, every existing net that takes new loads and keeps existing ones hands
+the new loads to one buffer placed beside its driver
+(``u_regs.u_overflow_first.isolate_N``), and the slew repair holds those nets
+as it holds every other existing net. The existing loads then see one more
+input pin near the driver and no repair buffer. The change is 56 lines in
+the stage script:
+
+.. code-block:: tcl
+
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_ISOLATION_BUFFER)] [escaped "$prefix.isolate_$number"]]
+    set branch [odb::dbNet_create $block [escaped "$prefix.isolate_net_$number"]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach load $new_loads {
+        $load disconnect
+        $load connect $branch
+    }
+
+A BUFx2 first gave the gating check of the new clock gate -30.1 ps at the
+stage, because the buffer drives the whole new branch, 12.6 fF over about
+20 um, at a slew of 104 ps. A BUFx6f gave +12.8 ps there. A timing repair
+of the new cells after the slew repair gained nothing (+12.2 ps) and was
+left out. Stage log of the trial::
+
+    eco: isolation: 111 existing nets give their new loads to a buffer beside the driver
+    eco: repair of the new nets: 15 buffers added
+    eco: cells added 563 (fill 171), removed 1474 (1434 fill, 40 old cone cells), nets routed again 520
+    eco function SS: setup 12.8 ps (TNS 0.0), hold 30.7 ps (TNS 0.0)
+
+Sign-off ran only its timing checks on the trial (``--only timing``, which
+ends ``SIGNOFF PARTIAL``, 8 passed). Of our own checks, equivalence, flat
+timing, the tap report, channels and hold buffers ran, and scan shift, the
+reset simulation and the partition pin check did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Trial
+   * - top setup SS, sign-off
+     - +62.1 ps
+     - +10.0 ps
+     - +17.3 ps
+   * - worst existing path, sign-off SS
+     - +62.1 ps
+     - +10.0 ps (``irq_status[1]``)
+     - +60.8 ps (``response_data[31]``)
+   * - top hold FF, sign-off
+     - +9.9 ps
+     - +10.8 ps
+     - +10.8 ps
+   * - flat timing, func SS setup / FF hold
+     - +53.0 / +9.2 ps
+     - +4.3 / +9.2 ps
+     - +17.1 / +9.2 ps
+   * - skew across partitions SS / FF
+     - 66.1 / 43.9 ps
+     - 87.4 / 55.2 ps
+     - 88.7 / 56.1 ps
+   * - hold buffers, top
+     - 5.42%
+     - 5.40%
+     - 5.38%
+   * - cells added (stage count less fill), nets routed again by the stage
+     -
+     - 308, 436
+     - 392, 520
+
+The worst path of the trial is the new clock gate's enable, from
+``u_regs.overflow_seen[2]`` through the 64-input OR of the drops
+(+17.3 ps), because the gate takes its clock from the register block's clock
+gate leaf, two buffer levels above the drop registers' leaf. Every check
+that ran passed. The trial's script is not on main.
 
 What was not run
 ----------------
