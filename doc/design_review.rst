@@ -476,12 +476,14 @@ seen two cycles after its lane took the entry, in every lane. The findings:
        needs the request changed to the per-cycle rule, and the section must
        then say that the register can show a feature that dropped up to
        three beats later at ingress than another drop.
-     - needs a new case: the beat above with lane 1 held by features 1, 5,
-       9 and 13 falling in one bank of every entry beat, and a second run
-       with feature 17 in beat n and feature 22 in beat n+3. It checks
-       0x8000_0011 in both runs under the beat rule (0x8000_0012 and
-       0x8000_0016 under the per-cycle rule) and both bits in
-       ``OVERFLOW_LO``.
+     - ``+test=overflow_first`` (case ``lanes_apart``). Lane 1 is held
+       behind by a sample whose 15 lane-1 entries all fall in bank 0, and
+       the beat of two entries each of features 17 and 18 then reads
+       0x8000_0012 with ``OVERFLOW_LO`` at 0x0006_0000, as the per-cycle
+       rule gives. The second run (feature 17 in beat n, feature 22 in beat
+       n+3) accepts 0x8000_0011 or 0x8000_0016, because no bounded stimulus
+       was found that holds lane 1 four cycles behind at that beat, so it
+       does not tell the two rules apart. It reads 0x8000_0011.
    * - F2
      - The section says lanes take a beat together unless one still holds
        earlier beats in its scatter stage. With nothing held for lane 1 in
@@ -512,10 +514,10 @@ seen two cycles after its lane took the entry, in every lane. The findings:
        ``valid`` was set before it or the drop itself set it, and the
        register then reads 0 until the next drop. Software should clear the
        register only after a read that returned ``valid`` set."
-     - needs a new case: with ``valid`` clear, and again with it set, a drop
-       seen one to three cycles before the perform of a clearing write. It
-       checks that ``OVERFLOW_FIRST`` reads 0 afterwards and that the
-       feature's bit is set in ``OVERFLOW_LO`` or ``OVERFLOW_HI``.
+     - ``+test=overflow_first`` (case ``clear_after_drop``): the drop of
+       feature 12-d seen d = 1, 2 and 3 cycles before the perform, each with
+       ``valid`` clear and with it set, reads 0 and sets bit 12-d of
+       ``OVERFLOW_LO``
    * - F4
      - ``valid`` is set with feature 5, and the bridge performs a clear in
        cycle P. Lane 2 takes an entry of feature 6 that drops in cycle P-1.
@@ -552,10 +554,9 @@ seen two cycles after its lane took the entry, in every lane. The findings:
        while ``OVERFLOW_FIRST`` reads ``valid`` clear belongs to a drop that
        the register missed. When ``valid`` reads set, bits of other features
        can belong to missed drops or to later ones."
-     - needs a new case: that sequence with one drop (feature 40) seen
-       between the clear of ``OVERFLOW_HI`` and the perform of the
-       ``OVERFLOW_FIRST`` clear. It checks ``OVERFLOW_HI`` at 0x0000_0100,
-       ``OVERFLOW_LO`` at 0 and ``OVERFLOW_FIRST`` at 0.
+     - ``+test=overflow_first`` (case ``missed_drop``): feature 40 seen one
+       cycle before the perform, then ``OVERFLOW_LO`` 0, ``OVERFLOW_HI``
+       0x0000_0100 and ``OVERFLOW_FIRST`` 0
    * - F6
      - The register is clear, and a read of 0x038 is performed in the cycle
        in which the register block sees a drop of feature 12. The read
@@ -565,9 +566,9 @@ seen two cycles after its lane took the entry, in every lane. The findings:
      - The section should say: "A read returns the register as it stood
        before the drops that the register block sees in the read's own
        cycle."
-     - needs a new case: a read performed in the cycle in which the drop is
-       seen returns 0, and one performed a cycle later returns 0x8000_000C,
-       both aligned to the perform strobe
+     - ``+test=overflow_first`` (case ``read_in_drop_cycle``): a read
+       performed in the drop's cycle returns 0, and one a cycle later
+       0x8000_000C
    * - F7
      - The register holds 0x8000_0005. The host writes 0x8000_0000 to 0x038
        and ``fabric_rst_n`` falls one ``fabric_clk`` cycle after the request
@@ -581,10 +582,12 @@ seen two cycles after its lane took the entry, in every lane. The findings:
        performed once or not at all, so the register then holds its old
        value, or 0, or a feature that dropped after the clear." Software
        that needs to know reads the register again after the fabric reset.
-     - needs a new case: a fabric reset of the minimum length starting in
-       each ``fabric_clk`` cycle of a clearing write to 0x038 with ``valid``
-       set. It checks the old value where the perform strobe did not fire,
-       0 or a later drop where it fired once, and that it never fires twice
+     - ``+test=overflow_first`` (case ``fabric_reset_clear``): a 20 ns
+       fabric reset starting in each of the first eight ``fabric_clk``
+       cycles of a clearing write with ``valid`` set. Each trial reads the
+       old value or the drop of the perform cycle, and the sweep must see
+       both. No mutant performing the write twice was run, so that branch
+       of the check has not been seen to fail.
    * - F8
      - A driver for both releases sees bit 3 in ``OVERFLOW_LO`` and reads
        0x038. On a release 1.1 part the address is unmapped and reads 0, as
@@ -610,5 +613,12 @@ four drops of one beat in one lane (features 6, 38, 42 and 50), a second
 drop, a write with bit 31 clear, a read with every write-data bit high
 (which must not clear), clear and reload, a clear performed among a run of
 drops and a clear timed against a stream whose feature number marks the
-cycle (F4), a core reset and a fabric reset. The new cases that F1, F3, F5,
-F6 and F7 ask for are not written yet.
+cycle (F4), a core reset and a fabric reset. The cases of F1, F3, F5, F6
+and F7 follow them, aligned to the perform cycle by the same marked stream.
+They were written from the specification after release 1.2 was built and
+are not in the release's patch. Two mutants of the new module (drops one
+cycle late, and lane 2's drops four cycles late with a read returning the
+register after its own cycle's drops) each fail several of them. Not
+covered: F2's case with lane 1 held by a drain before its swap, F4's drop
+at P-1 and P+1 with ``valid`` set (P-1 is covered by F3's case), and F8,
+whose case applies only if ``ID`` changes.

@@ -269,7 +269,7 @@ diff -ruN a/tb/camden_ba_tb_ahb.svh b/tb/camden_ba_tb_ahb.svh
 diff -ruN a/tb/camden_ba_tb_tests.svh b/tb/camden_ba_tb_tests.svh
 --- a/tb/camden_ba_tb_tests.svh
 +++ b/tb/camden_ba_tb_tests.svh
-@@ -1032,3 +1032,218 @@
+@@ -1032,3 +1032,519 @@
      end
      check_status("reset_min");
  endtask
@@ -325,6 +325,293 @@ diff -ruN a/tb/camden_ba_tb_tests.svh b/tb/camden_ba_tb_tests.svh
 +    wait_idle(20000, what);
 +endtask
 +
++// Every feature in drops loses all its entries and every other one has its
++// reset setting. Only the registers that change are written.
++task automatic set_drops(input logic [63:0] drops);
++    logic [31:0] value;
++    /*verilator unroll_disable*/
++    for (int f = 0; f < 64; f++) begin
++        value = feature_value(64 * (f / 4), drops[f] ? 64 * (f / 4) : 64 * (f / 4) + 64, 1'b0);
++        if (feature_reg[f] !== value) begin
++            feature_write(f, value);
++        end
++    end
++endtask
++
++// lanes_apart: drops of lanes 1 and 2 while lane 1 is held behind. Sample 0
++// sets the counts of lane 1's features so that in sample 1 every one of them
++// but feature 17 puts its single entry in bank 0. That is 15 entries for one
++// bank in four beats, against one write a cycle and a queue of eight, so
++// lane 1 ends sample 1 several beats behind the other lanes and takes the
++// beats of sample 2 after lane 2 does. Feature 0 gives sample 0 seven more
++// beats, so that the lengths FIFOs never hold lane 2.
++task automatic lanes_apart(input bit three_apart);
++    logic [7:0]  lengths [64];
++    logic [31:0] data;
++    string       what;
++    what = three_apart ? "lanes_apart, three beats apart" : "lanes_apart, one beat";
++    reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++    set_drops(three_apart ? ((64'd1 << 17) | (64'd1 << 22)) : ((64'd1 << 17) | (64'd1 << 18)));
++    clear_status();
++
++    // sample 0
++    /*verilator unroll_disable*/
++    foreach (lengths[f]) lengths[f] = 8'd0;
++    /*verilator unroll_disable*/
++    for (int g = 0; g < 16; g++) begin
++        lengths[4 * g + 1] = 8'((4 - g % 4) % 4);
++    end
++    lengths[0] = 8'd28;
++    generator.record(lengths, -1, 0);
++
++    // sample 1
++    /*verilator unroll_disable*/
++    foreach (lengths[f]) lengths[f] = 8'd0;
++    /*verilator unroll_disable*/
++    for (int g = 0; g < 16; g++) begin
++        lengths[4 * g + 1] = (g == 4) ? 8'd0 : 8'd1;
++    end
++    generator.record(lengths, -1, 0);
++
++    // sample 2
++    /*verilator unroll_disable*/
++    foreach (lengths[f]) lengths[f] = 8'd0;
++    if (three_apart) begin
++        lengths[17] = 8'd4;
++        lengths[18] = 8'd4;
++        lengths[19] = 8'd4;
++        lengths[22] = 8'd4;
++    end else begin
++        lengths[17] = 8'd2;
++        lengths[18] = 8'd2;
++    end
++    generator.record(lengths, -1, 0);
++    generator.empty_records(29);
++    wait_idle(20000, what);
++
++    // Three beats apart, feature 22 comes first only if lane 1 is four or
++    // more cycles late at feature 17, which this stimulus does not ensure
++    if (three_apart) begin
++        reg_read(ADDR_OVERFLOW_FIRST, data);
++        if (data !== 32'h8000_0011 && data !== 32'h8000_0016) begin
++            fail($sformatf("%s: register %h reads %h, expected %h or %h", what, ADDR_OVERFLOW_FIRST, data,
++                           32'h8000_0011, 32'h8000_0016));
++        end
++        $display("overflow_first: %s, OVERFLOW_FIRST reads %h", what, data);
++        reg_check_value(ADDR_OVERFLOW_LO, 32'h0042_0000, what);
++        reg_check_value(ADDR_OVERFLOW_HI, 32'd0, what);
++    end else begin
++        check_overflow_first(what, 32'h8000_0012, 32'h0006_0000, 32'd0);
++    end
++endtask
++
++// Timed cases. Each stream uses the record and the timing of
++// clear_during_stream, and an access started at its timed point is
++// performed in the cycle in which the register block sees the drops of one
++// entry beat, which the calibration finds. A sub-batch runs ahead of every
++// stream, so that all of them fill the same lane buffers. It can give one
++// entry to each feature of preload, which must be set to drop.
++task automatic timed_lead(input logic [63:0] preload, input string what);
++    if (preload != 64'd0) begin
++        drop_subbatch(preload, 1);
++    end else begin
++        generator.empty_records(32);
++    end
++    wait_idle(20000, what);
++endtask
++
++task automatic timed_stream_start(input logic [7:0] lengths [64]);
++    longint stream_start;
++    fabric_phase(1'b0);
++    stream_start = ingress_accepted + 2;
++    generator.record(lengths, -1, 0);
++    generator.empty_records(31);
++    while (ingress_accepted < stream_start + 12) begin
++        @(posedge core_clk);
++    end
++endtask
++
++// Four entries of every feature, with the features below marked given whole
++// beats so that marked fills entry beat beat
++function automatic void marked_lengths(input int marked, input int beat, output logic [7:0] lengths [64]);
++    /*verilator unroll_disable*/
++    for (int f = 0; f < 64; f++) begin
++        if (f < marked) begin
++            lengths[f] = 8'(4 * (beat / marked + ((f < beat % marked) ? 1 : 0)));
++        end else begin
++            lengths[f] = 8'd4;
++        end
++    end
++endfunction
++
++// A clear of OVERFLOW_LO in a stream where every feature drops leaves the
++// bits from the perform cycle's feature on
++task automatic timed_calibrate(output int beat);
++    logic [31:0] data;
++    set_drops('1);
++    clear_status();
++    timed_lead(64'd0, "calibration, lead");
++    clear_during_stream(ADDR_OVERFLOW_LO, 32'hFFFF_FFFF, "calibration");
++    reg_read(ADDR_OVERFLOW_LO, data);
++    beat = 0;
++    while (beat < 32 && !data[beat]) begin
++        beat++;
++    end
++    if (beat < 3 || beat == 32 || data !== ~((32'd1 << beat) - 32'd1)) begin
++        fail($sformatf("calibration: OVERFLOW_LO reads %h after a clear during the stream, which does not mark one perform cycle at entry beat 3 or later",
++                       data));
++        beat = -1;
++    end else begin
++        $display("overflow_first: accesses at the timed point are performed with the drops of entry beat %0d", beat);
++    end
++endtask
++
++// clear_after_drop: one drop seen one to three cycles before the cycle P in
++// which the clear is performed, with valid clear and with valid set by
++// feature 45
++task automatic clear_after_drop(input int perform_beat);
++    logic [7:0] lengths [64];
++    int         feature;
++    string      valid;
++    string      what;
++    /*verilator unroll_disable*/
++    for (int ahead = 1; ahead <= 3; ahead++) begin
++        /*verilator unroll_disable*/
++        for (int loaded = 0; loaded < 2; loaded++) begin
++            feature = perform_beat - ahead;
++            valid = loaded ? "set" : "clear";
++            what = $sformatf("clear_after_drop, feature %0d seen in P-%0d with valid %s", feature, ahead, valid);
++            reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++            set_drops((64'd1 << 45) | (64'd1 << feature));
++            timed_lead(loaded ? 64'd1 << 45 : 64'd0, what);
++            reg_check_value(ADDR_OVERFLOW_FIRST, loaded ? 32'h8000_002D : 32'd0, {what, ", before"});
++            set_drops(64'd1 << feature);
++            clear_status();
++            marked_lengths(feature, feature, lengths);
++            timed_stream_start(lengths);
++            reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++            wait_idle(20000, what);
++            check_overflow_first(what, 32'd0, 32'd1 << feature, 32'd0);
++        end
++    end
++endtask
++
++// missed_drop: features 5 and 9 set the register, software clears
++// OVERFLOW_LO and OVERFLOW_HI, then OVERFLOW_FIRST, and reads them back in
++// that order. Feature 40 is seen the cycle before the last clear is
++// performed, so only OVERFLOW_HI keeps it.
++task automatic missed_drop(input int perform_beat);
++    logic [7:0] lengths [64];
++    reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++    set_drops((64'd1 << 5) | (64'd1 << 9));
++    clear_status();
++    timed_lead((64'd1 << 5) | (64'd1 << 9), "missed_drop, lead");
++    check_overflow_first("missed_drop, before", 32'h8000_0005, 32'h0000_0220, 32'd0);
++    set_drops(64'd1 << 40);
++    reg_write(ADDR_OVERFLOW_LO, 32'hFFFF_FFFF);
++    reg_write(ADDR_OVERFLOW_HI, 32'hFFFF_FFFF);
++    marked_lengths(40, perform_beat - 1, lengths);
++    timed_stream_start(lengths);
++    reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++    wait_idle(20000, "missed_drop");
++    reg_check_value(ADDR_OVERFLOW_LO, 32'd0, "missed_drop");
++    reg_check_value(ADDR_OVERFLOW_HI, 32'h0000_0100, "missed_drop");
++    reg_check_value(ADDR_OVERFLOW_FIRST, 32'd0, "missed_drop");
++endtask
++
++// read_in_drop_cycle: feature 12 is seen in the cycle in which the read is
++// performed, then in the cycle before it. The read is taken to be performed
++// in the same cycle as a write started at the same point.
++task automatic read_in_drop_cycle(input int perform_beat);
++    logic [7:0]  lengths [64];
++    logic [31:0] data;
++    logic [31:0] want;
++    string       what;
++    /*verilator unroll_disable*/
++    for (int earlier = 0; earlier < 2; earlier++) begin
++        what = earlier ? "read_in_drop_cycle, read a cycle after the drop" : "read_in_drop_cycle, read in the drop's cycle";
++        want = earlier ? 32'h8000_000C : 32'd0;
++        reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++        set_drops(64'd1 << 12);
++        clear_status();
++        timed_lead(64'd0, what);
++        marked_lengths(12, perform_beat - earlier, lengths);
++        timed_stream_start(lengths);
++        reg_read(ADDR_OVERFLOW_FIRST, data);
++        if (data !== want) begin
++            fail($sformatf("%s: register %h reads %h, expected %h", what, ADDR_OVERFLOW_FIRST, data, want));
++        end
++        wait_idle(20000, what);
++        check_overflow_first({what, ", afterwards"}, 32'h8000_000C, 32'h0000_1000, 32'd0);
++    end
++endtask
++
++// fabric_reset_clear: a fabric reset of the minimum length falls in each
++// fabric_clk cycle of a clear of OVERFLOW_FIRST, from the address phase to
++// the first trial in which the write ends before it. Every entry beat of the
++// stream drops, so a clear that is performed loads the feature of the
++// perform cycle and one that is not leaves feature 45. Any other value comes
++// from a clear performed twice or in another cycle.
++task automatic fabric_reset_clear(input int perform_beat);
++    logic [7:0]  lengths [64];
++    logic [31:0] data;
++    logic [31:0] cleared;
++    bit          error;
++    bit          aborted;
++    bit          clean;
++    realtime     start_time;
++    int          performed;
++    int          kept;
++    string       ending;
++    string       what;
++    cleared = 32'h8000_0000 | 32'(perform_beat);
++    performed = 0;
++    kept = 0;
++    /*verilator unroll_disable*/
++    foreach (lengths[f]) lengths[f] = 8'd4;
++    set_drops('1);
++    /*verilator unroll_disable*/
++    for (int cycle = 0; cycle < 16; cycle++) begin
++        what = $sformatf("fabric_reset_clear, reset in fabric_clk cycle %0d of the write", cycle);
++        reg_write(ADDR_OVERFLOW_FIRST, 32'h8000_0000);
++        timed_lead(64'd1 << 45, what);
++        clear_status();
++        reg_check_value(ADDR_OVERFLOW_FIRST, 32'h8000_002D, {what, ", before"});
++        timed_stream_start(lengths);
++        fork
++            ahb_access(1'b1, ADDR_OVERFLOW_FIRST, 32'h8000_0000, 3'd2, 1'b0, data, error, aborted, clean, start_time);
++            begin
++                wait (ahb_htrans == 2'b10);
++                /*verilator unroll_disable*/
++                repeat (cycle) @(posedge fabric_clk);
++                #(0.4);
++                fabric_reset_pulse(min_reset_ns);
++            end
++        join
++        if (!aborted && error) begin
++            fail($sformatf("%s: the write ended with ERROR", what));
++        end
++        wait_idle(20000, what);
++        reg_read(ADDR_OVERFLOW_FIRST, data);
++        if (data === 32'h8000_002D && aborted) begin
++            kept++;
++        end else if (data === cleared) begin
++            performed++;
++        end else begin
++            ending = aborted ? "cut off" : "completed";
++            fail($sformatf("%s (%s): register %h reads %h, expected %h%s", what, ending, ADDR_OVERFLOW_FIRST, data,
++                           cleared, aborted ? $sformatf(" or %h", 32'h8000_002D) : ""));
++        end
++        if (!aborted) begin
++            break;
++        end
++    end
++    $display("overflow_first: fabric_reset_clear, %0d clears performed and %0d not", performed, kept);
++    if (performed == 0 || kept == 0) begin
++        fail($sformatf("fabric_reset_clear: %0d clears performed and %0d not, expected some of each", performed, kept));
++    end
++endtask
++
 +task automatic test_overflow_first();
 +    logic [31:0] data;
 +    bit          error;
@@ -336,6 +623,7 @@ diff -ruN a/tb/camden_ba_tb_tests.svh b/tb/camden_ba_tb_tests.svh
 +    longint      write_end;
 +    logic [7:0]  lengths [64];
 +    int          perform_feature;
++    int          perform_beat;
 +    initial_reset();
 +    min_subbatches = 8;
 +    light_traffic();
@@ -486,6 +774,19 @@ diff -ruN a/tb/camden_ba_tb_tests.svh b/tb/camden_ba_tb_tests.svh
 +    end
 +    wait_idle(20000, "fabric_reset");
 +    check_overflow_first("fabric_reset", 32'h8000_003A, 32'd0, 32'h0400_0000);
++
++    // lanes_apart
++    lanes_apart(1'b0);
++    lanes_apart(1'b1);
++
++    // Timed cases
++    timed_calibrate(perform_beat);
++    if (perform_beat >= 0) begin
++        clear_after_drop(perform_beat);
++        missed_drop(perform_beat);
++        read_in_drop_cycle(perform_beat);
++        fabric_reset_clear(perform_beat);
++    end
 +    check_status("overflow_first");
 +endtask
 diff -ruN a/tests/test_model.py b/tests/test_model.py

@@ -227,11 +227,41 @@ The worst path of the trial is the new clock gate's enable, from
 gate leaf, two buffer levels above the drop registers' leaf. Every check
 that ran passed. The trial's script is not on main.
 
+The review's cases (after release 1.2)
+--------------------------------------
+
+The cases that the design review asks for under F1, F3, F5, F6 and F7 were
+written from the specification after the release runs of 1.2 had started,
+by an engineer who had not written the RTL, and added to
+``+test=overflow_first`` in the patch. They find the perform cycle with the
+marked stream of ``clear_with_drop`` (entry beat 12 on both seeds) and add
+about 32 us of simulated time. Two mutants of ``ba_overflow_first`` fail
+them: drops taken one cycle late fail ``clear_after_drop`` at P-1,
+``missed_drop``, ``read_in_drop_cycle`` and ``fabric_reset_clear``, and
+lane 2's drops four cycles late with a read returning the register after
+its own cycle's drops fail ``lanes_apart``, ``read_in_drop_cycle`` and
+``clear_after_drop`` at P-2.
+
+The function run of the ECO configuration on the development build, with
+the new patch (``signoff run signoff/camden_ba_eco.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 4``), took 94 minutes beside
+the release runs and ended::
+
+    PASS  bench        16 of 16 items passed, 5115 s
+    PASS  coverage     3 of 3 items passed, 5121 s
+    PASS  gatesim      24 of 24 items passed, 5240 s
+    PASS  mutants      2 of 2 items passed, 5646 s
+    SIGNOFF PARTIAL camden_ba_eco (not signed off): 6 passed; not run: size, equiv, rtl, ...
+
+The gate simulation ran the new cases on ``files.synth`` and on the ECO's
+final netlist. F1's second run accepts either of two values and does not
+tell the per-cycle rule from the beat rule. F2's drain case, F4's drop at
+P+1 and a mutant that performs a write twice after a fabric reset are not
+written.
+
 What was not run
 ----------------
 
-``make signoff`` from a fresh clone, ``signoff run --release`` on the four
-configurations, and ``make handoff`` from a fresh clone were not run for
-release 1.2. The IR and DRC figures of the ECO'd top
-are sign-off's on the development build only. The review's new cases for F1,
-F3, F5, F6 and F7 are not written.
+The release runs of 1.2 are recorded in the run record Release 1.2. The
+trial of isolating the existing nets was not run through ``make signoff``,
+scan shift or the reset simulation.
