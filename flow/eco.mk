@@ -145,3 +145,10 @@ eco-tap-report: $(ECO_TOP)/6_final.odb
 	    CORNER=$$corner TAP_DB=$(ECO_TOP)/6_final.odb $(top_env) RESULTS=$(ECO_TOP) $(PNR_CMD) flow/camden_ba/tap_report.tcl > $$report.log 2>&1 || status=1; \
 	    if [ -f $$report.txt ]; then cat $$report.txt; else tail -20 $$report.log; status=1; fi; \
 	done; exit $$status
+
+# The README's picture of the ECO'd top, drawn as the top's is
+doc/images/camden_ba_eco_gds.png: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.def flow/common/gds_picture.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/common/gds_picture.py -rd gds_file=$< -rd def_file=$(ECO_TOP)/6_final.def \
+	    -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd macro_lefs="$(MACRO_LEFS)" -rd png_file=$@ -rd width=2000
+doc-images: doc/images/camden_ba_eco_gds.png
