@@ -648,7 +648,9 @@ release 1.1's routed top, and the partitions are release 1.1's. The top's
 netlist, SPEF, SDCs and tap reports are written from the ECO'd database, and
 the folder ``camden_ba/eco/`` holds the patch and the ECO stage's script.
 ``rtl/`` still holds release 1.1's RTL, so the released function is
-``rtl/`` with ``eco/overflow_first.patch`` applied (``make eco-source``). It first removes the old folder, builds whatever is
+``rtl/`` with ``eco/overflow_first.patch`` applied (``make eco-source``).
+
+``make handoff`` first removes the old folder, builds whatever is
 missing, runs the tap report so that a missed limit stops it, and writes
 ``MANIFEST.csv`` with each file's source, the target that wrote it, the
 commit and its SHA-256.
@@ -893,6 +895,31 @@ lane's ``func`` SS file raised by 1 ps, the check failed with a difference
 of 1.000 ps and the hand-off stopped. These slacks are the check's own, taken with the flow's
 timer on each level alone, and are not sign-off's figures.
 
+Release 1.2
+-----------
+
+Release 1.2 (commit ea4a9a0, tag ``v1.2``) adds ``OVERFLOW_FIRST`` at 0x038
+by a functional ECO on release 1.1's routed top. The partitions, their
+views and ``rtl/`` are release 1.1's. The hand-off's top is the ECO'd top,
+and its folder ``camden_ba/eco/`` holds the patch.
+
+The release was checked on a fresh clone of its commit, placed where
+sign-off compares the locked limits:
+
+* ``make signoff`` gave SIGNOFF PASS for the lane, parser, top and ECO
+  configurations, with ``frozen`` and the ECO's goals passing, and every
+  one of our own checks passed, the ECO's included. It took 148 minutes.
+* ``signoff run --release`` passed on all four configurations.
+* ``make handoff`` built the hand-off from the ECO'd top (57
+  files), and its SDC timing comparison passed.
+* CI passed on a second fresh clone (18 steps).
+
+The README's target table gives the ECO'd top's figures from that run. The
+ECO costs the top 52 ps of setup slack (+62.1 to +10.0 ps at SS) on the
+drop nets that its slew repair buffered, and 21 ps of skew across the
+partitions (66.1 to 87.4 ps at SS). The run record Release 1.2 has the whole
+table against release 1.1.
+
 Release 1.1
 -----------
 
@@ -1035,7 +1062,9 @@ the CI machine's 15 cores.
 CI runs the floorplan check on the placed lane only, because the top's check
 needs the routed partitions. ``make signoff`` runs it on every level. At
 release 1.1, CI ran its 15 steps one after another. On a fresh clone of the
-release with an empty ``HOME`` they passed in 34 minutes.
+release with an empty ``HOME`` they passed in 34 minutes. At release 1.2 the
+18 steps in three streams passed in 44 minutes, beside ``make signoff`` on
+another clone.
 
 ``OUTLINE`` selects the floorplan's choices (``flow/outline/``). The default,
 ``aspect50``, is release 1.1's 5:1 strip of 581.85 x 115.56 um, and
@@ -1111,13 +1140,19 @@ Repository
 Run records
 -----------
 
-These records in ``runs/`` explain the figures of release 1.1:
+These records in ``runs/`` explain the figures of releases 1.1 and 1.2:
 
 .. list-table::
    :header-rows: 1
 
    * - Record
      - Contents
+   * - Release 1.2
+     - the release runs of the ECO'd top on fresh clones, with their
+       verdicts and a table of release 1.1 against release 1.2
+   * - ECO of release 1.2
+     - the ECO stage's development, its development-build sign-off, and the
+       trial of isolating existing nets after the release
    * - Release 1.1
      - the release runs on fresh clones, with their verdicts and figures
    * - Outline at 5:1

@@ -180,3 +180,5 @@ ci_0728e91,2026-12-24,0728e91,all,ci,,,,,,,,,".ci/run from a second fresh clone 
 neighbour_hold,2026-12-24,0728e91,camden_ba,tap_report,,,2.9,,,,,,"read the release build of 0728e91 (make signoff from a fresh clone), no change: tap report +2.9 ps FF is ingress_data[108] into u_parser/ingress_data[108] against a reference register picked before extraction (+10.7 extracted first); flat +9.2 is the parser-internal scan path u_ingress.skid_data[53] to u_offsets.g_quad[9].value[7], the same port path reads +10.4 flat; HB4xp67 on input12381 +33.7 as a what-if"
 eco_1_2_dev,2026-12-24,a332469,camden_ba_eco,signoff,10.0,,10.8,,0,4468.8,,,"ECO of release 1.2 on the development build of release 1.1's databases, configuration of 3d21a09: SIGNOFF PASS 31 passed; cells added 308, removed 40, moved 0, nets rerouted 573; flat func SS setup +4.3 ps"
 eco_isolation_trial,2026-12-24,0dba645,camden_ba_eco,signoff,17.3,,10.8,,,,,,"branch commit 0dba645 (not on main) on a copy of the development build: existing nets that take new loads hand them to one BUFx6f beside the driver; signoff --only timing SIGNOFF PARTIAL 8 passed; flat func SS +17.1 ps; worst existing path +60.8 ps"
+release_1_2,2026-12-24,ea4a9a0,all,signoff,10.0,,10.8,,0,4468.8,29153,,"make signoff from a fresh clone beside the locked limits: SIGNOFF PASS ba_lane 29, ba_parser 28, camden_ba 30, camden_ba_eco 31, own checks passed, 148 min; --release PASS on all four; make handoff 57 files; ECO cells added 308 removed 40 moved 0 nets rerouted 573"
+ci_ea4a9a0,2026-12-24,ea4a9a0,all,ci,,,,,,,,,".ci/run from a second fresh clone with an empty HOME, beside make signoff: 18 passed 0 failed in 44 min"
