@@ -67,8 +67,9 @@ reason = "the raw reset clears both stages of the lane's reset synchroniser, whi
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
+to = ["u_input.*", "u_feature_table.*", "u_address.*", "g_bank*.u_queue.*", "u_lengths_fifo.*", "u_drain.*"]
 modes = ["func"]
-reason = "the reset asserts through the synchroniser's clear and is held for at least 20 core_clk cycles, so a register that misses the first edge is cleared on the next, and the release comes from the second stage on core_clk"
+reason = "the lane's own registers behind u_reset_sync take the reset through the second stage's clear, which is held for at least 20 core_clk cycles, so a register that misses the first edge is cleared on the next, and they leave reset on the second stage's release on core_clk"
 
 # Test mode hands the raw reset past the synchroniser to every register. Shift
 # is not searched for crossings today, so this entry matches nothing yet.

@@ -72,8 +72,9 @@ reason = "the raw reset clears both stages of the parser's reset synchroniser, w
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
+to = ["u_ingress.*", "u_framing.*", "u_offsets.*", "u_tagger.*", "u_tag.*"]
 modes = ["func"]
-reason = "the reset asserts through the synchroniser's clear and is held for at least 20 core_clk cycles, so a register that misses the first edge is cleared on the next, and the release comes from the second stage on core_clk"
+reason = "the parser's own registers behind u_reset_sync take the reset through the second stage's clear, which is held for at least 20 core_clk cycles, so a register that misses the first edge is cleared on the next, and they leave reset on the second stage's release on core_clk"
 
 # Test mode hands the raw reset past the synchroniser to every register. Shift
 # is not searched for crossings today, so this entry matches nothing yet.

@@ -121,14 +121,16 @@ reason = "each partition releases the core reset through its own reset synchroni
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
+to = ["u_scatter.*", "u_merge.*", "u_regs.*", "u_bridge_core.*", "u_parser.tag_ready", "u_lane*.drain_ready"]
 modes = ["func"]
-reason = "the core reset asserts through the synchroniser's clear and is held for at least 20 core_clk cycles, so a register that misses the first edge is cleared on the next, and the release comes from the second stage on core_clk"
+reason = "the top's core-domain registers behind u_core_reset, and the partitions' ready inputs that its reset gates, take the core reset through the second stage's clear, which is held for at least 20 core_clk cycles, so a register that misses the first edge is cleared on the next, and they leave reset on the second stage's release on core_clk"
 
 [[crossing]]
 scheme = "other"
 from = ["fabric_rst_n"]
+to = ["u_ahb.*", "u_bridge_fabric.*"]
 modes = ["func"]
-reason = "the fabric reset asserts through the synchroniser's clear and is held for at least 8 fabric_clk cycles, so a register that misses the first edge is cleared on the next, and the release comes from the second stage on fabric_clk"
+reason = "the AHB slave and the fabric half of the bridge, behind u_fabric_reset, take the fabric reset through the second stage's clear, which is held for at least 8 fabric_clk cycles, so a register that misses the first edge is cleared on the next, and they leave reset on the second stage's release on fabric_clk"
 
 # Test mode hands both raw resets past their synchronisers to every register.
 # Shift is not searched for crossings today, so this entry matches nothing yet.
