@@ -205,8 +205,9 @@ lengths beat when ``n = 0``. Every feature sends at least its lengths beat, so
 a sub-batch has exactly 64 lengths beats and 64 beats with ``egress_last``.
 
 While ``egress_valid`` is low, ``egress_feature``, ``egress_kind``,
-``egress_last``, ``egress_error`` and ``egress_batch_last`` read zero, and
-``egress_data`` is undefined.
+``egress_last``, ``egress_error`` and ``egress_batch_last`` read zero, except
+from the fall of ``core_rst_n`` to the next ``core_clk`` edge, when they can
+still hold the offered beat's values. ``egress_data`` is undefined.
 
 The order of beats within a feature is fixed as above. The order between
 features is free: beats of different features are interleaved, and the
@@ -242,8 +243,9 @@ address depends on the local feature as well as the address.
 Software must keep the ranges of the features of one lane disjoint. When two
 ranges overlap, the two features can meet in one word of one bank (rotated by
 their different local features), the entry written later in ingress order
-overwrites the earlier one, the drained data of both features is undefined,
-and no error is flagged.
+overwrites the earlier one, the IDs and weights drained for both features are
+undefined, and no error is flagged. Their beat counts, lengths beats and flags
+follow the rules above.
 
 Framing errors
 --------------
@@ -277,9 +279,10 @@ AHB-Lite registers
 
 The slave decodes ``ahb_haddr[11:0]``. Only 32-bit aligned accesses are
 supported: a transfer with ``hsize`` other than 2 or with ``haddr[1:0]`` not
-zero ends with an ERROR response and has no effect. A transfer to an unmapped
-address reads zero, ignores writes and responds OKAY. Registers marked core
-are behind the register bridge and take several ``fabric_clk`` wait states.
+zero ends with an ERROR response and has no effect. This applies to unmapped
+addresses too. A transfer to an unmapped address reads zero, ignores writes
+and responds OKAY. Registers marked core are behind the register bridge and
+take several ``fabric_clk`` wait states.
 
 .. list-table::
    :header-rows: 1
@@ -339,15 +342,18 @@ are behind the register bridge and take several ``fabric_clk`` wait states.
      - core
      - RO, W1C
      - 0
-     - bits 5:0 ``feature``, bit 31 ``valid``; other bits read 0. Added by
-       the ECO of release 1.2, see below
+     - bits 5:0 ``feature``, bit 31 ``valid``. Added by the ECO of release
+       1.2, see below
    * - 0x100 + 4f
      - ``FEATURE[f]``
      - core
      - RW
      - see below
      - bits 10:0 ``base`` (bits 1:0 read 0), bits 26:16 ``limit``, bit 31
-       ``weighted``; other bits read 0
+       ``weighted``
+
+Bits that the table does not name read 0 and ignore writes. A write to an RO
+register responds OKAY and has no effect.
 
 The reset value of ``FEATURE[f]`` gives each local feature ``g = f div 4``
 64 entries: ``base = 64g``, ``limit = 64g + 64``, ``weighted = 0``.
@@ -365,6 +371,16 @@ W1C bits are cleared by writing 1. A set event and a clearing write to the
 same bit in one cycle leave the bit set. ``irq`` follows
 ``IRQ_STATUS & IRQ_ENABLE`` through a two-flop synchroniser and a register,
 so it changes about three ``fabric_clk`` cycles after the status.
+
+The status follows its events by a fixed number of ``core_clk`` edges. Bit 0
+of ``IRQ_STATUS`` is set on the second edge after the hub takes the beat that
+ends a faulty record, which is 7 or 8 cycles after ingress accepts that beat's
+``ingress_last`` when no stage is held. Bit 1 and the ``OVERFLOW_LO`` and
+``OVERFLOW_HI`` bits are set on the second edge after a lane takes the
+dropped entry. Bit 2 and ``BATCH_COUNT`` change on the second edge after the
+beat with ``egress_batch_last`` is taken. While no lane waits for its swap,
+every lane takes a beat at most 100 cycles after ingress accepted it, and at
+most 84 cycles when no record ends on its header 0.
 
 First overflow
 --------------
@@ -413,12 +429,12 @@ sees before the cycle in which the clearing write is performed is lost,
 whether ``valid`` was set before it or the drop itself set it, and the
 register then reads 0 until the next drop. Software should clear the register
 only after a read that returned ``valid`` set. Software that must not miss
-such a drop writes 0xFFFF_FFFF to ``OVERFLOW_LO`` and ``OVERFLOW_HI`` before
-it clears ``OVERFLOW_FIRST``, and afterwards reads ``OVERFLOW_LO`` and
-``OVERFLOW_HI`` first and ``OVERFLOW_FIRST`` last. A bit that is set while
-``OVERFLOW_FIRST`` reads ``valid`` clear belongs to a drop that the register
-missed. When ``valid`` reads set, bits of other features can belong to missed
-drops or to later ones.
+such a drop reads ``OVERFLOW_LO`` and ``OVERFLOW_HI`` and writes the values
+read back to them before it clears ``OVERFLOW_FIRST``, and afterwards reads
+``OVERFLOW_LO`` and ``OVERFLOW_HI`` first and ``OVERFLOW_FIRST`` last. A bit
+that is set while ``OVERFLOW_FIRST`` reads ``valid`` clear belongs to a drop
+that the register missed. When ``valid`` reads set, bits of other features
+can belong to missed drops or to later ones.
 
 A core reset clears the register. A fabric reset leaves it as it is, but a
 clearing write in flight when the fabric reset arrives is performed once or
@@ -473,6 +489,9 @@ Fabric reset alone:
   and for the two cycles after ``fabric_rst_n`` rises while its synchroniser
   releases. The host must start no transfer in those cycles. The first
   transfer may start on the third ``fabric_clk`` rising edge after release.
+  Core-side accesses are performed from the first transfer after release.
+  ``BRIDGE`` reads 1 in a transfer that starts on the third edge and reads 0
+  from the fourth.
 * A register access in flight when the fabric reset arrives is either
   performed exactly once in the core, with the address and data that the host
   gave, or not at all. The bridge's address, data and direction registers are

@@ -482,10 +482,12 @@ beats) and needs 16 write cycles in each lane, so it keeps up only when
 build up a backlog of ``13 - E`` cycles each. The FIFO holds four entries of
 eight writes, and header 1 of a record needs a free entry one cycle after
 header 0, so ingress does not stall as long as the backlog in front of a record's header 0 stays at or below 17 write
-cycles. For example, a run of records of 8 entry beats adds 5 cycles each and
-stalls ingress for a cycle from the fifth record on. A run of empty records
-(two beats, no wait) settles at one record every 16 cycles (12.5% of the beat
-rate).
+cycles. For example, a run of records of 8 entry beats adds 5 cycles each.
+The lengths FIFO first holds back a header 1 at the fifth record, for 4
+cycles, which the skid stages absorb. Ingress first stalls at the sixth
+record, for 3 cycles before its first entry beat, and from then on takes one
+record every 16 cycles. A run of empty records (two beats, no wait) settles at
+one record every 16 cycles (12.5% of the beat rate).
 
 Bank conflicts arise only when one beat carries entries of two or more local
 features of the same lane whose addresses map to the same bank. Entries of
