@@ -1169,13 +1169,16 @@ Run records
 -----------
 
 These records in ``runs/`` explain the figures of releases 1.1, 1.2 and
-1.2.1:
+1.2.1, and the sign-off configurations that judge them:
 
 .. list-table::
    :header-rows: 1
 
    * - Record
      - Contents
+   * - Raw-reset crossing entries narrowed
+     - the crossing entries of the raw resets, their counts on the release
+       build, a seeded top that fails them, and the release runs again
    * - Release 1.2.1
      - the reworked ECO stage, its attempts at keeping every existing path's
        slack, the new cases, the release runs and CI on an idle machine, with

@@ -185,3 +185,4 @@ ci_ea4a9a0,2026-12-24,ea4a9a0,all,ci,,,,,,,,,".ci/run from a second fresh clone 
 eco_1_2_1_dev,2026-12-25,3be84c0,camden_ba_eco,signoff,60.1,,10.6,,0,4484.5,,,"reworked ECO stage (isolation at the strongest copy with a second buffer on long branches, clock gate on the drop registers' trunk, read gates beside their registers, hold round at 12 ps) on a copy of release 1.2's release build: signoff --record SIGNOFF PASS 30 passed; eco-path-compare FAIL 1417 endpoints at SS, 35 at FF"
 eco_1_2_1_hold14,2026-12-25,ff2d81b,camden_ba_eco,timing,,,11.2,,,,,,"hold round at 14 ps, 10 scan inputs buffered: signoff --only timing on the development build, stopped by hand after its slack and corner checks had passed, so no verdict; its FF hold report read 11.2 ps"
 release_1_2_1,2026-12-25,f2ad809,all,signoff,59.8,,11.2,,0,4485,,,"make signoff SIGNOFF_FLAGS=--release from a fresh clone beside the locked limits: SIGNOFF PASS ba_lane 29, ba_parser 28, camden_ba 30, camden_ba_eco 31, own checks passed, 144 min; make handoff 57 files; ECO cells added 442 removed 40 moved 0 nets rerouted 710; flat func SS +53.0 ps; skew across 63.3/43.0 ps; eco-path-compare FAIL 1427 and 35 endpoints"
+raw_reset_crossings,2026-12-25,6d391cd,all,signoff,59.8,,11.2,,0,4485,,,"fresh clone of d5110f5 built in full (release 1.2.1 inputs), signed off with 6d391cd's narrowed raw-reset crossing entries: make signoff SIGNOFF_FLAGS=--release SIGNOFF PASS ba_lane 29, ba_parser 28, camden_ba 30, camden_ba_eco 31, own checks passed, 89 min without builds; crossings 643, 39, 1712, 1720; seeded top (two cross-domain raw resets) fails crossings with 2 unlisted"

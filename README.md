@@ -41,6 +41,15 @@ record Release 1.2.1). The ECO added 442 cells, removed 40 and moved none,
 and rerouted 710 nets. Main after f2ad809 holds the run record and these
 documents.
 
+Commit 6d391cd narrows the sign-off configurations' crossing entries for the
+raw resets to the registers behind each domain's own reset synchroniser, so
+that a register reset by the other domain's raw pin now fails the crossings
+check. The layout is unchanged. On a fresh clone of d5110f5, built in full
+and signed off with 6d391cd's configurations, `make signoff
+SIGNOFF_FLAGS=--release` again gave SIGNOFF PASS at every level with the
+same check counts and figures (run record Raw-reset crossing entries
+narrowed).
+
 ## Targets and results
 
 Every figure below comes from that `make signoff` on commit f2ad809, the
@@ -110,6 +119,10 @@ Release 1.2.1 (run record Release 1.2.1):
   floor is the ECO configuration's function run, which builds four benches
   of the whole top (run record Release 1.2.1, section CI on an idle
   machine).
+- The crossings check still takes a register reset by its own domain's raw
+  pin, past that domain's synchroniser, under the narrowed entries, because
+  its crossing has the same ends as the legal ones. No check of ours looks
+  for it (run record Raw-reset crossing entries narrowed).
 
 Release 1.1:
 
