@@ -560,13 +560,13 @@ seen two cycles after its lane took the entry, in every lane. The findings:
        clear, as the section advises, cannot tell the drop that the clear
        hid from the older ones.
      - minor
-     - The section should say: "Software that must not miss such a drop
-       writes 0xFFFF_FFFF to ``OVERFLOW_LO`` and ``OVERFLOW_HI`` before it
-       clears ``OVERFLOW_FIRST``, and afterwards reads ``OVERFLOW_LO`` and
+     - The section should say that software that must not miss such a drop
+       reads ``OVERFLOW_LO`` and ``OVERFLOW_HI``, writes the values read back
+       to them, clears ``OVERFLOW_FIRST``, and then reads ``OVERFLOW_LO`` and
        ``OVERFLOW_HI`` first and ``OVERFLOW_FIRST`` last. A bit that is set
        while ``OVERFLOW_FIRST`` reads ``valid`` clear belongs to a drop that
        the register missed. When ``valid`` reads set, bits of other features
-       can belong to missed drops or to later ones."
+       can belong to missed drops or to later ones.
      - ``+test=overflow_first`` (case ``missed_drop``): feature 40 seen one
        cycle before the perform, then ``OVERFLOW_LO`` 0, ``OVERFLOW_HI``
        0x0000_0100 and ``OVERFLOW_FIRST`` 0
